@@ -52,12 +52,12 @@ in the pinout.
      - LVDS
      - ``ctrl_clk``
      - link N return pair (ready)
-   * - ``sdram_clk``
+   * - ``sdram_ck``
      - out
      - 1
      - LVCMOS33
      - 125 MHz
-     - SDRAM clock, phase-shifted copy of ``sdram_clk``
+     - SDRAM clock, the phase-shifted copy of the internal ``sdram_clk``
    * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
      - out
      - 1 each
@@ -183,22 +183,26 @@ The receiver treats a page as follows, in this order of checks:
    * - Condition
      - Outcome
    * - link not up, or no scan active on the link
-     - ready is low, so no page is expected. A start word is ignored and the link keeps training.
+     - ready is low, so no page is expected. A start word makes the receiver skip the rest of the
+       page (1,028 words), and the link keeps its alignment.
    * - CRC fails
      - abort, cause ``CRC``
-   * - ``format`` not 1, reserved bits set, or ``row_count`` above 4,096 divided by the row width
+   * - ``format`` not 1, or reserved bits set
      - abort, cause ``HEADER``
    * - ``scan_id`` differs from the active scan's id
      - page discarded, no abort, counted in ``LINK_DISCARDS``
+   * - ``row_count`` above 4,096 divided by the row width
+     - abort, cause ``HEADER``
    * - ``page_sequence`` differs from the expected value
      - abort, cause ``SEQUENCE``
    * - otherwise
      - page released to the parser
 
 While a scan is active, a word outside a page that is neither idle nor the start word aborts the
-link with cause ``FRAMING``. This catches a start word received in error, which would otherwise
-leave the scan waiting for a page that has already been sent. The receiver also aborts with cause
-``FRAMING`` when the idle pattern loses its alignment.
+link with cause ``FRAMING``, and so does a start word while no page slot is free. This catches a start word received in error, which would otherwise
+leave the scan waiting for a page that has already been sent. Outside a scan the link
+goes down and trains again after four bad idle pairs in a row. During a scan a lost alignment is
+a ``FRAMING`` abort.
 
 Return pair
 ~~~~~~~~~~~
@@ -502,11 +506,11 @@ with status ``ADDRESS`` in the reply.
    * - 0x0048
      - ``DRAIN_IDLE``
      - RW
-     - short-frame idle time in ``eth_tx_clk`` cycles, default 2,500 (20 us)
+     - short-frame idle time in ``sdram_clk`` cycles, default 2,500 (20 us)
    * - 0x004C
      - ``DRAIN_TIMEOUT``
      - RW
-     - resend timeout in ``eth_tx_clk`` cycles, default 125,000 (1 ms)
+     - resend timeout in ``sdram_clk`` cycles, default 125,000 (1 ms)
    * - 0x0050, 0x0054
      - ``MAC_LOW``, ``MAC_HIGH``
      - RW
@@ -536,18 +540,23 @@ with status ``ADDRESS`` in the reply.
      - RW
      - reserved for the membership filter
 
+A register access to a unit whose domain is in reset is answered with status ``BUSY`` and changes
+nothing.
+
 ``LINK_STATUS.state`` codes: 0 ``IDLE``, 1 ``ACTIVE``, 2 ``FLUSHING``, 3 ``DRAINING`` (``END``
 written, waiting for its acknowledgement), 4 ``DONE``, 5 ``ABORTED``, 6 ``NOT_STARTED``.
 ``LINK_STATUS.cause`` codes: 0 none, 1 ``CRC``, 2 ``SEQUENCE``, 3 ``HEADER``, 4 ``CLOCK``,
 5 ``FRAMING``, 6 ``HOST``, 7 ``DOMAIN_RESET``. ``STATUS.error`` codes: 0 none, 1 ``BUSY``,
 2 ``DESCRIPTOR``.
 
-The engine is busy while any link is ``ACTIVE``, ``FLUSHING`` or ``DRAINING``. START while busy is
-refused with error ``BUSY``. START while idle clears every lane, starts every link that is up with
+The engine is busy while any link is ``ACTIVE``, ``FLUSHING`` or ``DRAINING``. START while busy, or while any
+shared domain is in reset, is refused with error ``BUSY``. START while idle clears every lane, starts every link that is up with
 ``SCAN_ID`` and sets it ``ACTIVE``, and sets every link that is down to ``NOT_STARTED``. A write
 to ``DESC`` or ``SCAN_ID`` while busy is refused with status ``BUSY`` and changes nothing. An abort
 bit ends that link's scan with cause ``HOST``, and is ignored for a link that is not ``ACTIVE`` or
-``FLUSHING``.
+``FLUSHING``. A ``SOFT_RESET`` of a link, or a reset of a shared domain (``core_clk``,
+``sdram_clk``, ``ctrl_clk``, ``eth_tx_clk`` or ``eth_rx_clk``), ends every busy scan it touches
+with cause ``DOMAIN_RESET``.
 
 Register frames
 ---------------
@@ -640,7 +649,10 @@ the log.
 * When W - A equals the log's capacity, no record is written until an acknowledgement frees space.
   The eviction FIFOs then fill and the lanes stop taking updates.
 
-A link's ``DRAINING`` state ends in ``DONE`` when A passes its ``END`` record. The host accepts
+A link's ``DRAINING`` state ends in ``DONE`` when A passes its ``END`` record. A reset of
+``sdram_clk`` sets A, S and H to W, and W is cleared only at configuration, so no
+``record_sequence`` is used twice. After a ``DOMAIN_RESET`` abort the host takes its next expected
+record from ``LOG_ACKED``. The host accepts
 records in sequence: a frame whose ``first_record`` is above the host's next expected record is
 dropped, and records below it are duplicates. Sorting by ``record_sequence`` is never needed.
 

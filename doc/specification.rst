@@ -1,0 +1,1369 @@
+Specification
+=============
+
+The engine takes one source-synchronous LVDS link from each of four flash boards and folds every
+row that passes the query's predicate into a table of partial aggregates. Each link has its own
+path from the pins to its own aggregation lane, so nothing is shared until partials leave the
+lanes. A partial leaves a lane when a new group takes its entry, when a SUM or COUNT would leave
+the 72-bit range, or when the lane flushes at the end of a scan. Every partial goes into one spill
+log in SDRAM. The drain sends the log to the host over gigabit Ethernet, and the host merges the
+partials by key and computes each average as SUM over COUNT. The operator set, the
+register-selected key and value fields and the Query 1-shaped workload follow "Processing
+Aggregation Queries using Interconnected Multiple FPGA Boards", section 4.
+
+Ports, formats and registers are defined in the Interface note. This note derives the sizes, rates
+and margins, states the rules behind them, and is the only place that gives those figures.
+
+::
+
+   link pins -> receiver -> page buffer -> parser and filter -> expression -> lane -> eviction FIFO --+  (x4)
+                                                                                                     |
+                          host <- Ethernet drain <- spill log in SDRAM <- spill engine <-------------+
+   host -> Ethernet -> register bus -> descriptor -> every link, parser, expression unit and lane
+
+Normal operation
+----------------
+
+Link
+~~~~
+
+A link carries one 32-bit word per ``link_clk`` cycle. A page is 1,029 words on the wire, and the
+board leaves at least one idle pair (two words) between pages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Raw rate
+     - 500 MB/s
+     - 8 pairs at 500 Mb/s, one 32-bit word per 125 MHz cycle
+   * - Page on the wire
+     - 1,029 words
+     - start word, 3 header words, 1,024 payload words, CRC
+   * - Page with minimum idle
+     - 1,031 cycles, 4,124 B, 8.248 us
+     - 1,029 + 2 words
+   * - Pages per link
+     - 121,242 /s
+     - 125 MHz / 1,031
+   * - Payload per link
+     - 496.6 MB/s
+     - 4,096 B x 121,242 /s, against the required 480 MB/s
+   * - Rows per link at 8 B
+     - 62.08 M/s
+     - 512 rows x 121,242 /s
+   * - Lane occupancy at 8 B
+     - 82.8 %
+     - 62.08 M / 75 MHz
+   * - Engine rate at 8 B
+     - 248.3 M rows/s
+     - four links, against the target of 240 M rows/s
+
+Rows never span a page, so a page holds floor(4,096 / width) rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row width
+     - Rows a page
+     - Rows per link
+     - Lane occupancy
+   * - 8 B
+     - 512
+     - 62.08 M/s
+     - 82.8 %
+   * - 12 B
+     - 341
+     - 41.34 M/s
+     - 55.1 %
+   * - 16 B
+     - 256
+     - 31.04 M/s
+     - 41.4 %
+   * - 32 B
+     - 128
+     - 15.52 M/s
+     - 20.7 %
+   * - 64 B
+     - 64
+     - 7.76 M/s
+     - 10.3 %
+   * - 256 B
+     - 16
+     - 1.94 M/s
+     - 2.6 %
+
+Each data pair passes through DELAYF into IDDRX2F on ``link_eclk`` (250 MHz), which delivers four
+bits a pair and 32 bits a link per ``link_clk`` cycle. The receiver trains on the idle pattern,
+frames pages, checks the CRC and writes the payload into the page buffer.
+
+Page buffer and ready
+~~~~~~~~~~~~~~~~~~~~~
+
+The page buffer has two 4 KB slots. Slot s is a pair of DP16KD (512 x 36, 32 bits used) holding
+the even and odd payload words, so it is written 32 bits a ``link_clk`` cycle and read 64 bits a
+``core_clk`` cycle. The slot's header (``row_count``, ``end_of_scan`` and a discard flag) is held
+in ``link_clk`` registers that are stable while the slot is full. The parser reads a page in 512
+core cycles (6.83 us), against 8.248 us for a page to arrive, so it keeps up with 1.42 us to spare.
+
+Three page counters, each 2 bits wide and Gray coded, describe the slots:
+
+* ``started`` (``link_clk``) counts accepted start words during a scan.
+* ``committed`` (``link_clk``) counts pages whose checks have passed or that are marked for
+  discard. The parser sees a slot only after its ``committed`` count crosses into ``core_clk``,
+  so a page that fails its CRC never reaches a lane.
+* ``consumed`` (``core_clk``) counts pages that the parser has read, or dropped unread when they
+  are marked for discard.
+
+The return pair is computed in ``ctrl_clk`` from synchronized copies of ``started`` and
+``consumed``, registered and driven out:
+
+``ready = up and scan_active and not reset and (started - consumed <= 1)``
+
+During a page, ``started - consumed <= 1`` means that the slot other than the one being written is
+free. Between pages it means that at least one slot is free. ``scan_active`` rises only after the
+link side has acknowledged the scan's start, and falls at the end-of-scan page, at any abort and
+at the link's reset.
+
+.. list-table:: Ready fall at the pin
+   :header-rows: 1
+
+   * - Cause
+     - Path
+     - Bound
+   * - Lost link clock
+     - clock monitor: tick edge 3 ctrl cycles through its synchronizer, 16 ctrl cycles without an
+       edge, 1 output register
+     - 400 ns
+   * - Page start (slot taken)
+     - ``started`` 2 link cycles to its synchronizer, 3 ctrl cycles, 1 output register
+     - 96 ns
+   * - CRC, header, sequence or framing abort, end-of-scan page
+     - link event handshake, 3 ctrl cycles, 1 output register, plus 2 link cycles
+     - 96 ns
+   * - Host abort, ``SOFT_RESET``, domain reset
+     - ctrl logic, 1 output register
+     - 20 ns
+
+With the output buffer (10 ns, assumed), ready is low at the pin within 0.5 us of any cause. This
+is the bound that the testbench checks.
+
+We assume that the board acts on ready within 0.5 us of its pin (assumed). The ready that the
+board acts on therefore describes the slots as they were at most 0.61 us earlier (96 ns to the
+register, 10 ns to the pin, 0.5 us in the board). A stale ready cannot overrun a slot:
+
+* The board starts page n + 1 only after it has finished page n, which lasts 1,031 link cycles
+  (8.248 us) from its start word.
+* The ready it reads then is at most 0.61 us old, so it already counts page n.
+* If it is high, at that moment at most one slot was taken, by page n, and the other was free.
+* Only the board takes slots, and the parser only frees them, so page n + 1 still finds that slot
+  free.
+
+The margin is 8.248 - 0.61 = 7.6 us.
+
+Ready rises again when the parser frees a slot. Page n is committed at the end of its CRC word.
+The parser sees it 3 core cycles later, reads it in 512 cycles, frees it 4 cycles after that, and
+ready rises 4 ctrl cycles later, 7.0 us after the commit. The board decides on page n + 2 when page
+n + 1 ends, 8.248 us after the commit. A link therefore runs without gaps only if the board acts on
+ready within 1.25 us, and the assumed 0.5 us leaves 0.75 us. A slower board loses rate in
+proportion.
+
+A start word that finds ``started - consumed`` already at 2 (the board ignored ready) aborts the
+link with cause ``FRAMING``. The ``consumed`` count crosses into ``link_clk`` in 3 link cycles,
+far faster than the ready round trip, so this check never fires on a board that obeys ready.
+
+Parser, filter and expression
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parser reads a released page 8 bytes a core cycle and emits at most one row a cycle. The
+expression unit has six multiply stages, each a 72-bit by 18-bit signed product on four
+MULT18X18D, so the four units use 96 multipliers. A rescale by 10^5 needs the factor 100,000, which
+fits the 18-bit port (at most 131,071), so one stage covers five decades. Query 1 needs two stages
+because the second slot starts from the first slot's product. Factor and product ranges and the
+marking of a contribution are defined in the Interface note.
+
+Aggregation lane
+~~~~~~~~~~~~~~~~
+
+A lane runs on ``core_clk`` (75 MHz) and accepts one update a cycle: a row's key, six 72-bit
+contributions and six marks. Each of its two banks is 512 entries of 504 bits in 14 DP16KD
+configured 512 by 36, with one read and one write port. The entry layout is valid [0], key [64:1],
+spare [65], and for slot t the value [66 + 73t +: 72] and flag [138 + 73t]. In seeded mode a key
+has one candidate in each bank at the hashed index. In direct mode its only candidate is bank
+``key[0]`` at index ``key[9:1]``.
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - H1 to H3
+     - Hash of all 64 key bits under each bank's seed, giving each bank's index. Not part of the
+       read-modify-write loop.
+   * - S1 READ
+     - Admission (below), then both banks are read at their candidate index.
+   * - S2 MATCH
+     - RAM data arrives. The key half (valid and key) of each candidate is forwarded by bank and
+       index, youngest first, from S3, S4, S5, else the RAM. A hit is a valid candidate with an
+       equal key. Otherwise the update fills an invalid candidate, bank 0 first, or else evicts
+       the candidate in the bank named by the lane's replacement bit, which then toggles. The
+       target bank and index and the new key half are settled here. The target's value half is
+       pre-selected from S4, S5 or the RAM with the same priority.
+   * - S3 ALU
+     - The value half is taken from S4 if S4 targets the same bank and index, else from the S2
+       pre-selection. The six operators are applied. If the exact result of any SUM or COUNT slot
+       would leave [-2^71, 2^71 - 1], the old entry becomes a victim with reason ``OVERFLOW`` and
+       the entry restarts from this row alone. A miss that evicts makes the old entry a victim with
+       reason ``EVICT``. An update makes at most one victim.
+   * - S4 WRITE
+     - The new entry is written into the target bank at its index, and the victim, if any, is
+       pushed into the victim buffer.
+   * - S5
+     - Write-behind register, used only for forwarding.
+
+S5 is needed because a DP16KD read in the same cycle as a write to the same address on the other
+port returns the old data. The update in S2 read its RAM data at the edge where the update now in
+S5 wrote, so that write is taken from S5. Forwarding matches on bank and index and never on key,
+so an entry that is being evicted is hidden from younger updates by its new occupant.
+
+The key half is settled one stage before the value half, so the tightest loop is one update's ALU
+result feeding the next update's ALU through a 2:1 select (ALU, register, select, ALU).
+Back-to-back updates to one group are forwarded and never stall.
+
+**Victim buffer.** The lane holds up to 8 victims of 504 bits. An update is admitted only when the
+free entries number at least the updates in S1 to S4 plus one. Otherwise S1 holds a bubble and the
+input waits. Each update in flight makes at most one victim, so the pipeline never stalls halfway.
+The depth follows from that rule:
+
+* At most 4 updates are in S1 to S4, so an empty buffer needs 5 free entries to admit at full rate.
+* The other 3 entries let a burst of up to 3 stored victims pass without a bubble.
+* The buffer drains into the eviction FIFO at one 36-bit word a cycle, 14 cycles a record, which is
+  5.36 M records/s. That is ten times a lane's share of the spill rate (0.547 M/s, below), so the
+  buffer holds the lane only when the eviction FIFO is full, that is when the spill path is the
+  limit.
+
+In a victim the valid bit carries ``reason[0]`` and the spare bit carries ``reason[1]``.
+
+**Eviction FIFO.** Each lane has one DP16KD, 512 by 36, written in ``core_clk`` and read in
+``sdram_clk``. It holds 32 records in slots of 16 words, of which 14 are used (word j holds entry
+bits [36j + 35 : 36j]). Its read and write pointers count whole records (5 bits and a wrap bit,
+Gray coded), so a record is visible to the reader only when all 14 words are written. A lane reset
+in the middle of a record therefore leaves no partial record behind. 32 records are 58 us of a
+lane's spill share.
+
+**Flush.** After the link's end-of-scan page, once the pipeline is empty, the lane walks index 0 to
+511, reads both banks, pushes each valid entry as a ``FLUSH`` record (one push a cycle, subject to
+victim-buffer room) and writes it invalid. It then pushes one ``END`` record with zero key, values
+and flags. The 14-cycle drain of the victim buffer paces the flush, so a full lane flushes in at
+most 1,025 x 14 = 14,350 core cycles (191 us).
+
+**Clear.** At START, and after an abort, every entry of both banks is written invalid (512 cycles,
+6.83 us), the replacement bit is cleared, and no update is admitted until the clear ends.
+
+**Scan id of a record.** The spill engine stamps each record with the link's scan id, which it
+holds in ``sdram_clk`` and loads at START. A link's abort resets both sides of its eviction FIFO,
+and the spill engine drops a record of that link that it has only partly copied, so no record of
+the aborted scan is left to take the next scan's id. START is accepted only while the engine is
+idle, and then every eviction FIFO is empty, because a normal end waits for the acknowledgement of
+the link's ``END`` record and an abort empties the FIFO.
+
+Spill, log and drain
+~~~~~~~~~~~~~~~~~~~~
+
+The spill engine runs on ``sdram_clk``. It takes records from the four eviction FIFOs round-robin,
+one record at a time, turns each 504-bit entry into an 80-byte record with its link, scan id,
+reason and ``record_sequence``, and writes it to the log. The drain controller also runs on
+``sdram_clk`` and holds the pointers W, A, S and H. Its idle and resend timers count
+``sdram_clk`` cycles (125 MHz, as the Interface note's ``eth_tx_clk`` counts). It reads records for
+a frame from the log and passes the frame to the Ethernet transmitter through a dual-clock FIFO
+of one DP16KD (512 words). The transmitter starts a frame only when the whole frame (at most 364
+words) is in the FIFO, because an Ethernet frame cannot pause. The next frame then needs 364 - 148
+= 216 words of room, which the current frame frees in 6.9 us of its 11.6 us, so frames leave back to
+back. The drain rules (frames, acknowledgements, resend and full log) are those of the Interface
+note. A reset of ``sdram_clk`` empties the log without reusing a ``record_sequence`` (Resets), and
+the drain model (Model checking) covers loss, repetition, a full log and link aborts.
+
+The SDRAM serves writes and reads in runs to keep its efficiency up. A write run takes every
+complete record waiting, up to 16 (320 words). A read run takes one drain frame, up to 18 records
+(360 words). When both are waiting they alternate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - SDRAM peak
+     - 500 MB/s
+     - 32 bits at 125 MHz
+   * - SDRAM usable
+     - 350 MB/s
+     - 70 %, the requirement's figure
+   * - Spill into SDRAM
+     - 2.19 M records/s
+     - half of 350 MB/s for writes, 80 B a record
+   * - Drain frame
+     - 1,456 B UDP payload, 1,522 B on the wire
+     - 16 B header + 18 x 80 B, then UDP 8, IPv4 20, Ethernet 14, FCS 4, preamble 8, gap 12
+   * - Drain rate
+     - 82,129 frames/s, 1.478 M records/s
+     - 125 MB/s / 1,522 B, 18 records a frame
+   * - SDRAM reads for the drain
+     - 118 MB/s
+     - 1.478 M x 80 B, within its half of 350 MB/s
+   * - Log capacity
+     - 838,860 records
+     - 64 MiB / 80 B (16,777,200 of 16,777,216 words used)
+   * - Log absorbs spill over drain for
+     - 1.18 s
+     - 838,860 / (2.19 M - 1.48 M) /s
+   * - Full log drains in
+     - 0.57 s
+     - 838,860 / 1.478 M /s
+
+The log holds 838,860 slots, which is not a power of two, so the engine keeps a slot pointer that
+wraps at 838,860 beside ``record_sequence``, which wraps at 2^32. A record occupies 20 words at
+word address 20 x slot.
+
+**SDRAM efficiency.** The part is 16M x 32 at 125 MHz with CAS latency 3, 4 banks, 8,192 rows and
+512 columns, so a row holds 2 KB. We use bursts of 4 words, so a record is exactly 5 bursts, and
+map the word address as column [8:0], bank [10:9], row [23:11]. Consecutive 2 KB runs then fall in
+different banks, and the controller opens the next bank's row while it bursts in the current one.
+A sequential run therefore loses nothing at a row change. The assumed timings are tRP = tRCD = 3
+cycles (24 ns), tWR = 2 cycles and tRFC = 9 cycles (72 ns), all assumed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loss
+     - Cycles
+     - Derivation
+   * - Refresh
+     - 15 every 976.6 cycles, 1.54 %
+     - 8,192 rows per 64 ms is one refresh per 7.8125 us, each costing precharge all, tRFC and activate
+   * - Write to read turn
+     - 3
+     - CAS latency
+   * - Read to write turn
+     - 4
+     - CAS latency and one bus turnaround cycle
+   * - Both streams in one bank, other rows
+     - 3.5 a turn pair, on average
+     - 14 (tRP + tRCD on each turn, and tWR) in one turn pair of four
+
+.. list-table:: Efficiency with refresh
+   :header-rows: 1
+
+   * - Traffic per turn pair
+     - Efficiency
+   * - One stream only, banks interleaved
+     - 98.5 %
+   * - One stream only, one bank at a time
+     - 96.9 %
+   * - 320 words written, 360 read
+     - 97.0 %
+   * - 20 words written, 360 read
+     - 95.8 %
+   * - 20 words written, 20 read (short frames, light load)
+     - 78.0 %
+
+Under load the runs are long and the efficiency is 95 % or more, against the 70 % that the spill
+figures assume. We keep the requirement's 70 %, and hence 2.19 M/s, for every stated rate. The
+real write capacity is higher, so those rates are floors.
+
+Errors and recovery
+-------------------
+
+Receiver rules
+~~~~~~~~~~~~~~
+
+Outside a page the receiver expects the idle pair. The receiver applies these rules, which settle
+the cases where a page is lost or arrives at the wrong time:
+
+* Outside a scan, a start word makes the receiver skip the next 1,028 words unread. A page of an
+  aborted scan that the board was already sending therefore leaves the link up.
+* While a scan is active, a word outside a page that is neither idle nor a start word aborts the
+  link with cause ``FRAMING``. A start word received in error would otherwise leave the scan
+  waiting for a page that has already gone by, for ever if it was the end-of-scan page. A bit
+  error in an idle word aborts the same way.
+* Outside a scan, four idle pairs in a row that do not match the pattern mean that alignment is
+  lost. The link goes down and trains again, and a single bit error does not take it down.
+* The host can abort any one link with ``CONTROL.abort``, which covers a board that stops sending
+  in mid-scan.
+
+While a scan is active a page is checked in this order. The ``scan_id`` check comes before the
+``row_count`` check because a page of an earlier scan may carry more rows than the new row width
+allows, and must be discarded rather than abort the new scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Outcome
+   * - CRC fails
+     - abort, ``CRC``
+   * - ``format`` not 1, or reserved bits set
+     - abort, ``HEADER``
+   * - ``scan_id`` not the active scan's
+     - discarded, counted in ``LINK_DISCARDS``, no abort
+   * - ``row_count`` above floor(4,096 / ``row_width``)
+     - abort, ``HEADER``
+   * - ``page_sequence`` not the expected value
+     - abort, ``SEQUENCE``
+   * - otherwise
+     - released to the parser
+
+Ready is low unless a scan is active on the link. A board cannot see an abort, so after one it
+keeps its queue of pages of the old scan and sends them when the next scan raises ready. They
+carry the old ``scan_id`` and are discarded, so the new scan is not aborted by a sequence gap.
+
+Link errors
+~~~~~~~~~~~
+
+There is no page retry, because the return pair carries flow control only and the board keeps no
+copy of a sent page. During a scan every bit error aborts the link: in a page it fails the CRC,
+the header checks or the sequence, and in an idle or start word it is a framing error. We assume a
+bit error rate of 1e-12 per bit (assumed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Errors per link
+     - one every 250 s
+     - 4e9 bit/s x 1e-12
+   * - Aborts across four links
+     - one every 62.5 s of scanning
+     - 4 x 4e9 x 1e-12
+   * - Scan of 1 GB per link (2.01 s)
+     - 0.80 % per link, 3.2 % on any link
+     - 1 - exp(-2.01 / 250)
+   * - Scan of 10 GB per link (20.1 s)
+     - 7.7 % per link, 27.5 % on any link
+     - 1 - exp(-20.1 / 250)
+
+CRC-32 detects every error burst of up to 32 bits and every pattern of up to 3 bit errors in a
+page of 32,864 bits, so an undetected page error needs four errors in one page and is negligible
+at this rate.
+
+Re-lock
+~~~~~~~
+
+When a link clock returns, the link must report up within 100 us. The clock monitor counts edges
+of a toggle that ``link_clk`` inverts every 8 cycles (one edge per 64 ns) in windows of 256
+``ctrl_clk`` cycles (5.12 us). The nominal count is 80. A window with 72 to 88 edges is good, and
+16 ctrl cycles without an edge mean that the clock is lost. While ready is low the board sends
+unbroken idle, so once a page that was under way has ended (8.25 us), training sees only idle.
+
+.. list-table:: Re-lock budget from the clock's return
+   :header-rows: 1
+
+   * - Step
+     - Iterations
+     - Time
+   * - Clock good: one partial and two full good windows
+     - 3 x 256 ctrl cycles
+     - 15.36 us
+   * - ECLKSYNCB stop, CLKDIVF reset, restart
+     - 16 ctrl cycles
+     - 0.32 us
+   * - ``link_clk`` reset release and acknowledge
+     - 5 ctrl cycles
+     - 0.10 us
+   * - Tap sweep, all pairs at once, eye edges found on idle
+     - 128 taps x 16 link cycles
+     - 16.38 us
+   * - Return to the centre tap
+     - 128 moves x 2 link cycles
+     - 2.05 us
+   * - Bit slip per pair (offset 0 to 7 in the 8-bit pattern)
+     - 8 x 16 link cycles
+     - 1.02 us
+   * - Word alignment across pairs (which word is ``IDLE_HIGH``)
+     - 2 x 16 link cycles
+     - 0.26 us
+   * - Confirmation, clean idle on every pair
+     - 512 link cycles
+     - 4.10 us
+   * - Link up into ``ctrl_clk``
+     - 3 ctrl cycles
+     - 0.06 us
+   * - Total
+     -
+     - 39.6 us
+   * - Total with one failed training attempt repeated
+     -
+     - 63.5 us
+
+The margin against 100 us is 36.5 us even with one retry. After an abort without a clock loss
+the link's ``link_clk`` reset is held for at least 512 ctrl cycles (10.24 us) after ready falls,
+longer than one page and the board's response. Training then sees only idle, because a board that
+obeys ready cannot still be sending a page. The budget checked at the top level is 100 us, and the
+run records the measured time.
+
+Capacity limits
+---------------
+
+Resident capacity
+~~~~~~~~~~~~~~~~~
+
+In seeded mode each key has exactly two candidate entries, one per bank, and an entry is never
+moved to its other candidate. We treat the lane's 1,024 entries as the vertices of a bipartite
+graph (512 per bank) and each key as an edge between its two candidates. A connected component with
+v vertices and e edges can keep at most min(e, v) of its keys resident. With ideal placement it
+keeps exactly that many, because a component with e >= v contains a spanning subgraph with one
+cycle, whose edges can each be given a vertex of their own. The keys that can never be resident
+number the excess, the sum over components of max(0, e - v).
+
+We computed the expected excess by Monte Carlo with the engine's hash (``mix`` of key XOR seed,
+bits [8:0]). Each of 1,000 trials draws two random seeds and takes either N random 64-bit keys or
+the keys 0 to N - 1, builds the graph with union-find and adds up the excess. For 40 trials per row
+we also ran the lane's own replacement rule (fill bank 0 first, else evict by the replacement bit)
+on 400 x N rows drawn evenly from the N groups, after 100 x N rows of warm-up, and counted
+evictions per row. The two key sets give the same figures to within the sampling error, and a
+uniform random graph (candidates drawn independently) gives the same figures too (6.15 % at 800),
+so the hash behaves as a random function here.
+
+.. list-table:: Excess and evictions per row, N evenly hit groups on one lane
+   :header-rows: 1
+
+   * - Groups
+     - Mean excess (random keys)
+     - Mean excess (keys 0 to N - 1)
+     - 95th percentile of excess
+     - Evictions per row, replacement rule
+   * - 400
+     - 0.01 (0.003 %)
+     - 0.01 (0.002 %)
+     - 0
+     - 0 in 40 trials
+   * - 500
+     - 0.15 (0.031 %)
+     - 0.13 (0.026 %)
+     - 1 (0.2 %)
+     - 0.035 % to 0.055 %
+   * - 600
+     - 2.77 (0.46 %)
+     - 2.64 (0.44 %)
+     - 7 to 8 (1.3 %)
+     - 0.61 % to 0.65 %
+   * - 800
+     - 49.2 (6.1 %)
+     - 48.3 (6.0 %)
+     - 61 to 62 (7.7 %)
+     - 5.9 % to 6.1 %
+   * - 1,000
+     - 150.4 (15.0 %)
+     - 150.1 (15.0 %)
+     - 165 (16.5 %)
+     - 14.9 % to 15.0 %
+
+Paired trial by trial, the replacement rule's evictions per row match excess / N to within 2 %
+from 700 groups up, and exceed it by 10 to 20 % of a small figure at 550 and 600 groups. Once every
+entry of an overloaded component is full, each row of a non-resident group evicts, so in the long
+run excess / N is also a lower bound on the evictions per row.
+
+A lane runs at full rate while its evictions stay within its share of the spill path. At 62.08 M
+rows/s the spill write rate allows 0.547 M/s per lane, which is 0.881 % of rows, until the log
+fills. The drain allows 0.370 M/s per lane, which is 0.595 % of rows, after that.
+
+.. list-table:: Engine rate with N groups on every lane, 8 B rows
+   :header-rows: 1
+
+   * - Groups
+     - Evictions per lane at full rate
+     - Engine while the log fills (2.19 M/s)
+     - Engine once the log is full (1.48 M/s)
+   * - 400
+     - none
+     - 248 M rows/s
+     - 248 M rows/s
+   * - 500
+     - 0.02 M/s
+     - 248 M rows/s
+     - 248 M rows/s
+   * - 600
+     - 0.29 to 0.40 M/s
+     - 248 M rows/s
+     - 248 M rows/s on average, less with 31 % of seeds
+   * - 800
+     - 3.8 M/s
+     - 36 M rows/s
+     - 24 M rows/s
+   * - 1,000
+     - 9.3 M/s
+     - 14.6 M rows/s
+     - 9.8 M rows/s
+
+The mean excess crosses the drain limit at about 610 groups per lane and the spill limit at about
+630. For 95 % of seeds, full rate holds to about 560 groups per lane (at 560, 5.2 % of seeds
+exceed the drain limit). The requirement of 1,024 groups per lane is met in entries, and at full
+rate in direct mode, where the 1,024 keys that differ in bits [9:0] occupy every entry once and
+nothing is evicted. Under the seeded hash it is not met at full rate above about 560 groups, and
+the rates above are what a scan gets. This shortfall is a known issue.
+
+The structured key set of 16 stores (byte 0) by 4 products (byte 1) gives no excess with any of
+20,000 random seed pairs, because 64 keys on 1,024 entries form almost only trees.
+
+Hot group and overflow eviction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A SUM restarts its entry when the exact result would leave [-2^71, 2^71 - 1]. If every
+contribution satisfies abs(c) <= B, a partial holds at least floor((2^71 - 1) / B) rows before it
+overflows, so a lane makes at most 62.08 M / floor((2^71 - 1) / B) overflow evictions a second
+whatever its groups are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Lane's share of the spill rate
+     - 0.547 M/s
+     - 2.19 M/s / 4, the arbiter being round-robin by record
+   * - Rows per overflow eviction at full rate
+     - at least 114
+     - 62.08 M / 0.547 M = 113.5, rounded up
+   * - Contribution bound B
+     - 20,712,133,696,796,689,533 (2^64.17)
+     - floor((2^71 - 1) / 114)
+   * - Bound once the log is full
+     - 2^63.61
+     - drain share 0.370 M/s, at least 168 rows a partial, floor((2^71 - 1) / 168)
+
+Below B a hot group runs at full rate on every link while the log absorbs the excess of spill
+over drain. At abs(c) = 2^64 the four lanes make 1.96 M evictions/s, 0.48 M/s more than the drain, so
+the log fills after 1.76 s. A longer scan at that magnitude then runs at the drain's pace, and full
+rate needs abs(c) <= 2^63.6.
+
+Above the bound the results stay exact and the eviction FIFO, victim buffer and admission rule
+slow the lane to its spill share times the rows per partial.
+
+.. list-table:: Hot group on all four links, equal contributions
+   :header-rows: 1
+
+   * - abs(c)
+     - Rows a partial
+     - Evictions demanded a lane
+     - Lane rate at 2.19 M/s of spill
+     - Engine
+   * - 2^64
+     - 127
+     - 0.489 M/s
+     - 62.08 M rows/s
+     - 248 M rows/s
+   * - 2^65
+     - 63
+     - 0.985 M/s
+     - 34.5 M rows/s
+     - 138 M rows/s
+   * - 2^66
+     - 31
+     - 2.00 M/s
+     - 17.0 M rows/s
+     - 68 M rows/s
+   * - 10 x 2^63
+     - 25
+     - 2.48 M/s
+     - 13.7 M rows/s
+     - 55 M rows/s
+
+The lane-level run checks 2^64 (full rate) and 2^65 (rate at least the figure above, results
+exact). The spill rate actually reached is higher than 2.19 M/s (see SDRAM efficiency), so above
+the bound the measured rate may exceed the table, and it never falls below it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Drives
+   * - ``link_eclk[i]``
+     - 250 MHz
+     - forwarded clock pair on the bank's PCLK pins, ECLKSYNCB
+     - IDDRX2F only
+   * - ``link_clk[i]``
+     - 125 MHz
+     - CLKDIVF divide by 2 of ``link_eclk[i]``
+     - training, framing, CRC, page buffer write
+   * - ``core_clk``
+     - 75 MHz
+     - PLL A CLKOP, divider 10, also the feedback
+     - page buffer read, parsers, expression units, lanes
+   * - ``sdram_clk``
+     - 125 MHz
+     - PLL A CLKOS, divider 6
+     - SDRAM controller, spill engine, drain controller
+   * - ``sdram_clk`` shifted
+     - 125 MHz, 172.5 degrees (3.833 ns)
+     - PLL A CLKOS2, divider 6
+     - the ODDRX1F that drives the SDRAM clock pin only
+   * - ``ctrl_clk``
+     - 50 MHz
+     - PLL A CLKOS3, divider 15
+     - register bus, control, clock monitors, statistics, flash updater, return pairs
+   * - ``eth_tx_clk``
+     - 125 MHz
+     - PLL B CLKOP, divider 5, also the feedback
+     - MAC transmit
+   * - ``eth_tx_clk`` shifted
+     - 125 MHz, 90 degrees (2.0 ns)
+     - PLL B CLKOS, divider 5
+     - the ODDRX1F that drives TXC only
+   * - ``eth_rx_clk``
+     - 125 MHz
+     - PHY RXC on a PCLK pin
+     - MAC receive
+
+PLL A takes the 50 MHz oscillator with input divider 2 (25 MHz at the phase detector) and feedback
+divider 3 on CLKOP, so CLKOP is 75 MHz and the VCO is 750 MHz (75 MHz x 10), inside the 400 to
+800 MHz range. Its output dividers are 10, 6, 6 and 15. Its phase steps are one VCO cycle (1.333 ns)
+coarse and an eighth of that (0.167 ns, 7.5 degrees of 125 MHz) fine. The shifted copy is 2 coarse
+and 7 fine steps late. PLL B takes the oscillator with input divider 2 and feedback divider 5 on
+CLKOP, so it gives 125 MHz from a 625 MHz VCO, and its 90 degree copy is 1 coarse and 2 fine steps
+(1.6 + 0.4 ns) late. The Trellis PLL calculator does not find PLL A's settings (it picks a 600 MHz
+VCO, on which 125 MHz is not available), so they are set by hand.
+
+We treat every pair of clocks as asynchronous, including the 125 MHz clocks from one oscillator,
+because they leave different PLLs or come from outside. ``link_eclk[i]`` and ``link_clk[i]`` meet
+only inside the IDDRX2F gearing, which CLKDIVF keeps in phase. The shifted copies drive only their
+output registers.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Every crossing is one of three kinds, and each has a routed-delay bound that the implementation
+run must check:
+
+* A dual-clock FIFO (or dual-clock RAM with Gray pointers). Each pointer bit's path to the first
+  synchronizer flop is at most one source period, so at most one bit of a pointer is in flight.
+  The RAM itself is a hard block, and the pointer latency (at least two destination cycles) covers
+  its write-to-read time.
+* A toggle handshake carrying a quasi-static bus. The bus is stable from one source cycle before
+  the toggle until the acknowledgement returns. Each bus bit's path is at most one destination
+  period, so the bus has settled before the synchronized toggle is seen.
+* A two-flop synchronizer on a single bit. Its path to the first flop is at most one destination
+  period. Reset synchronizers are of this kind: they assert asynchronously and release through
+  two flops.
+
+Periods: ``link_clk`` 8 ns, ``core_clk`` 13.33 ns, ``sdram_clk`` 8 ns, ``ctrl_clk`` 20 ns,
+``eth_tx_clk`` 8 ns, ``eth_rx_clk`` 8 ns.
+
+.. list-table:: Crossings of link i (i = 0 to 3)
+   :header-rows: 1
+
+   * - Name
+     - From, to
+     - Type
+     - Carries
+     - Bound
+   * - ``x_page_data[i]``
+     - ``link_clk[i]``, ``core_clk``
+     - dual-clock RAM (4 DP16KD) and slot header registers
+     - payload, ``row_count``, ``end_of_scan``, discard flag
+     - headers 8 ns
+   * - ``x_page_committed[i]``
+     - ``link_clk[i]``, ``core_clk``
+     - Gray pointer, 2 bits
+     - pages committed
+     - 8 ns
+   * - ``x_page_consumed[i]``
+     - ``core_clk``, ``link_clk[i]``
+     - Gray pointer, 2 bits
+     - pages freed (overrun check)
+     - 13.33 ns
+   * - ``x_ready_started[i]``
+     - ``link_clk[i]``, ``ctrl_clk``
+     - Gray pointer, 2 bits
+     - pages started
+     - 8 ns
+   * - ``x_ready_consumed[i]``
+     - ``core_clk``, ``ctrl_clk``
+     - Gray pointer, 2 bits
+     - pages freed
+     - 13.33 ns
+   * - ``x_link_up[i]``
+     - ``link_clk[i]``, ``ctrl_clk``
+     - two-flop synchronizer
+     - link up
+     - 20 ns
+   * - ``x_link_tick[i]``
+     - ``link_clk[i]``, ``ctrl_clk``
+     - two-flop synchronizer
+     - clock monitor toggle
+     - 20 ns
+   * - ``x_link_event[i]``
+     - ``link_clk[i]``, ``ctrl_clk``
+     - toggle handshake, quasi-static bus
+     - end of scan seen, page discarded, abort and cause
+     - 20 ns
+   * - ``x_link_scan[i]``
+     - ``ctrl_clk``, ``link_clk[i]``
+     - toggle handshake, quasi-static bus
+     - scan active, ``scan_id``, ``row_width``
+     - 8 ns
+   * - ``x_link_reset[i]``
+     - ``ctrl_clk``, ``link_clk[i]``
+     - reset synchronizer
+     - link i's reset in ``link_clk[i]``
+     - 8 ns
+   * - ``x_link_clocking[i]``
+     - ``ctrl_clk``, ECLKSYNCB and CLKDIVF
+     - quasi-static control, sequenced while the clock is stopped
+     - STOP, RST
+     - 20 ns
+   * - ``x_lane_reset[i]``, ``x_lane_reset_ack[i]``
+     - ``ctrl_clk``, ``core_clk`` and back
+     - two-flop synchronizers
+     - link i's reset in ``core_clk`` (synchronous), its acknowledgement
+     - 13.33 ns, 20 ns
+   * - ``x_spill_reset[i]``, ``x_spill_reset_ack[i]``
+     - ``ctrl_clk``, ``sdram_clk`` and back
+     - two-flop synchronizers
+     - link i's reset in ``sdram_clk`` (synchronous), its acknowledgement
+     - 8 ns, 20 ns
+   * - ``x_evict_data[i]``
+     - ``core_clk``, ``sdram_clk``
+     - dual-clock RAM (1 DP16KD)
+     - victims, 14 words each
+     - none in fabric
+   * - ``x_evict_written[i]``
+     - ``core_clk``, ``sdram_clk``
+     - Gray pointer, 6 bits
+     - records committed
+     - 13.33 ns
+   * - ``x_evict_read[i]``
+     - ``sdram_clk``, ``core_clk``
+     - Gray pointer, 6 bits
+     - records read
+     - 8 ns
+   * - ``x_stamp_scan[i]``
+     - ``ctrl_clk``, ``sdram_clk``
+     - toggle handshake, quasi-static bus
+     - scan id loaded at START
+     - 8 ns
+   * - ``x_drain_event[i]``
+     - ``sdram_clk``, ``ctrl_clk``
+     - toggle handshake, quasi-static bus
+     - ``END`` written, ``END`` acknowledged
+     - 20 ns
+
+.. list-table:: Shared crossings
+   :header-rows: 1
+
+   * - Name
+     - From, to
+     - Type
+     - Carries
+     - Bound
+   * - ``x_descriptor``
+     - ``ctrl_clk``, ``core_clk``, acknowledged back
+     - toggle handshake, quasi-static bus
+     - ``DESC[0]`` to ``DESC[47]``, ``SCAN_ID``, links to start
+     - 13.33 ns
+   * - ``x_link_flags``
+     - ``ctrl_clk``, ``sdram_clk``
+     - toggle handshake, quasi-static bus
+     - ``link_done`` and ``link_aborted`` bits for drain frames
+     - 8 ns
+   * - ``x_drain_config``
+     - ``ctrl_clk``, ``sdram_clk``
+     - toggle handshake, quasi-static bus
+     - ``DRAIN_IDLE``, ``DRAIN_TIMEOUT``
+     - 8 ns
+   * - ``x_log_pointers``
+     - ``sdram_clk``, ``ctrl_clk``
+     - toggle handshake, quasi-static bus
+     - W and A for ``LOG_WRITE`` and ``LOG_ACKED``
+     - 20 ns
+   * - ``x_drain_frames``
+     - ``sdram_clk``, ``eth_tx_clk``
+     - dual-clock FIFO, Gray pointers (1 DP16KD)
+     - drain frame header and records
+     - 8 ns
+   * - ``x_drain_ack``
+     - ``eth_rx_clk``, ``sdram_clk``
+     - toggle handshake, quasi-static bus
+     - ``next_record`` of an acknowledgement
+     - 8 ns
+   * - ``x_register_request``
+     - ``eth_rx_clk``, ``ctrl_clk``
+     - dual-clock FIFO, Gray pointers, whole frames only
+     - register request frames and their source addresses
+     - 8 ns
+   * - ``x_register_reply``
+     - ``ctrl_clk``, ``eth_tx_clk``
+     - dual-clock FIFO, Gray pointers
+     - register reply frames
+     - 20 ns
+   * - ``x_net_config_tx``
+     - ``ctrl_clk``, ``eth_tx_clk``
+     - toggle handshake, quasi-static bus
+     - MAC, IP address, ports, drain destination
+     - 8 ns
+   * - ``x_net_config_rx``
+     - ``ctrl_clk``, ``eth_rx_clk``
+     - toggle handshake, quasi-static bus
+     - MAC, IP address, ports
+     - 8 ns
+   * - ``x_arp``
+     - ``eth_rx_clk``, ``eth_tx_clk``
+     - toggle handshake, quasi-static bus
+     - requester's MAC and IP address for an ARP reply
+     - 8 ns
+   * - ``x_stats_<domain>``
+     - ``ctrl_clk`` to each domain and back
+     - toggle handshake, quasi-static bus
+     - request, counter snapshot
+     - destination period
+   * - ``x_rxc_tick``
+     - ``eth_rx_clk``, ``ctrl_clk``
+     - two-flop synchronizer
+     - RXC monitor toggle
+     - 20 ns
+   * - ``x_sdram_ready``
+     - ``sdram_clk``, ``ctrl_clk``
+     - two-flop synchronizer
+     - SDRAM initialized
+     - 20 ns
+   * - ``x_pll_locked``
+     - PLL A and PLL B lock, ``ctrl_clk``
+     - two-flop synchronizers
+     - lock
+     - 20 ns
+   * - ``x_phy_interrupt``
+     - pin, ``ctrl_clk``
+     - two-flop synchronizer
+     - ``phy_int_n``
+     - 20 ns
+   * - ``x_domain_reset_<domain>``, acknowledgements
+     - ``ctrl_clk``, ``core_clk``, ``sdram_clk``, ``eth_tx_clk``, ``eth_rx_clk`` and back
+     - reset synchronizers, two-flop acknowledgements
+     - domain resets
+     - destination period
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop
+synchronizer in the domain. The reset sequencer runs in ``ctrl_clk``, whose own reset is released
+first, once PLL A reports lock. After power-up it releases the other domains in this order: ``sdram_clk`` (the SDRAM then waits 200 us and is initialized),
+``eth_tx_clk`` and ``eth_rx_clk``, ``core_clk``, then each link as its clock monitor reports its
+clock good. These rules hold for every reset:
+
+* No port accepts a transfer while the logic behind it is in reset. A valid and ready port holds
+  ready low, and a FIFO whose other side is in reset reads as full to its writer and empty to its
+  reader. A register access to a unit in reset is answered with status ``BUSY`` and not carried
+  out. START while any shared domain is in reset is refused with ``BUSY``.
+* In the first cycle after its release a port may accept a transfer, and the top-level cases
+  check an access in that cycle.
+* The register unit finishes START (every handshake acknowledged) before it carries out the next
+  operation, so a descriptor write that follows START in one frame cannot reach a half-taken
+  snapshot.
+
+Per-link resets
+~~~~~~~~~~~~~~~
+
+``core_clk``, ``sdram_clk`` and ``ctrl_clk`` serve all four links, so each link has its own reset
+in each of them as well as in ``link_clk[i]``. A link's abort, whatever its cause, asserts all of
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Link i's reset clears
+   * - ``ctrl_clk``
+     - ready (low at once), the scan handshake sender, the event receiver. ``LINK_STATUS`` keeps its
+       state and cause, and the clock monitor keeps running.
+   * - ``core_clk``
+     - the lane (pipeline and victim buffer, then a clear after release), expression unit, parser,
+       the page buffer's read side (``consumed``), the eviction FIFO's write side
+   * - ``sdram_clk``
+     - the link's ``END`` tracking, the eviction FIFO's read side, and any record of the link
+       that the spill engine has only partly copied. Records of the aborted scan that are already
+       in the log drain as usual, and the host discards them.
+   * - ``link_clk[i]``
+     - taps, alignment, framing, CRC, the page buffer's write side (``started``, ``committed``),
+       the event sender and the scan receiver
+
+The resets are asserted in ``ctrl_clk`` first, then in ``core_clk`` and ``sdram_clk``, and in
+``link_clk[i]`` only after both have acknowledged. They are released from the lane back to the
+pins: ``sdram_clk`` first, then in ``core_clk`` the lane, expression unit, parser and page buffer
+read side one cycle apart, then ``ctrl_clk``, and last ``link_clk[i]``. The last release waits for
+the clock monitor to report the clock good and for ready to have been low for 512 ctrl cycles.
+Neither side of a crossing is then live while the other is held, and the reader of the page buffer
+never sees the writer's counters jump.
+
+The per-link resets are asserted synchronously in ``core_clk``, ``sdram_clk`` and ``ctrl_clk``,
+which keep running, and asynchronously only in ``link_clk[i]``, which may have stopped. An
+asynchronous assertion in a running shared domain would change the link's outputs at any moment
+relative to the clock of logic that is not reset. For example, the eviction FIFO's write side is
+not reset with the lane, and a push that is cut in mid-cycle could commit a record pointer that
+the words behind it never reached.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of a shared domain (``core_clk``, ``sdram_clk``, ``ctrl_clk``, ``eth_tx_clk`` or
+``eth_rx_clk``) alone aborts every scan that is ``ACTIVE``, ``FLUSHING`` or ``DRAINING`` with
+cause ``DOMAIN_RESET``. It also resets both sides of every crossing that has one side in that
+domain. Without this, a reset of ``sdram_clk`` would, for example, clear the log pointers (losing
+unacknowledged partials) and rewind each eviction FIFO's read pointer while its write pointer
+stayed, so old records would be read again and the scan would still report done with wrong totals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Reset by
+     - What a reset of this domain alone does
+   * - ``link_clk[i]``
+     - power-up, a lost clock, ``SOFT_RESET`` link i, link i's abort
+     - Link i's abort: the per-link resets above. The cause is ``CLOCK`` for a lost clock,
+       ``DOMAIN_RESET`` for ``SOFT_RESET`` during a scan, else the abort's own cause. The link
+       trains again, and the other links run on.
+   * - ``core_clk``
+     - power-up, PLL A lock, ``SOFT_RESET.core``
+     - Every scan aborted. Every link's per-link resets are asserted, so every link trains again.
+       Both sides of the eviction FIFOs are reset and their records dropped, and the spill engine
+       drops a record that it has half read. The descriptor handshake is reset. After release
+       every lane clears. The log and the drain carry on.
+   * - ``sdram_clk``
+     - power-up, PLL A lock, ``SOFT_RESET.sdram``
+     - Every scan aborted. The eviction FIFOs, the drain frame FIFO and the acknowledgement
+       handshake are reset on both sides. The SDRAM is initialized again without the power-up
+       wait. The log is emptied by setting A, S and H to W. W is cleared only at power-up, so no
+       ``record_sequence`` is reused, and after a ``DOMAIN_RESET`` abort the host takes its next
+       expected record from ``LOG_ACKED``.
+   * - ``ctrl_clk``
+     - power-up, PLL A lock (with ``core_clk`` and ``sdram_clk``), alone only when a testbench
+       forces it
+     - Every scan aborted, every link's per-link resets asserted, the register file back to its
+       defaults and the stored register reply forgotten. Both sides of every crossing that has a
+       side in ``ctrl_clk`` are reset. The rest of ``core_clk``, ``sdram_clk`` and the Ethernet
+       domains is not reset, so the log keeps draining. ``LINK_STATUS`` alone is reset synchronously, turning every
+       busy state into ``ABORTED`` with cause ``DOMAIN_RESET``, so that the abort stays visible.
+   * - ``eth_tx_clk``
+     - power-up, PLL B lock, ``SOFT_RESET.eth_tx``
+     - Every scan aborted. The drain frame FIFO is reset on both sides, and the drain controller
+       drops the frame it was building and sets S to A. The reply FIFO, ARP handshake and network
+       configuration handshake are reset. The host repeats a lost request and gets the stored
+       reply.
+   * - ``eth_rx_clk``
+     - power-up, ``SOFT_RESET.eth_rx``
+     - Every scan aborted. The request FIFO (a half-received frame is dropped), acknowledgement
+       handshake, ARP handshake and network configuration handshake are reset. A lost
+       acknowledgement is covered by the resend timeout.
+
+A lost RXC does not reset ``eth_rx_clk``. The receive path commits whole frames only, and a frame
+cut by a stopped clock fails its FCS, so a pulled cable stalls the drain without aborting a scan.
+The RXC monitor reports the loss in the statistics.
+
+External interfaces
+-------------------
+
+Every figure marked assumed must be replaced by the data sheet of the part that is fitted or by a
+measurement. Routed delays cover only the fabric part of these paths.
+
+LVDS links
+~~~~~~~~~~
+
+Each pair runs at 500 Mb/s (a 2,000 ps bit), edge-aligned with a 250 MHz forwarded clock. Training
+sets each pair's DELAYF tap and bit slip on the idle pattern, which removes every static offset
+between clock and data, so the budget holds only what training cannot remove. DELAYF has 128 taps
+of about 25 ps (assumed), 3,200 ps in all, which is more than one bit, so some tap always centres
+the sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Receiver sampling window, IDDRX2F setup and hold (assumed)
+     - 400 ps
+   * - Transmitter jitter, peak to peak (assumed)
+     - 150 ps
+   * - Inter-symbol interference and crosstalk on the board (assumed)
+     - 150 ps
+   * - Tap quantization
+     - 25 ps
+   * - Eye edges found to one tap each
+     - 50 ps
+   * - Drift after training, voltage and temperature (assumed)
+     - 500 ps
+   * - Total of 2,000 ps
+     - 1,275 ps, margin 725 ps (362 ps a side)
+
+Static skew between pairs of up to 4 bits (8 ns) is taken up by bit slip and word alignment.
+
+SDRAM
+~~~~~
+
+Commands, addresses and write data leave through I/O output registers (ODDRX1F with both data
+inputs equal) on ``sdram_clk``. The clock pin is driven by an ODDRX1F on the shifted copy. Read
+data enter through IDDRX1F on ``sdram_clk``. For a READ issued at internal edge n, the data are
+captured at edge n + 4 (CAS latency 3, then one cycle of flight).
+
+.. list-table:: Assumed figures (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Register to pad
+     - 1.5 to 3.0
+   * - Pad to register, register setup, register hold
+     - 0.8 to 1.5, 0.5, 0.5
+   * - Clock pin to data pin skew (outputs, board, PLL phase)
+     - 0.5
+   * - Board trace
+     - 0.3 to 0.6
+   * - SDRAM tIS (and tDS), tIH (and tDH)
+     - 1.5, 0.8
+   * - SDRAM tAC at CL3, tOH
+     - 5.4, 2.5
+
+.. list-table:: Margins with the clock pin 172.5 degrees (3.833 ns) late (ns)
+   :header-rows: 1
+
+   * - Path
+     - Setup
+     - Hold
+   * - Write (command, address, data)
+     - 1.83
+     - 2.87
+   * - Read, captured at edge n + 4
+     - 0.57
+     - 0.73
+
+The read window at the capturing register is 2.30 ns before setup and hold, which leaves 1.3 ns
+to place. The phase was chosen by scanning all 48 fine steps. 165 degrees gives 0.73 and 0.57
+instead, and we keep 172.5 degrees because setup on the write side also gains.
+
+RGMII
+~~~~~
+
+The PHY's internal delays are both off (assumed to be set by strap or MDIO). On transmit TXD and
+TX_CTL leave through ODDRX1F on ``eth_tx_clk`` and TXC through an ODDRX1F on the 90 degree copy,
+so the clock edge sits 2.0 ns into each 4.0 ns data half-period. On receive RXC enters on a PCLK
+pin and clocks the IDDRX1F through the primary clock tree, whose insertion delay shifts the
+sample into the eye.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Assumed figures
+     - Setup
+     - Hold
+   * - Transmit
+     - TXC to TXD skew at the PHY 0.5, PHY setup 1.0 and hold 1.0
+     - 0.50 ns
+     - 0.50 ns
+   * - Receive
+     - PHY data to RXC skew 0.5, RXC pin to IDDRX1F 2.6 to 3.4, data pin to IDDRX1F 0.8 to 1.4,
+       register setup and hold 0.5
+     - 0.20 ns
+     - 0.40 ns
+
+The receive margin rests on the clock tree's insertion delay and is the thinnest external budget.
+If the placed design's insertion delay falls below 2.6 ns, a PHY receive clock skew of a few
+hundred picoseconds (assumed to be adjustable over MDIO) restores setup at the cost of hold.
+
+Configuration flash
+~~~~~~~~~~~~~~~~~~~
+
+The flash updater drives SCK through USRMCLK at ``ctrl_clk`` / 2 (25 MHz) in SPI mode 0. MOSI and
+CS change on the ``ctrl_clk`` edge that drives SCK low, and MISO is sampled on the edge that
+drives SCK low again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Assumed figures
+     - Setup
+     - Hold
+   * - MOSI, CS at the flash
+     - USRMCLK to pin 3 to 8, outputs 1.5 to 3.5, board 0.2, flash setup 2 and hold 3
+     - 17.3 ns
+     - 10.3 ns
+   * - MISO at the FPGA
+     - flash clock to output 8, output hold 0
+     - 21.8 ns
+     - 3.5 ns
+
+Configuration flash map
+-----------------------
+
+The ECP5 loads the image at flash address 0 at power-up and on ``program_n``. In dual-boot use, if
+that load fails (no valid preamble or a bitstream CRC error), it follows the jump command in the
+last 256 bytes of the flash and loads the golden image (device behaviour as its configuration
+guide describes it, assumed and not simulated). We place the field image at 0, so a failed field
+image falls back to the golden one without help from any logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Bitstream, LFE5U-85F, uncompressed, no block RAM contents
+     - 1,927,725 B
+     - ``ecppack`` on a small design for this part
+   * - Each block RAM with contents
+     - 2,318 B more
+     - the same design with one DP16KD
+   * - Image, 146 block RAMs (with the field upgrade)
+     - 2,266,153 B
+     - 1,927,725 + 146 x 2,318
+   * - Image, every block RAM (208)
+     - 2,409,869 B
+     - 1,927,725 + 208 x 2,318
+   * - Image region
+     - 4 MiB
+     - holds the largest image with 1.7 MiB to spare
+   * - Flash
+     - 128 Mbit (16 MiB), 4 KB sectors, 64 KB blocks, protection of the upper half (assumed)
+     - two regions, header area, jump command
+   * - Load time at 38.8 MHz, single SPI
+     - 0.50 s
+     - 2,409,869 x 8 / 38.8 MHz
+
+.. list-table:: Flash map
+   :header-rows: 1
+
+   * - Address
+     - Size
+     - Contents
+   * - 0x000000
+     - 4 MiB
+     - field image, loaded first
+   * - 0x400000
+     - 4 MiB - 64 KB
+     - free
+   * - 0x7F0000
+     - 64 KB
+     - field header: length, CRC-32 and version of the field image
+   * - 0x800000
+     - 4 MiB
+     - golden image
+   * - 0xC00000
+     - 4 MiB
+     - free, except the last 256 bytes
+   * - 0xFFFF00
+     - 256 B
+     - jump command to 0x800000
+
+The upper half (0x800000 to 0xFFFFFF) is protected by the flash's block protection bits, set when
+the card is made with the status register locked, and ``flash_wp_n`` is held low so that the
+protection cannot be changed (assumed flash features). The
+updater follows these rules:
+
+* It never writes or erases an address at or above 0x800000, and a request to do so is refused.
+* It writes a new field image with the first 4 KB sector left erased, so that until the image is
+  complete a reboot fails at address 0 and falls back to the golden image.
+* It reads the written image back from the flash, computes its CRC-32 and compares it with the
+  CRC-32 in the field header. Only if they match does it write the first sector, which makes the
+  image bootable.
+* It reboots the card by pulling ``program_n`` low, and refuses to do so while the engine is busy.
+
+The fallback covers a field image that does not load. A field image that loads but does not work
+is not caught, so a release tests the field image's Ethernet and register path before it ships.
+
+Field upgrade
+-------------
+
+The membership test must fit in one DP16KD and at most 220 more LUTs per parser, and the engine's
+target stays 240 M rows/s with the clocks frozen. One DP16KD holds 18,432 bits, 72 for each of 256
+keys, and reads at most 36 bits a cycle, as 512 by 36 or as two ports of 18 bits. An exact test
+keeps, in the slot that a bijective seeded hash of the key selects, the hash bits not used as the
+index and a valid bit, so a probe of one slot in 512 reads W - 9 + 1 bits for a W-bit key. The
+layouts differ in how many slots a row must probe:
+
+* One probe needs a collision-free placement of the 256 keys. A plain seeded index gives none (the
+  chance that 256 keys miss each other in 512 slots is about e^-78), so the index must be
+  corrected by a small displacement table that the host computes, held in LUTs. Then W - 8 <= 36,
+  and a key of up to 44 bits is tested in one read.
+* A two-choice layout puts one 512 by 18 half on each port and reads both candidates in one cycle,
+  with no displacement table. A slot holds W - 8 <= 18 bits, so a key of up to 26 bits is tested
+  in one read. Its 256 keys on 1,024 slots form the lane's graph at 256 groups, which has no
+  excess in practice (0.003 % at 400 groups).
+* A 64-bit key needs 56 bits a probe, at least two reads a row, so a parser tests at most 37.5 M
+  rows/s. That keeps the link's full rate for rows of 16 B and wider (31.0 M rows/s), but at 8 B
+  rows (62.1 M/s) and 12 B rows (41.3 M/s) the parser falls to 37.5 M rows/s, and at 8 B the
+  engine to 150 M rows/s.
+
+The upgrade's own design review settles the width.
+
+Figures that contradict each other
+----------------------------------
+
+Where two figures disagree we keep the external one and record the arithmetic here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Kept
+     - Arithmetic
+   * - 1,024 groups per lane (requirement) against full rate to about 500 (first estimate)
+     - 1,024 entries per lane
+     - Full rate to about 560 groups per lane for 95 % of seeds and about 600 on average (Resident
+       capacity). 1,024 dense keys at full rate in direct mode only.
+   * - 64-bit keys (descriptor) against a one-read membership test in one DP16KD (field upgrade)
+     - one DP16KD, 220 LUTs, 240 M rows/s
+     - 56 bits a probe for 64 bits against 36 a read, so 37.5 M rows/s per parser. Keys of up to
+       44 bits (with a displacement table) or 26 bits (two-choice) fit one read (Field upgrade).
+   * - At least 113 rows between overflow evictions (first estimate)
+     - 2.2 M/s of spill, 62.1 M rows/s
+     - 113.5 rounds up to 114, so the bound is floor((2^71 - 1) / 114) = 2^64.17.
+   * - Hot group at full rate below about 2^64 (first estimate) against the drain rate
+     - 2.2 M/s of spill, 1.4 M/s of drain
+     - The bound holds while the log absorbs the excess (1.76 s at 2^64 on four links). After
+       that the drain limits it to 2^63.61.
+   * - Full rate to about 500 groups (first estimate) against the drain
+     - 1.4 M/s of drain
+     - Once the log is full, 800 groups per lane give 24 M rows/s (drain) rather than 36 M rows/s
+       (spill).
+
+Model checking
+--------------
+
+Two Murphi models are run by ``make model`` with Rumur, each compiled with ``-O2 -mcx16`` and cut
+off after five minutes. Their results, state counts and any counterexample are recorded in runs/,
+and each counterexample becomes a top-level case (``murphi_drain_<n>``, ``murphi_lane_<n>``).
+
+**Drain protocol** (model/murphi/drain.m). Two links, each writing two eviction or flush records
+and an ``END`` record, share a log of three slots. Frames hold two records, which is the smallest
+size at which a full frame, a short frame and a resend from inside a frame all occur. The network
+holds two drain frames and two acknowledgements at once and may lose, repeat or delay either. A
+link may abort at any point. The host accepts records in sequence and acknowledges every frame.
+The model checks that A <= S <= H <= W, that the log holds every unacknowledged record and frees
+only records the host holds, that the host and the network hold only records that were sent, that
+a link is ``DONE`` only after the host holds all its records, and that the scan cannot deadlock.
+It leaves out the real sizes (18 records a frame, 838,860 slots), the timers (a short frame may
+go whenever fewer than a full frame's records wait, and a resend whenever A < H), the register
+frames, domain resets and the contents of a record.
+
+**Lane pipeline** (model/murphi/lane.m). The model steps the pipeline cycle by cycle, with every
+stage register, both banks, the replacement bit, the victim buffer, the admission rule and exactly
+the forwarding stated above. Each bank has two entries and there are three keys, so that every
+candidate pair collides with another key's under some mapping. Every seeded and direct mapping is
+explored. One SUM slot of 2 bits stands for a 72-bit slot scaled by 2^70, so overflow eviction
+happens as at full width. The victim buffer is cut from 8 to 5 records (and 2), keeping the
+admission rule. A scan has four updates, then the flush and ``END``. START follows a finished scan,
+and an abort may come at any cycle. The model checks that no key is live in two places (ownership), that for every key
+the records and the resident entry add up to exactly its contributions (data), and that every scan
+completes. It leaves out the hash, the six slots and the COUNT, MIN and MAX operators, the 72-bit
+width, the eviction FIFO and SDRAM (the victim buffer drains nondeterministically) and the clock
+crossings.

@@ -1,0 +1,1 @@
+LOCATE COMP "link0_clk" SITE "C4";  # plain C/D pair

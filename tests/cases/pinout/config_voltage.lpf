@@ -1,0 +1,1 @@
+SYSCONFIG CONFIG_IOVOLTAGE=2.5;

@@ -1,0 +1,1 @@
+LOCATE COMP "led[1]" SITE "AB24";  # ball of led[0]

@@ -1,0 +1,1 @@
+LOCATE COMP "flash_mosi" SITE "AD1";  # D4/MOSI2

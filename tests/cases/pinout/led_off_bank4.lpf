@@ -1,0 +1,1 @@
+LOCATE COMP "led[3]" SITE "D8";  # bank 0

@@ -1,0 +1,1 @@
+LOCATE COMP "link2_ready" SITE "R23";  # bank 3

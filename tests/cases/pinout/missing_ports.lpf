@@ -1,0 +1,1 @@
+LOCATE COMP "osc_clk" SITE "W2";

@@ -1,0 +1,1 @@
+IOBUF PORT "link2_data[0]" DIFFRESISTOR=OFF;

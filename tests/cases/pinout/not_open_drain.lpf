@@ -1,0 +1,1 @@
+IOBUF PORT "program_n" OPENDRAIN=OFF;

@@ -1,0 +1,1 @@
+LOCATE COMP "sdram_we_n" SITE "AD26";  # bank 4

@@ -1,0 +1,1 @@
+LOCATE COMP "link4_clk" SITE "C4";
