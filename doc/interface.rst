@@ -280,7 +280,10 @@ when bit i of ``truth_table`` is set. The comparison is signed when the field is
      - [15:0]
      - ``truth_table``; 0xFFFF passes every row
 
-``compare`` codes: 0 EQ, 1 NE, 2 LT, 3 LE, 4 GT, 5 GE. Codes 6 and 7 are refused at START.
+``compare`` codes: 0 EQ, 1 NE, 2 LT, 3 LE, 4 GT, 5 GE. Codes 6 and 7 are refused at START. All
+four comparisons are always made, and an unused field is all zero (byte 0, one byte, EQ 0), so
+the truth table must give the same result for both values of an unused comparison's bit. With
+one predicate in f0, for example, the table is 0xAAAA.
 
 Multiply stages
 ~~~~~~~~~~~~~~~
@@ -395,7 +398,7 @@ seed is applied.
    x = x + (x << 31)
 
 A key has one candidate entry in each bank. In direct mode the only candidate is bank ``key[0]``,
-index ``key[9:1]``.
+index ``key[9:1]``, and the replacement bit is neither used nor changed.
 
 Replacement
 ~~~~~~~~~~~
@@ -442,7 +445,8 @@ unchanged.
      - zero
 
 ``reason`` codes: 0 ``EVICT``, 1 ``OVERFLOW``, 2 ``FLUSH``, 3 ``END``. After a link's end-of-scan
-page the lane flushes every valid entry, then writes one ``END`` record whose key, values and flags
+page the lane flushes every valid entry, index 0 to 511 and bank 0 before bank 1 at each index,
+then writes one ``END`` record whose key, values and flags
 are zero. ``record_sequence`` counts every record written to the log, across links, from zero after
 power-up and modulo 2^32. An aborted link writes no ``END`` record.
 
