@@ -27,7 +27,7 @@ model: $(foreach m,$(MURPHI_MODELS),$(BUILD)/murphi/$(m).result)
 
 $(BUILD)/murphi/%.result: model/murphi/%.m
 	mkdir -p $(BUILD)/murphi
-	rumur --output $(BUILD)/murphi/$*.c $<
+	rumur --deadlock-detection stuck --output $(BUILD)/murphi/$*.c $<
 	gcc $(RUMUR_CFLAGS) -o $(BUILD)/murphi/$* $(BUILD)/murphi/$*.c -lpthread
 	timeout 300 $(BUILD)/murphi/$* > $(BUILD)/murphi/$*.log 2>&1; \
 	  status=$$?; tail -5 $(BUILD)/murphi/$*.log; \

@@ -646,6 +646,8 @@ the log.
 * A frame is sent whenever W - S is at least 18, with the 18 records from S.
 * A short frame with the W - S records from S is sent once W - S is between 1 and 17 and no record
   has been written for ``DRAIN_IDLE`` cycles.
+* An acknowledgement is taken only from the drain destination's IPv4 address and UDP port, and
+  only between frames, never while a frame is being read from the log.
 * An acknowledgement with A < ``next_record`` <= H sets A to ``next_record`` and raises S to A if S
   is below it. Any other acknowledgement, repeated, late or ahead of H, is counted and ignored.
 * When A < H and A has not moved for ``DRAIN_TIMEOUT`` cycles, S returns to A and sending resumes
@@ -658,7 +660,14 @@ A link's ``DRAINING`` state ends in ``DONE`` when A passes its ``END`` record. A
 ``record_sequence`` is used twice. After a ``DOMAIN_RESET`` abort the host takes its next expected
 record from ``LOG_ACKED``. The host accepts
 records in sequence: a frame whose ``first_record`` is above the host's next expected record is
-dropped, and records below it are duplicates. Sorting by ``record_sequence`` is never needed.
+dropped, and records below it are duplicates. Sorting by ``record_sequence`` is never needed. The
+host acknowledges every drain frame it receives, dropped and duplicate ones too, with its next
+expected record.
+
+A link's records are complete at the host when the host accepts that link's ``END`` record. The
+scan is over when ``STATUS.busy`` reads 0, and ``LINK_STATUS`` then gives each link's outcome. The
+``link_done`` and ``link_aborted`` bits of a drain frame are a hint only, because after the last
+acknowledgement no further frame need be sent to carry them.
 
 Outcomes of requests that meet
 ------------------------------
