@@ -239,3 +239,21 @@ checking with ``make model``. No run has been recorded in runs/ yet.
        alignment is lost only after four bad idle pairs in a row.
      - ``foreign_scan_pages`` (page between scans)
      - planned top-level case
+   * - DR-24
+     - Both links end cleanly, and the host acknowledges the frame that holds both ``END``
+       records. Both links go ``DONE``, no further frame is sent, and a host that waits for the
+       ``link_done`` bit of a frame header waits for ever. Found by the drain model.
+     - serious
+     - A link's records are complete when the host accepts its ``END`` record, and the scan ends
+       when ``STATUS.busy`` reads 0. The header bits are a hint only.
+     - drain model (variant run recorded in runs/); ``murphi_drain_1``, ``murphi_drain_2``
+     - model run recorded, top-level cases planned
+   * - DR-25
+     - An acknowledgement from another source carries ``next_record`` 1 while H is 0. Record 0 is
+       then sent, H becomes 1, the stray acknowledgement arrives inside (A, H] and frees a record
+       that the host does not hold. Found by the drain model.
+     - serious
+     - Acknowledgements are taken only from the drain destination's address and port, and only
+       between frames.
+     - drain model; ``murphi_drain_3``, ``murphi_drain_4``
+     - model run recorded, top-level cases planned

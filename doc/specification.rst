@@ -1339,31 +1339,68 @@ Where two figures disagree we keep the external one and record the arithmetic he
 Model checking
 --------------
 
-Two Murphi models are run by ``make model`` with Rumur, each compiled with ``-O2 -mcx16`` and cut
-off after five minutes. Their results, state counts and any counterexample are recorded in runs/,
-and each counterexample becomes a top-level case (``murphi_drain_<n>``, ``murphi_lane_<n>``).
+Two Murphi models are run by ``make model`` with Rumur (``--deadlock-detection stuck``), each
+compiled with ``-O2 -mcx16`` and cut off after five minutes. Their runs are recorded in runs/, and
+each counterexample and each mutation trace is a case in tests/cases/murphi, which the top-level
+testbench runs as ``murphi_drain_<n>`` and ``murphi_lane_<n>``.
 
-**Drain protocol** (model/murphi/drain.m). Two links, each writing two eviction or flush records
-and an ``END`` record, share a log of three slots. Frames hold two records, which is the smallest
-size at which a full frame, a short frame and a resend from inside a frame all occur. The network
-holds two drain frames and two acknowledgements at once and may lose, repeat or delay either. A
-link may abort at any point. The host accepts records in sequence and acknowledges every frame.
-The model checks that A <= S <= H <= W, that the log holds every unacknowledged record and frees
-only records the host holds, that the host and the network hold only records that were sent, that
-a link is ``DONE`` only after the host holds all its records, and that the scan cannot deadlock.
-It leaves out the real sizes (18 records a frame, 838,860 slots), the timers (a short frame may
-go whenever fewer than a full frame's records wait, and a resend whenever A < H), the register
-frames, domain resets and the contents of a record.
+**Drain protocol** (model/murphi/drain.m). Two links, each writing up to two eviction or flush
+records and an ``END`` record, share a log of three slots. Frames hold two records, which is the
+smallest size at which a full frame, a short frame and a resend from inside a frame all occur. The
+network holds two drain frames and two acknowledgements at once and may lose, repeat, reorder or
+delay either. A link may abort at any point. The host accepts records in sequence and acknowledges
+every frame it receives. The model checks that A <= S <= H <= W, that every written record is held
+by the log, the host or both, that the log frees only records the host holds, that the host accepts
+records once and in sequence, that a link is ``DONE`` only after the host holds all its records,
+and that the scan can always finish. It ran clean with 3.0 M states. It leaves out later scans,
+``record_sequence`` wrap-around, the timer lengths, the SDRAM and FIFOs, ``frame_sequence``,
+``NOT_STARTED`` links, domain resets and the register port.
 
-**Lane pipeline** (model/murphi/lane.m). The model steps the pipeline cycle by cycle, with every
-stage register, both banks, the replacement bit, the victim buffer, the admission rule and exactly
-the forwarding stated above. Each bank has two entries and there are three keys, so that every
-candidate pair collides with another key's under some mapping. Every seeded and direct mapping is
-explored. One SUM slot of 2 bits stands for a 72-bit slot scaled by 2^70, so overflow eviction
-happens as at full width. The victim buffer is cut from 8 to 5 records (and 2), keeping the
-admission rule. A scan has four updates, then the flush and ``END``. START follows a finished scan,
-and an abort may come at any cycle. The model checks that no key is live in two places (ownership), that for every key
-the records and the resident entry add up to exactly its contributions (data), and that every scan
-completes. It leaves out the hash, the six slots and the COUNT, MIN and MAX operators, the 72-bit
-width, the eviction FIFO and SDRAM (the victim buffer drains nondeterministically) and the clock
-crossings.
+Two variants found faults in the protocol as first written, and the Interface note now carries
+the fixes:
+
+* A host that waited for ``link_done`` in a frame header deadlocked on a clean scan, because after
+  the last acknowledgement no frame is sent to carry it. A link's records are complete when the
+  host accepts its ``END`` record, and the scan ends when ``STATUS.busy`` reads 0.
+* An acknowledgement from another source, above H when sent, later fell inside (A, H] and freed a
+  record that the host did not hold. Acknowledgements are taken only from the drain destination.
+* An acknowledgement that lands while a frame is read from the log record by record can free a slot
+  that a resend is about to read. This is harmless, because the host drops such records as
+  duplicates, but we take acknowledgements only between frames so that a frame never carries a
+  record other than the one at its position.
+
+**Lane pipeline** (model/murphi/lane.m). One rule is one ``core_clk`` cycle. The model has every
+stage register, both banks of two entries, three keys, the replacement bit, the victim buffer and
+its admission rule, the flush walk, the ``END`` record, the clear and the abort, with exactly the
+forwarding stated above. The candidate mapping is chosen at start, seeded or direct. One SUM slot
+of 2 bits stands for a 72-bit slot scaled by 2^70, so overflow eviction happens as at full width.
+The victim buffer holds 2 or 5 records instead of 8, because 5 is the smallest that admits at full
+rate and 2 is needed for the admission rule to refuse within four updates. A scan has at most four
+updates. A DP16KD read in the same cycle as a write to that address returns the old data in the
+model, and a variant in which it returns unknown data also passes, so the lane does not depend on
+that behaviour. The model checks ownership (a key valid at most once, with the pending writes laid
+over the RAM), data (table value, victims and drained records add up to every key's contributions,
+and to zero remainder once ``END`` drains), order (records of one key drain in update order), that
+a hit finds the key's previous update, that a victim push never finds the buffer full, and that a
+scan can always finish. It ran clean with 2.0 M states. It leaves out the hash, the COUNT, MIN and
+MAX slots, marks and flags, the record format, the eviction FIFO's pace, the flush walk's own RAM
+timing, and aborts after the first scan.
+
+Writing the lane model settled these rules, which the RTL follows:
+
+* Admission is decided for the update entering S1 at the next edge. It counts the updates in S1 to
+  S4 and the free victim-buffer entries at the start of the cycle, with no credit for a record
+  drained in the same cycle.
+* The replacement bit toggles in S2 when an eviction is decided. A fill, a hit or an overflow leaves
+  it alone.
+* In direct mode both banks are read at ``key[9:1]``, only bank ``key[0]`` is a candidate, and a
+  miss on a valid entry evicts it.
+* The flush starts once S1 to S4 are empty, whatever S5 holds, and walks the indices upwards, bank
+  0 before bank 1, one record a cycle while the victim buffer has room. ``END`` follows.
+* No update is admitted in a cycle in which the clear still writes. An abort empties the pipeline
+  and the victim buffer at once and starts the clear.
+
+Nine of ten planted faults in copies of the lane model fail a check, among them dropping the S5
+write-behind, forwarding on key, dropping the S4-to-S3 select and admission without its margin.
+The tenth, filling bank 0 before comparing bank 1, behaves as the design because no entry turns
+invalid during a scan.

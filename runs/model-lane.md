@@ -136,3 +136,9 @@ depend on the DP16KD's read-during-write behaviour.
   to back. A record held while four updates are in flight would take 6 updates, which is not run.
 - The mutation copies and the read-during-write variant live in the build folder and are not part of
   `make model`.
+
+## `make model`
+
+`make model` on commit bd1583c ran both models back to back while other jobs loaded the machine:
+drain 3,039,386 states in 126 s, lane 2,049,858 states in 125 s, both
+"No error found", make exit 0 after 4 min 33 s in all.
