@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -47,6 +48,14 @@ PORTS = port_table()
 LINK_PORT = re.compile(r"link(\d)_(clk|data|ready)(\[\d+\])?$")
 TOP_EDGE_PORTS = {bit for name, width in TOP_EDGE for bit in bits(name, width)}
 BANK_4_PORTS = {bit for name, width in BANK_4 for bit in bits(name, width)}
+
+# CLOCK PLAN
+INPUT_CLOCK_MHZ = {"osc_clk": 50.0, "link0_clk": 250.0, "link1_clk": 250.0, "link2_clk": 250.0,
+                   "link3_clk": 250.0, "rgmii_rxc": 125.0}
+
+# Digest of every port's ball and I/O standard, taken when the pinout froze. A moved ball or a
+# changed standard fails here even when it breaks no bank rule.
+FROZEN_PINOUT = "a22f7762395c4e045164003fa8dcdc24d10566a4e359e5c6df876d6d2eb33372"
 
 # ELECTRICAL RULES
 STANDARD_VCCIO = {"LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVDS": 2.5}
@@ -317,7 +326,27 @@ def check(balls, constraints, plan):
     if configured is not None and configured != str(BANK_VCCIO[8]):
         fail("vccio", f"SYSCONFIG CONFIG_IOVOLTAGE={configured}, bank 8 runs at {BANK_VCCIO[8]} V")
 
+    # input clocks
+    for port, wanted in INPUT_CLOCK_MHZ.items():
+        given = constraints.frequency.get(port)
+        if given is None:
+            fail("clocks", f"{port} has no FREQUENCY, the clock plan gives {wanted:g} MHz")
+        elif abs(given - wanted) > 1e-6:
+            fail("clocks", f"{port} is constrained to {given:g} MHz, the clock plan gives {wanted:g} MHz")
+
+    # frozen pinout
+    if pinout_digest(constraints) != FROZEN_PINOUT:
+        fail("frozen", "ball or I/O standard differs from the frozen pinout")
+
     return found
+
+
+def pinout_digest(constraints):
+    lines = []
+    for port in sorted(PORTS):
+        site = constraints.sites.get(port, ("-", None))[0]
+        lines.append(f"{port} {site} {constraints.iobuf.get(port, {}).get('IO_TYPE', '-')}")
+    return hashlib.sha256("\n".join(lines).encode()).hexdigest()
 
 
 def main(argv=None):

@@ -35,6 +35,8 @@ BAD = {
     "unknown_ball": (1, "ball: led[2] is on Z99, which is not a ball of LFE5U-85F CABGA554"),
     "stray_port": (1, "ports: link4_clk"),
     "missing_ports": (1, "ports: link0_clk has no ball"),
+    "link_clock_frequency": (1, "clocks: link2_clk is constrained to 125 MHz, the clock plan gives 250 MHz"),
+    "moved_ball": (1, "frozen: ball or I/O standard differs from the frozen pinout"),
     "parse_no_site": (2, "parse_no_site.lpf:1: expected LOCATE COMP <port> SITE <ball>"),
     "parse_unclosed": (2, "parse_unclosed.lpf:1: command not closed by ';'"),
     "parse_unknown_key": (2, "parse_unknown_key.lpf:1: unknown key 'IO_STANDARD'"),

@@ -1,0 +1,1 @@
+FREQUENCY PORT "link2_clk" 125 MHZ;
