@@ -1,0 +1,147 @@
+// Dual-clock FIFO with Gray pointers that shows the reader whole committed frames only.
+module eth_frame_fifo #(
+  parameter int WIDTH = 32,
+  parameter int ADDRESS_WIDTH = 9,    // depth is 2**ADDRESS_WIDTH
+  parameter int STAGES = 2
+) (
+  input  logic                   write_clk,
+  input  logic                   write_reset,
+  input  logic                   write_valid,
+  input  logic                   write_first,     // with write_valid, opens a frame
+  input  logic [WIDTH-1:0]       write_data,
+  input  logic                   write_commit,    // publishes the open frame
+  input  logic                   write_discard,   // drops the open frame
+  output logic [ADDRESS_WIDTH:0] write_room,      // free words, a cycle late
+
+  input  logic                   read_clk,
+  input  logic                   read_reset,
+  output logic                   read_valid,
+  input  logic                   read_ready,
+  output logic [WIDTH-1:0]       read_data
+);
+
+  localparam int P = ADDRESS_WIDTH + 1;
+  localparam logic [P-1:0] DEPTH = P'(2**ADDRESS_WIDTH);
+
+  function automatic logic [P-1:0] to_gray(input logic [P-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [P-1:0] from_gray(input logic [P-1:0] value);
+    logic [P-1:0] binary;
+    binary[P-1] = value[P-1];
+    for (int i = P - 2; i >= 0; i--) binary[i] = binary[i+1] ^ value[i];
+    return binary;
+  endfunction
+
+  logic [WIDTH-1:0] memory [2**ADDRESS_WIDTH];
+
+  logic [P-1:0] write_pointer;    // next word of the open frame
+  logic [P-1:0] frame_base;       // first word after the last committed frame
+  logic [P-1:0] base_gray;
+  logic [P-1:0] read_gray_seen;
+  logic [P-1:0] read_pointer_seen;
+  logic         room_ok;          // at least one word free this cycle
+  logic         accepting;        // a frame is open and has not overflowed
+  logic         store;
+  logic [P-1:0] store_address;
+
+  logic [P-1:0]     read_pointer;
+  logic [P-1:0]     read_gray;
+  logic [P-1:0]     base_gray_seen;
+  logic             empty;
+  logic             fetch;
+  logic             move;
+  logic             ram_valid;
+  logic [WIDTH-1:0] ram_data;
+
+  // WRITE SIDE
+  sync_bit #(.WIDTH(P), .STAGES(STAGES)) read_pointer_sync (
+    .clk(write_clk), .reset(write_reset), .d(read_gray), .q(read_gray_seen)
+  );
+
+  // The room is registered and so lags one write behind, which is why a
+  // store needs two free words in it. The last word of the RAM stays unused.
+  always_ff @(posedge write_clk or posedge write_reset) begin
+    if (write_reset) begin
+      read_pointer_seen <= '0;
+      write_room        <= DEPTH;
+    end else begin
+      read_pointer_seen <= from_gray(read_gray_seen);
+      write_room        <= DEPTH - (write_pointer - read_pointer_seen);
+    end
+  end
+
+  assign room_ok = |write_room[ADDRESS_WIDTH:1];
+
+  // A frame that runs out of room stops accepting and is dropped at its
+  // commit, because the writer is a line that cannot be paused.
+  assign store         = write_valid && (write_first || accepting) && room_ok;
+  assign store_address = write_first ? frame_base : write_pointer;
+
+  always_ff @(posedge write_clk) begin
+    if (store) memory[store_address[ADDRESS_WIDTH-1:0]] <= write_data;
+  end
+
+  always_ff @(posedge write_clk or posedge write_reset) begin
+    if (write_reset) begin
+      write_pointer <= '0;
+      frame_base    <= '0;
+      base_gray     <= '0;
+      accepting     <= 1'b0;
+    end else if (write_commit) begin
+      if (accepting) begin
+        frame_base <= write_pointer;
+        base_gray  <= to_gray(write_pointer);
+      end else begin
+        write_pointer <= frame_base;
+      end
+      accepting <= 1'b0;
+    end else if (write_discard) begin
+      write_pointer <= frame_base;
+      accepting     <= 1'b0;
+    end else if (write_valid) begin
+      accepting     <= store;
+      write_pointer <= store_address + P'(store);
+    end
+  end
+
+  // READ SIDE
+  // The block RAM output goes through one fabric register before it is
+  // used, because its clock-to-output time alone fills most of a cycle.
+  sync_bit #(.WIDTH(P), .STAGES(STAGES)) base_pointer_sync (
+    .clk(read_clk), .reset(read_reset), .d(base_gray), .q(base_gray_seen)
+  );
+
+  assign empty = read_gray == base_gray_seen;
+  assign move  = ram_valid && (!read_valid || read_ready);
+  assign fetch = !empty && (!ram_valid || move);
+
+  always_ff @(posedge read_clk) begin
+    if (fetch) ram_data <= memory[read_pointer[ADDRESS_WIDTH-1:0]];
+  end
+
+  always_ff @(posedge read_clk or posedge read_reset) begin
+    if (read_reset) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+      ram_valid    <= 1'b0;
+      read_valid   <= 1'b0;
+      read_data    <= '0;
+    end else begin
+      if (fetch) begin
+        read_pointer <= read_pointer + 1'b1;
+        read_gray    <= to_gray(read_pointer + 1'b1);
+      end
+      if (fetch)     ram_valid <= 1'b1;
+      else if (move) ram_valid <= 1'b0;
+      if (move) begin
+        read_data  <= ram_data;
+        read_valid <= 1'b1;
+      end else if (read_ready) begin
+        read_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule

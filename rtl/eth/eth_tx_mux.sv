@@ -1,0 +1,462 @@
+// Transmit arbiter and header builder for ARP replies, register replies and drain frames.
+module eth_tx_mux
+  import eth_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  output logic        idle,                // settings may change only while this is high
+
+  // SETTINGS (quasi-static)
+  input  logic        configured,
+  input  logic [47:0] card_mac,
+  input  logic [31:0] card_ip,
+  input  logic [15:0] register_port,
+  input  logic [15:0] drain_port,
+  input  logic        drain_dest_valid,
+  input  logic [47:0] drain_dest_mac,
+  input  logic [31:0] drain_dest_ip,
+  input  logic [15:0] drain_dest_port,
+
+  // ARP REPLIES
+  input  logic        arp_valid,
+  input  logic [47:0] arp_mac,             // held until the next arp_valid
+  input  logic [31:0] arp_ip,
+
+  // REGISTER REPLIES
+  input  logic        reply_reset,         // reply FIFO read side
+  input  logic        reply_valid,
+  output logic        reply_ready,
+  input  logic [31:0] reply_data,
+
+  // DRAIN FRAMES
+  input  logic        drain_tx_valid,
+  output logic        drain_tx_ready,
+  input  logic [7:0]  drain_tx_data,
+  input  logic        drain_tx_last,
+  input  logic [15:0] drain_tx_length,
+
+  // TO THE MAC
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [7:0]  out_data,
+  output logic        out_last,
+  output logic        out_error
+);
+
+  localparam int UDP_HEADER = 42;
+  localparam int REPLY_HEADER = 54;    // with the 12-byte register header
+
+  typedef enum logic [2:0] {IDLE, REPLY_LOAD, HEADER, REPLY_PAYLOAD, DRAIN_PAYLOAD, DRAIN_DROP} state_t;
+  typedef enum logic [1:0] {KIND_ARP, KIND_REPLY, KIND_DRAIN} kind_t;
+  typedef enum logic [3:0] {
+    FIELD_CONSTANT, FIELD_DEST_MAC, FIELD_SOURCE_MAC, FIELD_IP_LENGTH, FIELD_CHECKSUM, FIELD_SOURCE_IP,
+    FIELD_DEST_IP, FIELD_SOURCE_PORT, FIELD_DEST_PORT, FIELD_UDP_LENGTH, FIELD_SEQUENCE, FIELD_COUNT
+  } field_t;
+
+  typedef struct packed {
+    field_t     field;
+    logic [2:0] position;    // byte of the field, most significant first
+    logic [7:0] constant;
+  } slot_t;
+
+  typedef slot_t [127:0] layout_t;    // UDP layout in 0 to 63, ARP in 64 to 127
+
+  state_t      state;
+  kind_t       kind;
+  logic        advance;
+  logic [5:0]  index;        // header byte held in header_next
+  logic [5:0]  lookahead;    // index + 3, the next byte to look up
+  slot_t       slot;         // layout of byte index + 2
+  field_t      picked_field; // field of byte index + 1, whose field bytes are in picked
+  logic [7:0]  picked_constant;
+  logic [1:0]  primed;       // stages filled, 2 once header_next holds byte index
+  logic [7:0]  header_next;
+  logic [5:0]  header_last;
+  logic [2:0]  load_index;
+  logic [1:0]  byte_select;
+  logic [6:0]  words_left;        // operation words still to send
+  logic [6:0]  words_to_fetch;    // operation words still in the FIFO
+  logic [31:0] current_word;
+  logic [31:0] next_word;
+  logic        next_loaded;
+  logic        fetching;          // asks the FIFO for the next operation word
+  logic        reply_broken;
+  logic        reply_lost;
+  logic        arp_pending;
+
+  // FRAME FIELDS
+  logic [47:0] destination_mac;
+  logic [31:0] destination_ip;
+  logic [15:0] destination_port;
+  logic [15:0] source_port;
+  logic [15:0] payload_length;    // UDP payload bytes
+  logic [15:0] ip_length;
+  logic [15:0] udp_length;
+  logic [31:0] reply_sequence;
+  logic [5:0]  reply_count;
+  logic [3:0]  checksum_step;     // six words a cycle behind the select, then two carry folds
+  logic [16:0] checksum_sum;
+  logic [15:0] checksum_word;
+  logic [15:0] checksum_held;
+  logic [15:0] checksum;
+  logic [7:0]  header_byte;
+
+  assign idle    = state == IDLE;
+  assign advance = !out_valid || out_ready;
+
+  always_ff @(posedge clk or posedge reply_reset) begin
+    if (reply_reset) reply_lost <= 1'b1;
+    else             reply_lost <= 1'b0;
+  end
+
+  // Operation words are fetched one ahead into next_word, and the fetch
+  // request is a register, so the FIFO read never waits on the MAC's ready.
+  assign reply_ready = !reply_lost && (state == REPLY_LOAD || fetching);
+
+  assign drain_tx_ready = (state == DRAIN_PAYLOAD && advance) || state == DRAIN_DROP;
+
+  // HEADER LAYOUT
+  // Each header byte is a constant or one byte of a field register. The
+  // layout is looked up two bytes ahead and every field's byte one ahead,
+  // so only a field select sits in front of header_next.
+  function automatic slot_t slot_of(input logic arp, input logic [5:0] i);
+    slot_t s;
+    s = '{FIELD_CONSTANT, 3'd0, 8'h00};
+    if (i < 6'd6)        s = '{FIELD_DEST_MAC, 3'(i), 8'h00};
+    else if (i < 6'd12)  s = '{FIELD_SOURCE_MAC, 3'(i - 6'd6), 8'h00};
+    else if (arp) begin
+      case (i)
+        6'd12: s.constant = 8'h08;
+        6'd13: s.constant = 8'h06;
+        6'd15: s.constant = 8'h01;
+        6'd16: s.constant = 8'h08;
+        6'd18: s.constant = 8'h06;
+        6'd19: s.constant = 8'h04;
+        6'd21: s.constant = 8'h02;
+        default: ;
+      endcase
+      if (i >= 6'd22 && i < 6'd28)      s = '{FIELD_SOURCE_MAC, 3'(i - 6'd22), 8'h00};
+      else if (i >= 6'd28 && i < 6'd32) s = '{FIELD_SOURCE_IP, 3'(i - 6'd28), 8'h00};
+      else if (i >= 6'd32 && i < 6'd38) s = '{FIELD_DEST_MAC, 3'(i - 6'd32), 8'h00};
+      else if (i >= 6'd38 && i < 6'd42) s = '{FIELD_DEST_IP, 3'(i - 6'd38), 8'h00};
+    end else begin
+      case (i)
+        6'd12: s.constant = 8'h08;
+        6'd14: s.constant = 8'h45;
+        6'd20: s.constant = 8'h40;                 // don't fragment, identification 0
+        6'd22: s.constant = 8'h40;                 // time to live 64
+        6'd23: s.constant = PROTOCOL_UDP;
+        6'd42: s.constant = FRAME_MAGIC[7:0];
+        6'd43: s.constant = FRAME_MAGIC[15:8];
+        6'd44: s.constant = FRAME_VERSION;
+        6'd45: s.constant = TYPE_REPLY;
+        default: ;
+      endcase
+      case (i)
+        6'd16, 6'd17: s = '{FIELD_IP_LENGTH, 3'(i - 6'd16), 8'h00};
+        6'd24, 6'd25: s = '{FIELD_CHECKSUM, 3'(i - 6'd24), 8'h00};
+        6'd34, 6'd35: s = '{FIELD_SOURCE_PORT, 3'(i - 6'd34), 8'h00};
+        6'd36, 6'd37: s = '{FIELD_DEST_PORT, 3'(i - 6'd36), 8'h00};
+        6'd38, 6'd39: s = '{FIELD_UDP_LENGTH, 3'(i - 6'd38), 8'h00};
+        6'd46, 6'd47, 6'd48, 6'd49: s = '{FIELD_SEQUENCE, 3'(6'd49 - i), 8'h00};   // little-endian
+        6'd50: s = '{FIELD_COUNT, 3'd0, 8'h00};
+        default: ;
+      endcase
+      if (i >= 6'd26 && i < 6'd30)      s = '{FIELD_SOURCE_IP, 3'(i - 6'd26), 8'h00};
+      else if (i >= 6'd30 && i < 6'd34) s = '{FIELD_DEST_IP, 3'(i - 6'd30), 8'h00};
+    end
+    return s;
+  endfunction
+
+  function automatic layout_t build_layout();
+    layout_t table_out;
+    for (int i = 0; i < 128; i++) table_out[i] = slot_of(i >= 64, 6'(i));
+    return table_out;
+  endfunction
+
+  localparam layout_t LAYOUT = build_layout();
+
+  // Indexed arrays rather than case statements, so that synthesis builds
+  // mux trees instead of wide one-hot selects.
+  logic [7:0] field_byte [16];
+  logic [7:0] picked [16];
+  logic [7:0] destination_mac_bytes [8];
+  logic [7:0] source_mac_bytes [8];
+  logic [7:0] sequence_bytes [4];
+  logic [7:0] source_ip_bytes [4];
+  logic [7:0] destination_ip_bytes [4];
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      destination_mac_bytes[i] = destination_mac[8*(5 - i) +: 8];
+      source_mac_bytes[i]      = card_mac[8*(5 - i) +: 8];
+    end
+    for (int i = 6; i < 8; i++) begin
+      destination_mac_bytes[i] = 8'h00;
+      source_mac_bytes[i]      = 8'h00;
+    end
+    for (int i = 0; i < 4; i++) begin
+      sequence_bytes[i]       = reply_sequence[8*(3 - i) +: 8];
+      source_ip_bytes[i]      = card_ip[8*(3 - i) +: 8];
+      destination_ip_bytes[i] = destination_ip[8*(3 - i) +: 8];
+    end
+
+    for (int i = 0; i < 16; i++) field_byte[i] = 8'h00;
+    field_byte[FIELD_DEST_MAC]    = destination_mac_bytes[slot.position];
+    field_byte[FIELD_SOURCE_MAC]  = source_mac_bytes[slot.position];
+    field_byte[FIELD_IP_LENGTH]   = slot.position[0] ? ip_length[7:0] : ip_length[15:8];
+    field_byte[FIELD_CHECKSUM]    = slot.position[0] ? checksum[7:0] : checksum[15:8];
+    field_byte[FIELD_SOURCE_IP]   = source_ip_bytes[slot.position[1:0]];
+    field_byte[FIELD_DEST_IP]     = destination_ip_bytes[slot.position[1:0]];
+    field_byte[FIELD_SOURCE_PORT] = slot.position[0] ? source_port[7:0] : source_port[15:8];
+    field_byte[FIELD_DEST_PORT]   = slot.position[0] ? destination_port[7:0] : destination_port[15:8];
+    field_byte[FIELD_UDP_LENGTH]  = slot.position[0] ? udp_length[7:0] : udp_length[15:8];
+    field_byte[FIELD_SEQUENCE]    = sequence_bytes[slot.position[1:0]];
+    field_byte[FIELD_COUNT]       = {2'b00, reply_count};
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == HEADER && (primed != 2'd2 || advance)) begin
+      for (int i = 0; i < 16; i++) picked[i] <= field_byte[i];
+      picked_field    <= slot.field;
+      picked_constant <= slot.constant;
+    end
+  end
+
+  assign header_byte = picked_field == FIELD_CONSTANT ? picked_constant : picked[picked_field];
+
+  // Lengths follow the payload length a cycle later, and the checksum takes
+  // the IPv4 length last.
+  always_ff @(posedge clk) begin
+    ip_length  <= payload_length + 16'd28;
+    udp_length <= payload_length + 16'd8;
+  end
+
+  // IPV4 HEADER CHECKSUM
+  // One word a cycle from the start of the header, done by its tenth cycle
+  // and so long before byte 24 leaves.
+  always_comb begin
+    case (checksum_step)
+      4'd0:    checksum_word = 16'hC511;           // 0x4500 + 0x4000 + 0x4011
+      4'd1:    checksum_word = card_ip[31:16];
+      4'd2:    checksum_word = card_ip[15:0];
+      4'd3:    checksum_word = destination_ip[31:16];
+      4'd4:    checksum_word = destination_ip[15:0];
+      4'd5:    checksum_word = ip_length;
+      default: checksum_word = 16'h0000;
+    endcase
+  end
+
+  // The end-around carry enters as the adder's carry in: {a, 1} + {b, c}
+  // is 2(a + b + c) + 1, so one carry chain does the whole step.
+  logic [16:0] checksum_next;
+  assign checksum_next = 17'(({1'b0, checksum_sum[15:0], 1'b1} + {1'b0, checksum_held, checksum_sum[16]}) >> 1);
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      checksum_step <= '0;
+      checksum_held <= '0;
+      checksum_sum  <= '0;
+      checksum      <= '0;
+    end else if (state != HEADER) begin
+      checksum_step <= '0;
+      checksum_held <= '0;
+      checksum_sum  <= '0;
+    end else if (checksum_step != 4'd9) begin
+      checksum_step <= checksum_step + 1'b1;
+      checksum_held <= checksum_word;
+      checksum_sum  <= checksum_next;
+    end else begin
+      checksum <= ~checksum_sum[15:0];
+    end
+  end
+
+  // ARBITER AND FRAME
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      state            <= IDLE;
+      kind             <= KIND_ARP;
+      index            <= '0;
+      slot             <= '{FIELD_CONSTANT, 3'd0, 8'h00};
+      primed           <= '0;
+      lookahead        <= '0;
+      header_next      <= '0;
+      header_last      <= '0;
+      load_index       <= '0;
+      byte_select      <= '0;
+      words_left       <= '0;
+      words_to_fetch   <= '0;
+      fetching         <= 1'b0;
+      current_word     <= '0;
+      next_word        <= '0;
+      next_loaded      <= 1'b0;
+      reply_broken     <= 1'b0;
+      arp_pending      <= 1'b0;
+      destination_mac  <= '0;
+      destination_ip   <= '0;
+      destination_port <= '0;
+      source_port      <= '0;
+      payload_length   <= '0;
+      reply_sequence   <= '0;
+      reply_count      <= '0;
+      out_valid        <= 1'b0;
+      out_data         <= '0;
+      out_last         <= 1'b0;
+      out_error        <= 1'b0;
+    end else begin
+      if (arp_valid) arp_pending <= 1'b1;
+
+      if (reply_lost && state != IDLE) reply_broken <= 1'b1;
+      fetching <= ((state == HEADER && kind == KIND_REPLY) || state == REPLY_PAYLOAD)
+               && !next_loaded && words_to_fetch != '0 && !reply_broken && !(fetching && reply_valid);
+      if (fetching && reply_valid && !reply_lost) begin
+        next_word      <= reply_data;
+        next_loaded    <= 1'b1;
+        words_to_fetch <= words_to_fetch - 1'b1;
+      end
+
+      if (advance) begin
+        out_valid <= 1'b0;
+        out_last  <= 1'b0;
+        out_error <= 1'b0;
+      end
+
+      case (state)
+        // ARP first, then register replies, then drain frames, chosen only
+        // between frames.
+        IDLE: begin
+          index        <= '0;
+          lookahead    <= 6'd1;
+          primed       <= '0;
+          load_index   <= '0;
+          byte_select  <= '0;
+          reply_broken <= 1'b0;
+          next_loaded  <= 1'b0;
+          if (configured) begin
+            if (arp_pending && !arp_valid) begin
+              arp_pending     <= 1'b0;
+              kind            <= KIND_ARP;
+              slot            <= LAYOUT[64];
+              destination_mac <= arp_mac;
+              destination_ip  <= arp_ip;
+              header_last     <= 6'(UDP_HEADER - 1);
+              state           <= HEADER;
+            end else if (reply_valid) begin
+              kind        <= KIND_REPLY;
+              slot        <= LAYOUT[0];
+              source_port <= register_port;
+              header_last <= 6'(REPLY_HEADER - 1);
+              state       <= REPLY_LOAD;
+            end else if (drain_tx_valid && !drain_dest_valid) begin
+              state <= DRAIN_DROP;
+            end else if (drain_tx_valid) begin
+              kind             <= KIND_DRAIN;
+              slot             <= LAYOUT[0];
+              source_port      <= drain_port;
+              destination_mac  <= drain_dest_mac;
+              destination_ip   <= drain_dest_ip;
+              destination_port <= drain_dest_port;
+              payload_length   <= drain_tx_length;
+              header_last      <= 6'(UDP_HEADER - 1);
+              state            <= HEADER;
+            end
+          end
+        end
+
+        // REGISTER REPLY ADDRESSES
+        REPLY_LOAD: begin
+          if (reply_lost) begin
+            state <= IDLE;
+          end else if (reply_valid) begin
+            load_index <= load_index + 1'b1;
+            case (load_index)
+              3'd0: destination_mac[31:0] <= reply_data;
+              3'd1: {destination_port, destination_mac[47:32]} <= reply_data;
+              3'd2: destination_ip <= reply_data;
+              3'd3: reply_sequence <= reply_data;
+              default: begin
+                reply_count    <= reply_data[5:0];
+                words_left     <= {reply_data[5:0], 1'b0};
+                words_to_fetch <= {reply_data[5:0], 1'b0};
+                payload_length <= 16'd12 + {7'd0, reply_data[5:0], 3'd0};
+                state          <= HEADER;
+              end
+            endcase
+          end
+        end
+
+        // GENERATED HEADER
+        HEADER: begin
+          if (primed != 2'd2) begin
+            primed      <= primed + 1'b1;
+            lookahead   <= lookahead + 1'b1;
+            header_next <= header_byte;
+            slot        <= LAYOUT[{kind == KIND_ARP, lookahead}];
+          end else if (advance) begin
+            out_valid   <= 1'b1;
+            out_data    <= header_next;
+            index       <= index + 1'b1;
+            lookahead   <= lookahead + 1'b1;
+            header_next <= header_byte;
+            slot        <= LAYOUT[{kind == KIND_ARP, lookahead}];
+            if (index == header_last) begin
+              case (kind)
+                KIND_ARP:   begin out_last <= 1'b1; state <= IDLE; end
+                KIND_REPLY: begin
+                  current_word <= next_word;
+                  next_loaded  <= 1'b0;
+                  state        <= REPLY_PAYLOAD;
+                end
+                default:    state <= DRAIN_PAYLOAD;
+              endcase
+            end
+          end
+        end
+
+        // REPLY OPERATIONS
+        // A reply FIFO reset in mid-frame leaves the frame to be finished
+        // with spoiled bytes, and no word of a later reply is taken for it.
+        // A word that is late for its turn spoils the frame the same way.
+        REPLY_PAYLOAD: begin
+          if (advance) begin
+            out_valid   <= 1'b1;
+            out_data    <= current_word[8*byte_select +: 8];
+            out_error   <= reply_broken;
+            byte_select <= byte_select + 1'b1;
+            if (byte_select == 2'd3) begin
+              words_left   <= words_left - 1'b1;
+              current_word <= next_word;
+              next_loaded  <= 1'b0;
+              if (words_left == 7'd1) begin
+                out_last <= 1'b1;
+                state    <= IDLE;
+              end else if (!next_loaded) begin
+                reply_broken <= 1'b1;
+              end
+            end
+          end
+        end
+
+        // DRAIN PAYLOAD
+        DRAIN_PAYLOAD: begin
+          if (advance) begin
+            out_valid <= 1'b1;
+            out_data  <= drain_tx_data;
+            out_error <= !drain_tx_valid;
+            if (drain_tx_valid && drain_tx_last) begin
+              out_last <= 1'b1;
+              state    <= IDLE;
+            end
+          end
+        end
+
+        // No destination since the last ctrl_clk reset, so the frame is taken
+        // and dropped. The drain resends it after its timeout.
+        DRAIN_DROP: if (drain_tx_valid && drain_tx_last) state <= IDLE;
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule
