@@ -7,6 +7,9 @@ export TMPDIR ?= /tmp
 
 .PHONY: test pytest pinout model cases clean
 
+include syn/flow.mk
+include tests/tb/tb.mk
+
 # CI TEST
 test: pytest
 

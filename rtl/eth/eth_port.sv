@@ -72,8 +72,9 @@ module eth_port (
   // keeps its own copy, cleared only by a ctrl_clk reset, so that the port
   // answers in the first cycle after a reset of its own domain. The transmit
   // copy changes only between frames, so no header mixes two settings.
-  localparam int RX_SETTINGS = 48 + 32 + 16 + 16;
-  localparam int TX_SETTINGS = RX_SETTINGS + 1 + 48 + 32 + 16;
+  localparam int NETWORK     = 48 + 32 + 16 + 16;
+  localparam int RX_SETTINGS = NETWORK + 1 + 32 + 16;
+  localparam int TX_SETTINGS = NETWORK + 1 + 48 + 32 + 16;
 
   logic                   rx_settings_valid;
   logic [RX_SETTINGS-1:0] rx_settings_bus;
@@ -109,7 +110,8 @@ module eth_port (
     .source_clk       (ctrl_clk),
     .source_reset     (ctrl_side_request_reset),
     .load             (1'b1),
-    .d                ({card_mac, card_ip, register_port, drain_port}),
+    .d                ({card_mac, card_ip, register_port, drain_port,
+                        capture_valid, capture_ip, capture_port}),
     /* verilator lint_off PINCONNECTEMPTY */
     .busy             (),
     /* verilator lint_on PINCONNECTEMPTY */
@@ -163,7 +165,12 @@ module eth_port (
     end
   end
 
-  assign {rx_card_mac, rx_card_ip, rx_register_port, rx_drain_port} = rx_settings;
+  logic        rx_dest_valid;
+  logic [31:0] rx_dest_ip;
+  logic [15:0] rx_dest_port;
+
+  assign {rx_card_mac, rx_card_ip, rx_register_port, rx_drain_port,
+          rx_dest_valid, rx_dest_ip, rx_dest_port} = rx_settings;
   assign {tx_card_mac, tx_card_ip, tx_register_port, tx_drain_port,
           drain_dest_valid, drain_dest_mac, drain_dest_ip, drain_dest_port} = tx_settings;
 
@@ -186,6 +193,7 @@ module eth_port (
   logic [47:0] source_mac;
   logic [31:0] source_ip;
   logic [15:0] source_port;
+  logic        parsed_ack_valid;
 
   logic        arp_valid;
   logic [47:0] arp_mac;
@@ -236,12 +244,17 @@ module eth_port (
     .source_mac     (source_mac),
     .source_ip      (source_ip),
     .source_port    (source_port),
-    .ack_valid      (ack_valid),
+    .ack_valid      (parsed_ack_valid),
     .ack_next_record(ack_next_record),
     .arp_valid      (arp_valid),
     .arp_mac        (arp_mac),
     .arp_ip         (arp_ip)
   );
+
+  // Only the drain destination may acknowledge. A stray acknowledgement
+  // that later falls inside (A, H] would free records the host lacks.
+  assign ack_valid = parsed_ack_valid && rx_dest_valid
+                     && source_ip == rx_dest_ip && source_port == rx_dest_port;
 
   // ARP REQUESTER TO THE TRANSMITTER
   // A request that comes while the previous one is still crossing is

@@ -238,11 +238,14 @@ module link_framer (
         if (!crc_match) begin
           cause   <= CAUSE_CRC;
           stopped <= 1'b1;
-        end else if (!(rows_ok && format_ok)) begin
+        end else if (!format_ok) begin
           cause   <= CAUSE_HEADER;
           stopped <= 1'b1;
         end else if (!id_match) begin
           discard_toggle <= ~discard_toggle;
+        end else if (!rows_ok) begin
+          cause   <= CAUSE_HEADER;
+          stopped <= 1'b1;
         end else if (!sequence_match) begin
           cause   <= CAUSE_SEQUENCE;
           stopped <= 1'b1;

@@ -1,0 +1,534 @@
+// Aggregation lane: hashes each update's key, folds it into a two-bank table and spills victims.
+module lane
+  import desc_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  desc_t                   desc,              // quasi-static, and only part of it is used here
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                    clear_start,
+  output logic                    clear_done,
+
+  // UPDATES
+  input  logic                    in_valid,
+  output logic                    in_ready,
+  input  logic [63:0]             in_key,
+  input  logic [SLOTS-1:0][71:0]  in_contribution,
+  input  logic [SLOTS-1:0]        in_mark,
+  input  logic                    in_end,            // end-of-scan marker, carries no update
+  output logic                    flushed,           // END record sent, until the next clear
+
+  // RECORDS
+  output logic                    rec_valid,
+  input  logic                    rec_ready,
+  output logic [35:0]             rec_word,
+  output logic                    rec_last
+);
+
+  localparam int VICTIMS = 8;
+
+  // Entry: valid [0], key [64:1], spare [65], slot t value [66+73t +: 72] and
+  // flag [138+73t]. In a record, bit 0 and bit 65 carry the reason.
+  typedef logic [SLOTS-1:0][72:0] slots_t;
+
+  localparam logic [1:0] REASON_EVICT    = 2'd0;
+  localparam logic [1:0] REASON_OVERFLOW = 2'd1;
+  localparam logic [1:0] REASON_FLUSH    = 2'd2;
+  localparam logic [1:0] REASON_END      = 2'd3;
+
+  typedef enum logic [1:0] {
+    KIND_UPDATE,
+    KIND_FLUSH,          // write one entry out and invalid
+    KIND_END             // END record
+  } kind_t;
+
+  typedef enum logic [2:0] {
+    PHASE_CLEARING,
+    PHASE_SCANNING,
+    PHASE_ENDING,        // end token taken, pipeline draining
+    PHASE_FLUSHING,
+    PHASE_CLOSING,       // END still to be issued
+    PHASE_FINISHED
+  } phase_t;
+
+  // CONFIGURATION
+  logic             key_direct;
+  logic [1:0][63:0] seed;
+  logic [SLOTS-1:0] slot_add;        // SUM or COUNT
+  logic [SLOTS-1:0] slot_count;
+  logic [SLOTS-1:0] slot_extreme;    // MIN or MAX
+  logic [SLOTS-1:0] slot_minimum;
+  logic [SLOTS-1:0] slot_keeps;      // SUM, MIN or MAX: the contribution enters
+
+  always_ff @(posedge clk) begin
+    key_direct <= desc.key_mode == KEY_DIRECT;
+    seed       <= desc.seed;
+    for (int t = 0; t < SLOTS; t++) begin
+      slot_add[t]     <= desc.slot[t].operation == OPERATION_SUM
+                         || desc.slot[t].operation == OPERATION_COUNT;
+      slot_count[t]   <= desc.slot[t].operation == OPERATION_COUNT;
+      slot_extreme[t] <= desc.slot[t].operation == OPERATION_MIN
+                         || desc.slot[t].operation == OPERATION_MAX;
+      slot_minimum[t] <= desc.slot[t].operation == OPERATION_MIN;
+      slot_keeps[t]   <= desc.slot[t].operation == OPERATION_SUM
+                         || desc.slot[t].operation == OPERATION_MIN
+                         || desc.slot[t].operation == OPERATION_MAX;
+    end
+  end
+
+  // DECLARATIONS
+  phase_t      phase;
+  logic [8:0]  cursor;
+  logic        cursor_bank;
+  logic        end_taken;
+  logic        replace_bank;      // as the update in S2 must see it
+  logic        kill;
+
+  logic                   h1_valid, h2_valid, h3_valid;
+  logic                   h1_end, h2_end, h3_end;
+  logic [63:0]            h1_key, h2_key, h3_key;
+  logic [SLOTS-1:0][71:0] h1_contribution, h2_contribution, h3_contribution;
+  logic [SLOTS-1:0]       h1_mark, h2_mark, h3_mark;
+  logic [1:0][8:0]        hash_index;
+  logic                   h_advance;
+
+  logic [3:0]  victim_count;
+  logic [2:0]  in_flight;
+  logic        room;
+  logic        admit;
+  logic        take_end;
+  logic        inject;
+
+  logic                   s1_valid;
+  kind_t                  s1_kind;
+  logic [63:0]            s1_key;
+  logic                   s1_home;           // direct bank, or the flush bank
+  logic [1:0][8:0]        s1_index;
+  logic [SLOTS-1:0][71:0] s1_contribution;
+  logic [SLOTS-1:0]       s1_mark;
+
+  logic                   s2_valid;
+  kind_t                  s2_kind;
+  logic [63:0]            s2_key;
+  logic                   s2_home;
+  logic [1:0][8:0]        s2_index;
+  logic [SLOTS-1:0][71:0] s2_contribution;
+  logic [SLOTS-1:0]       s2_mark;
+  logic [1:0]             s2_near3;          // same index as the update now in S3, bank still to check
+  logic [1:0]             s2_near4;          // same place as the update now in S4
+  logic [1:0]             s2_near5;          // same place as the update now in S5
+  logic                   s2_valid3;         // key half forwarded from each of them
+  logic                   s2_hit3;
+  logic [1:0]             s2_valid45;
+  logic [1:0]             s2_hit45;
+
+  logic                   s3_valid;
+  kind_t                  s3_kind;
+  logic                   s3_seeded;
+  logic [63:0]            s3_key;
+  logic                   s3_home;
+  logic                   s3_bank;
+  logic [1:0][8:0]        s3_index_bank;
+  logic [8:0]             s3_index;
+  logic [SLOTS-1:0][71:0] s3_contribution;
+  logic [SLOTS-1:0]       s3_mark;
+  logic [1:0]             s3_hit_bank;       // candidate hit and valid, after forwarding
+  logic [1:0]             s3_valid_bank;
+  logic                   s3_hit;
+  logic                   s3_spill;          // eviction, flush or END
+  logic [1:0]             s3_reason;
+  logic [1:0]             s3_take4_bank;     // old entry source, by target bank
+  logic [1:0]             s3_take5_bank;
+  logic [1:0]             s3_take6_bank;
+  logic [1:0]             s3_table_bank;
+  logic                   s3_take4;          // old entry from the ALU result in S4
+  logic [1:0]             s3_take_table;
+  logic                   s3_take5;
+  logic                   s3_take6;
+  logic [1:0][503:1]      s3_table;
+
+  logic                   s4_valid;
+  logic                   s4_writes;
+  logic                   s4_entry_valid;
+  logic                   s4_bank;
+  logic [8:0]             s4_index;
+  logic [63:0]            s4_key;
+  logic [SLOTS-1:0][71:0] s4_result;
+  logic [SLOTS-1:0]       s4_take_new;       // slot value is the fresh one
+  logic [SLOTS-1:0][71:0] s4_contribution;
+  logic [SLOTS-1:0]       s4_pass;
+  logic [SLOTS-1:0]       s4_flag;
+  logic                   s4_spill;
+  logic [503:0]           s4_victim;
+  slots_t                 s4_slots;
+  logic [503:0]           s4_entry;
+
+  logic [503:1]           s5_entry;          // write-behind
+  logic [503:1]           s6_entry;          // second write-behind, for the S3 selection
+
+  logic [1:0][503:0]      table_entry;
+  logic [1:0]             table_write;
+  logic [8:0]             table_write_index;
+  logic [503:0]           table_write_entry;
+
+  // PHASE
+  // A clear runs after reset and at every clear_start, and drops whatever is
+  // in the hash stages and the pipeline. Records already in the victim
+  // buffer still go out.
+  assign kill = reset || clear_start;
+
+  always_ff @(posedge clk) begin
+    if (kill) begin
+      phase        <= PHASE_CLEARING;
+      cursor       <= '0;
+      cursor_bank  <= 1'b0;
+      end_taken    <= 1'b0;
+    end else begin
+      if (in_valid && in_ready && in_end) end_taken <= 1'b1;
+
+      case (phase)
+        PHASE_CLEARING: begin
+          cursor <= cursor + 9'd1;
+          if (&cursor) phase <= PHASE_SCANNING;
+        end
+        PHASE_SCANNING: begin
+          if (take_end) phase <= PHASE_ENDING;
+        end
+        PHASE_ENDING: begin
+          if (in_flight == 0) phase <= PHASE_FLUSHING;
+        end
+        PHASE_FLUSHING: begin
+          if (inject) begin
+            cursor_bank <= !cursor_bank;
+            if (cursor_bank) cursor <= cursor + 9'd1;
+            if (cursor_bank && &cursor) phase <= PHASE_CLOSING;
+          end
+        end
+        PHASE_CLOSING: begin
+          if (inject) phase <= PHASE_FINISHED;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign clear_done = phase != PHASE_CLEARING;
+
+  // HASH STAGES H1 TO H3
+  assign h_advance = !h3_valid || admit || take_end;
+  assign in_ready  = !kill && phase == PHASE_SCANNING && !end_taken && h_advance;
+
+  always_ff @(posedge clk) begin
+    if (kill) begin
+      h1_valid <= 1'b0;
+      h2_valid <= 1'b0;
+      h3_valid <= 1'b0;
+    end else if (h_advance) begin
+      h1_valid <= in_valid && in_ready;
+      h2_valid <= h1_valid;
+      h3_valid <= h2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (h_advance) begin
+      h1_end          <= in_end;
+      h1_key          <= in_key;
+      h1_contribution <= in_contribution;
+      h1_mark         <= in_mark;
+      h2_end          <= h1_end;
+      h2_key          <= h1_key;
+      h2_contribution <= h1_contribution;
+      h2_mark         <= h1_mark;
+      h3_end          <= h2_end;
+      h3_key          <= h2_key;
+      h3_contribution <= h2_contribution;
+      h3_mark         <= h2_mark;
+    end
+  end
+
+  lane_hash hash (
+    .clk    (clk),
+    .advance(h_advance),
+    .seed   (seed),
+    .key    (h1_key),
+    .index  (hash_index)
+  );
+
+  // ADMISSION
+  // Every update, flush step and END in S1 to S4 may still push one victim,
+  // so one more enters only while the buffer has room for all of them.
+  assign in_flight = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid) + 3'(s4_valid);
+  assign room      = 4'(VICTIMS) - victim_count >= 4'(in_flight) + 4'd1;
+  assign admit     = phase == PHASE_SCANNING && h3_valid && !h3_end && room;
+  assign take_end  = phase == PHASE_SCANNING && h3_valid && h3_end;
+  assign inject    = (phase == PHASE_FLUSHING || phase == PHASE_CLOSING) && room;
+
+  // S1 READ
+  always_ff @(posedge clk) begin
+    s1_valid <= !kill && (admit || inject);
+    s1_kind  <= phase == PHASE_CLOSING ? KIND_END : phase == PHASE_FLUSHING ? KIND_FLUSH : KIND_UPDATE;
+    s1_home  <= inject ? cursor_bank : h3_key[0];
+    for (int b = 0; b < 2; b++)
+      s1_index[b] <= inject ? cursor : key_direct ? h3_key[9:1] : hash_index[b];
+    s1_key          <= h3_key;
+    s1_contribution <= h3_contribution;
+    s1_mark         <= h3_mark;
+  end
+
+  // S1 to S2: forwarding places and key equality against the three older
+  // updates, which sit in S2, S3 and S4 now and in S3, S4 and S5 next cycle.
+  // Only the bank of the update now in S2 is still open.
+  logic       s2_writes;
+  logic       s3_writes;
+  logic [1:0] near3;
+  logic [1:0] near4;
+  logic [1:0] near5;
+  logic       same3;
+  logic       same4;
+  logic       same5;
+
+  assign s2_writes = s2_valid && s2_kind != KIND_END;
+  assign s3_writes = s3_valid && s3_kind != KIND_END;
+  assign same3     = s1_key == s2_key;
+  assign same4     = s1_key == s3_key;
+  assign same5     = s1_key == s4_key;
+
+  for (genvar b = 0; b < 2; b++) begin : place
+    assign near3[b] = s2_writes && s1_index[b] == s2_index[b];
+    assign near4[b] = s3_writes && s3_bank == 1'(b) && s1_index[b] == s3_index;
+    assign near5[b] = s4_valid && s4_writes && s4_bank == 1'(b) && s1_index[b] == s4_index;
+  end
+
+  always_ff @(posedge clk) begin
+    s2_valid        <= s1_valid && !kill;
+    s2_kind         <= s1_kind;
+    s2_key          <= s1_key;
+    s2_home         <= s1_home;
+    s2_index        <= s1_index;
+    s2_contribution <= s1_contribution;
+    s2_mark         <= s1_mark;
+    s2_near3        <= near3;
+    s2_near4        <= near4;
+    s2_near5        <= near5;
+    s2_valid3       <= s2_kind == KIND_UPDATE;
+    s2_hit3         <= s2_kind == KIND_UPDATE && same3;
+    for (int b = 0; b < 2; b++) begin
+      s2_valid45[b] <= near4[b] ? s3_kind == KIND_UPDATE : s4_entry_valid;
+      s2_hit45[b]   <= near4[b] ? s3_kind == KIND_UPDATE && same4 : s4_entry_valid && same5;
+    end
+  end
+
+  // S2 MATCH
+  // Only the key compare, each candidate's hit and valid bits and the target
+  // bank are formed after the RAM data arrive, because the target is all the
+  // next update needs. The rest of the decision is taken in S3 from those
+  // registered bits. Everything from the older updates is settled before the
+  // RAM data arrive.
+  logic [1:0] from3;
+  logic [1:0] forwarded;
+  logic [1:0] forward_valid;
+  logic [1:0] forward_hit;
+  logic [1:0] table_valid;
+  (* keep *) logic [1:0] table_match;
+  (* keep *) logic [1:0] candidate_hit;
+  logic [1:0] candidate_valid;
+  logic       seeded;
+  (* keep *) logic target;
+
+  for (genvar b = 0; b < 2; b++) begin : candidate
+    assign from3[b]           = s2_near3[b] && s3_bank == 1'(b);
+    assign forwarded[b]       = from3[b] || s2_near4[b] || s2_near5[b];
+    assign forward_valid[b]   = from3[b] ? s2_valid3 : s2_valid45[b];
+    assign forward_hit[b]     = from3[b] ? s2_hit3 : s2_hit45[b];
+
+    // Key compare as a three-level tree of 2-bit compares, because the
+    // mapper otherwise builds a chain of LUTs after the RAM output.
+    (* keep *) logic [31:0] pair_equal;
+    (* keep *) logic [7:0]  group_equal;
+
+    for (genvar i = 0; i < 32; i++) begin : pair
+      assign pair_equal[i] = table_entry[b][2*i+2:2*i+1] == s2_key[2*i+1:2*i];
+    end
+    for (genvar j = 0; j < 8; j++) begin : group
+      assign group_equal[j] = &pair_equal[4*j+3:4*j];
+    end
+
+    assign table_valid[b]     = table_entry[b][0];
+    assign table_match[b]     = &group_equal;
+    assign candidate_valid[b] = forwarded[b] ? forward_valid[b] : table_valid[b];
+    assign candidate_hit[b]   = forwarded[b] ? forward_hit[b] : table_valid[b] && table_match[b];
+  end
+
+  // Seeded: hit in bank 0, hit in bank 1, fill bank 0, fill bank 1, else
+  // the bank named by the replacement bit. Direct mode, flush steps and END
+  // use their one named bank.
+  assign seeded = s2_kind == KIND_UPDATE && !key_direct;
+  assign target = seeded ? !candidate_hit[0] && (candidate_hit[1] || candidate_valid[0]
+                                                 && (!candidate_valid[1] || replace_bank))
+                         : s2_home;
+
+  always_ff @(posedge clk) begin
+    s3_valid        <= s2_valid && !kill;
+    s3_kind         <= s2_kind;
+    s3_seeded       <= seeded;
+    s3_key          <= s2_key;
+    s3_home         <= s2_home;
+    s3_bank         <= target;
+    s3_index_bank   <= s2_index;
+    s3_contribution <= s2_contribution;
+    s3_mark         <= s2_mark;
+    s3_hit_bank     <= candidate_hit;
+    s3_valid_bank   <= candidate_valid;
+    for (int b = 0; b < 2; b++) begin
+      s3_take4_bank[b] <= s2_kind != KIND_END && from3[b];
+      s3_take5_bank[b] <= s2_kind != KIND_END && !from3[b] && s2_near4[b];
+      s3_take6_bank[b] <= s2_kind != KIND_END && !from3[b] && !s2_near4[b] && s2_near5[b];
+      s3_table_bank[b] <= s2_kind != KIND_END && !forwarded[b];
+      s3_table[b]      <= table_entry[b][503:1];
+    end
+  end
+
+  // REPLACEMENT BIT
+  // The bit toggles on a seeded eviction, which is known from the S3
+  // registers, so the update in S2 sees the register corrected by the one
+  // in S3.
+  logic replace_bank_q;
+  logic s3_evict;
+
+  assign replace_bank = replace_bank_q ^ (s3_valid && s3_seeded && s3_evict);
+
+  always_ff @(posedge clk) begin
+    if (kill) replace_bank_q <= 1'b0;
+    else      replace_bank_q <= replace_bank;
+  end
+
+  // S3 DECISION
+  logic home_hit;
+  logic home_valid;
+
+  assign home_hit   = s3_hit_bank[s3_home];
+  assign home_valid = s3_valid_bank[s3_home];
+  assign s3_hit     = s3_kind == KIND_UPDATE && (s3_seeded ? |s3_hit_bank : home_hit);
+  assign s3_evict   = s3_kind == KIND_UPDATE && !s3_hit
+                      && (s3_seeded ? &s3_valid_bank : home_valid);
+  assign s3_spill   = s3_kind == KIND_END || s3_kind == KIND_FLUSH && home_valid || s3_evict;
+  assign s3_reason  = s3_kind == KIND_END ? REASON_END : s3_kind == KIND_FLUSH ? REASON_FLUSH : REASON_EVICT;
+  assign s3_index   = s3_index_bank[s3_bank];
+  assign s3_take4   = s3_take4_bank[s3_bank];
+  assign s3_take5   = s3_take5_bank[s3_bank];
+  assign s3_take6   = s3_take6_bank[s3_bank];
+  for (genvar b = 0; b < 2; b++) begin : table_pick
+    assign s3_take_table[b] = s3_bank == 1'(b) && s3_table_bank[b];
+  end
+
+  // S3 ALU
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [503:1]           old_entry;         // spare bit unused
+  /* verilator lint_on UNUSEDSIGNAL */
+  slots_t                 old_slots;
+  logic [SLOTS-1:0][71:0] result;
+  logic [SLOTS-1:0]       overflow;
+  logic [SLOTS-1:0]       take_new;
+  logic [SLOTS-1:0]       pass;
+  logic                   restart;
+  logic                   fresh;
+
+  assign old_entry = s3_take4 ? s4_entry[503:1]
+                   : (s3_table[0] & {503{s3_take_table[0]}}) | (s3_table[1] & {503{s3_take_table[1]}})
+                   | (s5_entry & {503{s3_take5}}) | (s6_entry & {503{s3_take6}});
+  assign old_slots = old_entry[503:66];
+  assign pass      = slot_keeps & ~s3_mark;
+
+  for (genvar t = 0; t < SLOTS; t++) begin : slot
+    lane_alu alu (
+      .old_value   (old_slots[t][71:0]),
+      .contribution(s3_contribution[t]),
+      .pass        (pass[t]),
+      .extreme     (slot_extreme[t]),
+      .carry       (slot_extreme[t] || slot_count[t]),
+      .minimum     (slot_minimum[t]),
+      .result      (result[t]),
+      .overflow    (overflow[t]),
+      .take_new    (take_new[t])
+    );
+  end
+
+  // A SUM or COUNT leaving the range writes the old entry out with reason
+  // OVERFLOW and starts the entry again from this update.
+  assign restart = s3_kind == KIND_UPDATE && s3_hit && |(overflow & slot_add);
+  assign fresh   = !s3_hit || restart;
+
+  always_ff @(posedge clk) begin
+    s4_valid        <= s3_valid && !kill;
+    s4_writes       <= s3_kind != KIND_END;
+    s4_entry_valid  <= s3_kind == KIND_UPDATE;
+    s4_bank         <= s3_bank;
+    s4_index        <= s3_index;
+    s4_key          <= s3_key;
+    s4_result       <= result;
+    s4_contribution <= s3_contribution;
+    s4_pass         <= pass;
+    s4_spill        <= s3_spill || restart;
+    for (int t = 0; t < SLOTS; t++) begin
+      s4_take_new[t] <= fresh || !(slot_add[t] || slot_extreme[t]) || slot_extreme[t] && take_new[t];
+      s4_flag[t]     <= s3_mark[t] || old_slots[t][72] && !fresh;
+    end
+    s4_victim <= {old_entry[503:66], restart ? REASON_OVERFLOW[1] : s3_reason[1], old_entry[64:1],
+                  restart ? REASON_OVERFLOW[0] : s3_reason[0]};
+  end
+
+  // S4 WRITE
+  // The fresh value of a slot is its contribution, zero when marked or unused, and one for COUNT.
+  for (genvar t = 0; t < SLOTS; t++) begin : final_slot
+    logic [71:0] fresh_value;
+
+    assign fresh_value    = (s4_contribution[t] & {72{s4_pass[t]}}) | {71'd0, slot_count[t]};
+    assign s4_slots[t]    = {s4_flag[t], s4_take_new[t] ? fresh_value : s4_result[t]};
+  end
+
+  assign s4_entry = {s4_slots, 1'b0, s4_key, s4_entry_valid};
+
+  always_ff @(posedge clk) begin
+    s5_entry <= s4_entry[503:1];
+    s6_entry <= s5_entry;
+  end
+
+  // TABLE
+  assign table_write[0]    = phase == PHASE_CLEARING || s4_valid && s4_writes && !s4_bank;
+  assign table_write[1]    = phase == PHASE_CLEARING || s4_valid && s4_writes && s4_bank;
+  assign table_write_index = phase == PHASE_CLEARING ? cursor : s4_index;
+  assign table_write_entry = {s4_entry[503:1], s4_entry[0] && phase != PHASE_CLEARING};
+
+  lane_table banks (
+    .clk         (clk),
+    .read_index  (s1_index),
+    .read_entry  (table_entry),
+    .write_enable(table_write),
+    .write_index (table_write_index),
+    .write_entry (table_write_entry)
+  );
+
+  // VICTIMS
+  logic end_sent;
+
+  lane_victims victims (
+    .clk        (clk),
+    .reset      (reset),
+    .push       (s4_valid && s4_spill),
+    .push_record(s4_victim),
+    .count      (victim_count),
+    .rec_valid  (rec_valid),
+    .rec_ready  (rec_ready),
+    .rec_word   (rec_word),
+    .rec_last   (rec_last),
+    .end_sent   (end_sent)
+  );
+
+  always_ff @(posedge clk) begin
+    if (kill)          flushed <= 1'b0;
+    else if (end_sent) flushed <= 1'b1;
+  end
+
+endmodule

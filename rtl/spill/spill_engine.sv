@@ -1,0 +1,455 @@
+// Spill engine: four eviction FIFOs, record assembly, the log write pointer and the log reads of the drain.
+module spill_engine
+  import spill_pkg::*;
+#(
+  parameter int unsigned CAPACITY = LOG_RECORDS   // records in the log
+) (
+  // CLOCKS AND RESETS
+  input  logic             core_clk,
+  input  logic             core_reset,          // domain reset, asynchronous
+  input  logic [3:0]       link_core_reset,     // each link's reset, synchronous
+  input  logic             sdram_clk,
+  input  logic             sdram_reset,         // domain reset, asynchronous
+  input  logic [3:0]       link_sdram_reset,    // each link's reset, synchronous
+
+  // LANES, core_clk
+  input  logic [3:0]       rec_valid,
+  output logic [3:0]       rec_ready,
+  input  logic [3:0][35:0] rec_word,
+  input  logic [3:0]       rec_last,            // 14th word of a record
+
+  // STAMPS, sdram_clk, quasi-static
+  input  logic [3:0][15:0] scan_id,
+
+  // LOG POINTERS, sdram_clk
+  output logic [31:0]      log_write,           // W
+  output logic [19:0]      log_write_slot,      // W modulo the capacity
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]      log_acked,           // A, of which the log room needs the low 20 bits
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic             record_written,
+  output logic [1:0]       written_link,
+  output logic [1:0]       written_reason,
+  output logic [31:0]      written_sequence,
+
+  // LOG READS FOR THE DRAIN, sdram_clk
+  input  logic             read_request,
+  output logic             read_accept,
+  input  logic [19:0]      read_slot,
+  input  logic [4:0]       read_records,
+  output logic             read_data_valid,
+  output logic [31:0]      read_data,
+
+  // SDRAM CONTROLLER, sdram_clk
+  output logic             burst_valid,
+  input  logic             burst_ready,
+  output logic             burst_write,
+  output logic [23:2]      burst_address,
+  output logic [31:0]      write_data,
+  input  logic             write_next,
+  input  logic             sdram_read_valid,
+  input  logic [31:0]      sdram_read_data
+);
+
+  localparam logic [23:0] LOG_WORDS = 24'(CAPACITY * RECORD_WORDS);
+  localparam int unsigned RUN_RECORDS = 16;
+
+  // RECORD LAYOUT
+  // A record keeps the entry's key and values in order and drops the
+  // entry's valid, spare and flag bits from between them, so each record
+  // word comes from at most two neighbouring FIFO words. The window holds
+  // those two words while a record word is built.
+  function automatic int entry_bit(input int position);
+    if (position < 64) return position + 1;
+    return 66 + 73 * ((position - 64) / 72) + (position - 64) % 72;
+  endfunction
+
+  function automatic int window_word(input int k);
+    if (k <= 9) return k;
+    if (k <= 14) return k - 1;
+    return 13;
+  endfunction
+
+  function automatic int first_word_using(input int fifo_word);
+    for (int k = 15; k >= 0; k--) if (window_word(k) == fifo_word) return k;
+    return 0;
+  endfunction
+
+  function automatic logic [15:0] shift_pattern();
+    logic [15:0] pattern;
+    for (int k = 0; k < 16; k++) pattern[k] = k < 15 && window_word(k + 1) == window_word(k) + 1;
+    return pattern;
+  endfunction
+
+  function automatic int flag_word(input int t);
+    return (138 + 73 * t) / 36;
+  endfunction
+
+  function automatic int flag_bit(input int t);
+    return (138 + 73 * t) % 36;
+  endfunction
+
+  localparam logic [15:0] SHIFT_AFTER = shift_pattern();
+
+  // EVICTION FIFOS
+  logic [3:0]       lane_cleared;
+  logic [3:0]       lane_available;
+  logic [3:0][4:0]  lane_slot;
+  logic [3:0]       lane_take;
+  logic [3:0]       lane_enable;
+  logic [8:0]       lane_address;
+  logic [3:0][35:0] lane_data;
+  logic [3:0]       lane_release;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    spill_fifo fifo (
+      .write_clk(core_clk), .write_reset(core_reset), .write_link_reset(link_core_reset[lane]),
+      .write_valid(rec_valid[lane]), .write_ready(rec_ready[lane]), .write_word(rec_word[lane]),
+      .write_last(rec_last[lane]),
+      .read_clk(sdram_clk), .read_reset(sdram_reset), .read_link_reset(link_sdram_reset[lane]),
+      .read_cleared(lane_cleared[lane]), .read_available(lane_available[lane]), .read_slot(lane_slot[lane]),
+      .read_take(lane_take[lane]), .read_enable(lane_enable[lane]), .read_address(lane_address),
+      .read_data(lane_data[lane]), .read_release(lane_release[lane])
+    );
+  end
+
+  // LOG WRITE POINTER
+  // W, its slot and its word address are set only at configuration, so a
+  // reset of sdram_clk never reuses a record_sequence.
+  /* verilator lint_off PROCASSINIT */
+  logic [31:0] write_sequence = '0;
+  logic [19:0] write_slot = '0;
+  logic [23:0] write_address = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic        commit;
+  logic        commit_counted;
+
+  assign log_write = write_sequence;
+  assign log_write_slot = write_slot;
+
+  always_ff @(posedge sdram_clk) begin
+    if (commit && commit_counted) begin
+      write_sequence <= write_sequence + 1'b1;
+      write_slot     <= (write_slot == 20'(CAPACITY - 1)) ? '0 : write_slot + 1'b1;
+      write_address  <= (write_address == LOG_WORDS - 24'(RECORD_WORDS)) ? '0 : write_address + 24'(RECORD_WORDS);
+    end
+  end
+
+  // ROOM IN THE LOG
+  // The record being assembled counts until it is committed.
+  logic [19:0] occupied;
+  logic        in_flight;
+  logic        log_room;
+
+  assign occupied = log_write[19:0] - log_acked[19:0];
+  assign log_room = in_flight ? occupied < 20'(CAPACITY - 1) : occupied < 20'(CAPACITY);
+
+  // RECORD SELECTION
+  // The loader takes the next record, round-robin over the lanes, as soon
+  // as the window is no longer needed by the record being assembled, and
+  // fetches its first two words.
+  typedef enum logic [1:0] {LOAD_IDLE, LOAD_FIRST, LOAD_READY} load_t;
+
+  load_t       load_state;
+  logic [1:0]  last_lane;
+  logic [1:0]  chosen_lane;
+  logic        choice;
+  logic        window_free;
+  logic        select;
+  logic [1:0]  window_lane;
+  logic [4:0]  window_slot;
+  logic [3:0]  fetch_word;
+  logic [35:0] window_low;
+  logic [35:0] window_high;
+  logic [35:0] fetched;
+  logic        next_dropped;
+
+  always_comb begin
+    choice = 1'b0;
+    chosen_lane = last_lane;
+    for (int step = 1; step <= 4; step++) begin
+      if (!choice && lane_available[2'(last_lane + step)]) begin
+        choice = 1'b1;
+        chosen_lane = 2'(last_lane + step);
+      end
+    end
+  end
+
+  assign fetched = lane_data[window_lane];
+
+  // ASSEMBLY STATE
+  logic        cur_valid;
+  logic [1:0]  cur_lane;
+  logic        cur_dropped;
+  logic        cur_committed;
+  logic [4:0]  cur_k;                 // next record word to build, 20 when all are built
+  logic [31:0] cur_sequence;
+  logic [1:0]  reason;
+  logic [4:0]  flags;
+  logic        out_valid;
+  logic [31:0] out_word;
+  logic        out_last;
+  logic        step;
+  logic        finish;
+  logic        promote;
+  logic        build;
+  logic [4:0]  build_k;
+  logic [31:0] built;
+  logic        shift;
+
+  assign in_flight = cur_valid && !cur_committed;
+  assign window_free = !cur_valid || cur_k >= 5'd16;
+  assign select = load_state == LOAD_IDLE && window_free && choice && log_room;
+
+  assign step    = !out_valid || write_next;
+  assign finish  = step && out_valid && out_last;
+  assign promote = step && load_state == LOAD_READY && (!cur_valid || finish);
+  assign build   = promote || (step && cur_valid && cur_k < 5'd20);
+  assign build_k = promote ? 5'd0 : cur_k;
+  assign shift   = build && build_k < 5'd16 && SHIFT_AFTER[build_k[3:0]];
+
+  // WORD BUILDER
+  logic [71:0]      window;
+  logic [15:0][31:0] body;
+  logic [31:0]      last_body_word;
+
+  assign window = {window_high, window_low};
+
+  for (genvar k = 0; k < 16; k++) begin : g_body
+    for (genvar i = 0; i < 32; i++) begin : g_bit
+      localparam int POSITION = 32 * k + i;
+      if (POSITION < 496) begin : g_entry
+        assign body[k][i] = window[entry_bit(POSITION) - 36 * (window_word(k) - 1)];
+      end else begin : g_stamp
+        assign body[k][i] = 1'b0;
+      end
+    end
+  end
+
+  assign last_body_word = body[15] | {2'b00, reason, 2'b00, cur_lane, 2'b00,
+                                      window_high[flag_bit(5)], flags, 16'h0000};
+
+  always_comb begin
+    case (build_k)
+      5'd15:   built = last_body_word;
+      5'd16:   built = {16'h0000, scan_id[cur_lane]};
+      5'd17:   built = cur_sequence;
+      5'd18,
+      5'd19:   built = '0;
+      default: built = body[build_k[3:0]];
+    endcase
+  end
+
+  // FIFO READS
+  always_comb begin
+    lane_take    = '0;
+    lane_enable  = '0;
+    lane_address = {window_slot, fetch_word};
+    if (select) begin
+      lane_take[chosen_lane]   = 1'b1;
+      lane_enable[chosen_lane] = 1'b1;
+      lane_address             = {lane_slot[chosen_lane], 4'd0};
+    end else if (load_state == LOAD_FIRST) begin
+      lane_enable[window_lane] = 1'b1;
+      lane_address             = {window_slot, 4'd1};
+    end else if (shift && fetch_word <= 4'd13) begin
+      lane_enable[window_lane] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      load_state   <= LOAD_IDLE;
+      last_lane    <= 2'd3;
+      window_lane  <= '0;
+      window_slot  <= '0;
+      fetch_word   <= '0;
+      next_dropped <= 1'b0;
+    end else begin
+      if (load_state != LOAD_IDLE && lane_cleared[window_lane]) next_dropped <= 1'b1;
+
+      if (select) begin
+        load_state   <= LOAD_FIRST;
+        last_lane    <= chosen_lane;
+        window_lane  <= chosen_lane;
+        window_slot  <= lane_slot[chosen_lane];
+        next_dropped <= 1'b0;
+      end else if (load_state == LOAD_FIRST) begin
+        load_state <= LOAD_READY;
+        fetch_word <= 4'd2;
+      end else if (promote) begin
+        load_state <= LOAD_IDLE;
+      end
+
+      if (shift && fetch_word <= 4'd13) fetch_word <= fetch_word + 1'b1;
+    end
+  end
+
+  // The window registers carry no reset because their contents matter only
+  // under the record state, which has one.
+  always_ff @(posedge sdram_clk) begin
+    if (load_state == LOAD_FIRST) begin
+      window_high <= fetched;
+    end else if (shift) begin
+      window_low  <= window_high;
+      window_high <= fetched;
+    end
+  end
+
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      cur_valid     <= 1'b0;
+      cur_lane      <= '0;
+      cur_dropped   <= 1'b0;
+      cur_committed <= 1'b0;
+      cur_k         <= '0;
+      cur_sequence  <= '0;
+      reason        <= '0;
+      flags         <= '0;
+      out_valid     <= 1'b0;
+      out_word      <= '0;
+      out_last      <= 1'b0;
+    end else begin
+      if (cur_valid && !cur_committed && lane_cleared[cur_lane]) cur_dropped <= 1'b1;
+      if (commit) cur_committed <= 1'b1;
+
+      if (promote) begin
+        cur_valid     <= 1'b1;
+        cur_lane      <= window_lane;
+        cur_dropped   <= next_dropped || lane_cleared[window_lane];
+        cur_committed <= 1'b0;
+        cur_sequence  <= write_sequence;
+      end else if (finish) begin
+        cur_valid <= 1'b0;
+      end
+
+      if (step) begin
+        out_valid <= build;
+        out_word  <= built;
+        out_last  <= build_k == 5'd19;
+      end
+
+      if (build) begin
+        cur_k <= build_k + 1'b1;
+        if (build_k == 5'd0) reason[0] <= window_high[0];
+        if (build_k == 5'd1) reason[1] <= window_high[65 - 36];
+        for (int t = 0; t < 5; t++) begin
+          if (build_k == 5'(first_word_using(flag_word(t)))) flags[t] <= window_high[flag_bit(t)];
+        end
+      end
+    end
+  end
+
+  assign write_data = out_word;
+
+  // BURST ARBITER
+  // Writes go in runs of up to 16 records and a read run takes one drain
+  // frame. When both wait they alternate.
+  typedef enum logic [1:0] {ARB_IDLE, ARB_WRITE, ARB_READ_SETUP, ARB_READ} arbiter_t;
+
+  arbiter_t    arbiter;
+  logic [2:0]  write_burst;
+  logic [1:0]  records_staged;
+  logic [4:0]  run_records;
+  logic [19:0] request_slot;
+  logic [6:0]  read_bursts;
+  logic [23:0] read_address;
+  logic        accepted;
+  logic        stage_record;
+  logic        start_record;
+
+  assign accepted = burst_valid && burst_ready;
+  assign stage_record = load_state == LOAD_FIRST;
+  assign start_record = accepted && burst_write && write_burst == 3'd0;
+  assign commit = accepted && burst_write && write_burst == 3'd4;
+  assign commit_counted = !(cur_dropped || lane_cleared[cur_lane]);
+
+  assign read_accept = arbiter == ARB_IDLE && read_request
+                    && (records_staged == 2'd0 || run_records >= 5'(RUN_RECORDS));
+
+  assign burst_valid = arbiter == ARB_WRITE || arbiter == ARB_READ;
+  assign burst_write = arbiter == ARB_WRITE;
+  assign burst_address = (arbiter == ARB_WRITE) ? write_address[23:2] + 22'(write_burst) : read_address[23:2];
+
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      arbiter        <= ARB_IDLE;
+      write_burst    <= '0;
+      records_staged <= '0;
+      run_records    <= '0;
+      request_slot   <= '0;
+      read_bursts    <= '0;
+      read_address   <= '0;
+    end else begin
+      records_staged <= records_staged + 2'(stage_record) - 2'(start_record);
+
+      case (arbiter)
+        ARB_IDLE: begin
+          if (read_accept) begin
+            request_slot <= read_slot;
+            read_bursts  <= {read_records, 2'b00} + 7'(read_records);
+            run_records  <= '0;
+            arbiter      <= ARB_READ_SETUP;
+          end else if (records_staged != 2'd0) begin
+            write_burst <= '0;
+            arbiter     <= ARB_WRITE;
+          end
+        end
+
+        ARB_WRITE: begin
+          if (accepted) begin
+            write_burst <= write_burst + 1'b1;
+            if (write_burst == 3'd4) begin
+              if (run_records < 5'(RUN_RECORDS)) run_records <= run_records + 1'b1;
+              arbiter <= ARB_IDLE;
+            end
+          end
+        end
+
+        ARB_READ_SETUP: begin
+          read_address <= {request_slot, 4'b0000} + {2'b00, request_slot, 2'b00};
+          arbiter      <= ARB_READ;
+        end
+
+        default: begin
+          if (accepted) begin
+            read_address <= (read_address == LOG_WORDS - 24'd4) ? '0 : read_address + 24'd4;
+            read_bursts  <= read_bursts - 1'b1;
+            if (read_bursts == 7'd1) arbiter <= ARB_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // COMMIT
+  // A record counts once its last burst is with the controller: all its
+  // FIFO words have been read by then, so a later link reset cannot change
+  // it. A record whose lane was cleared before that point is dropped, and
+  // the next record takes the same slot.
+  always_comb begin
+    lane_release = '0;
+    if (commit && commit_counted) lane_release[cur_lane] = 1'b1;
+  end
+
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      record_written   <= 1'b0;
+      written_link     <= '0;
+      written_reason   <= '0;
+      written_sequence <= '0;
+    end else begin
+      record_written <= commit && commit_counted;
+      if (commit) begin
+        written_link     <= cur_lane;
+        written_reason   <= reason;
+        written_sequence <= write_sequence;
+      end
+    end
+  end
+
+  // LOG READS
+  assign read_data_valid = sdram_read_valid;
+  assign read_data = sdram_read_data;
+
+endmodule

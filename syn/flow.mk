@@ -1,0 +1,106 @@
+# Lint, synthesis, place and route, packing and out-of-context timing. Each stage keeps a stamp
+# holding the SHA-256 of its inputs, tools and settings, and runs again only when that changes.
+
+.PHONY: lint synth pnr pack ooc FORCE
+
+SEED        ?= 1
+RTL_LIST    := syn/rtl.f
+RTL_FILES   := $(addprefix syn/,$(shell grep -v '^\s*\(#\|$$\)' $(RTL_LIST)))
+SIM_MODELS  := rtl/sim/ecp5_io_models.sv rtl/sim/ecp5_misc_models.sv
+LPF         := constraints/chilkoot.lpf
+ECLK_HOOKS  := syn/eclk_unhook.py syn/eclk_place.py
+
+# synth.ys names its outputs under build/, so the flow keeps to that folder.
+ifneq ($(abspath $(BUILD)),$(abspath build))
+$(error the implementation flow writes under build/, not $(BUILD))
+endif
+
+# Rewrite the stamp $@ only when the hash of the files $(1) and the text $(2) changes.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# LINT
+LINT_FLAGS := --lint-only -Wall --timing --timescale 1ns/1ps +define+SIMULATION --top-module chilkoot_top
+
+lint: build/lint/lint.done
+
+build/lint/inputs.sha256: FORCE
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(SIM_MODELS),$(shell verilator --version) $(LINT_FLAGS))
+
+build/lint/lint.done: build/lint/inputs.sha256
+	verilator $(LINT_FLAGS) -F $(RTL_LIST) $(SIM_MODELS) > build/lint/lint.log 2>&1; \
+	  status=$$?; grep -v '^ ' build/lint/lint.log; exit $$status
+	cp $< $@
+
+# SYNTHESIS
+YOSYS_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+YOSYS_MODELS := $(shell yosys-config --datdir)/ecp5/cells_sim.v
+
+synth: build/syn/chilkoot.json
+
+build/syn/inputs.sha256: FORCE
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) syn/synth.ys $(YOSYS_CELLS) $(YOSYS_MODELS),$(shell yosys -V))
+
+build/syn/chilkoot.json: build/syn/inputs.sha256
+	echo $(YOSYS_CELLS) > build/syn/ecp5_cells.f
+	yosys -q -l build/syn/synth.log -s syn/synth.ys
+	grep -A40 '=== chilkoot_top ===' build/syn/utilization.txt | grep -E 'LUT4|CCU2C|TRELLIS_FF|DP16KD|MULT18X18D'
+
+# PLACE AND ROUTE
+PNR         := build/pnr/seed$(SEED)
+PNR_FLAGS   := --85k --package CABGA554 --speed 7 --lpf $(LPF) --placer static --seed $(SEED) \
+               --pre-pack syn/eclk_unhook.py --pre-place syn/eclk_place.py
+
+pnr: $(PNR)/report.json
+
+$(PNR)/inputs.sha256: FORCE
+	$(call stamp,build/syn/chilkoot.json $(LPF) $(ECLK_HOOKS) scripts/pnr_summary.py,$(shell nextpnr-ecp5 --version 2>&1) $(PNR_FLAGS))
+
+# The summary runs on a failed run too, so its figures are kept. The run's own status decides.
+$(PNR)/report.json: build/syn/chilkoot.json $(PNR)/inputs.sha256
+	rm -f $@
+	nextpnr-ecp5 $(PNR_FLAGS) --json build/syn/chilkoot.json --report $(PNR)/report.pending.json \
+	  --write $(PNR)/routed.json --textcfg $(PNR)/chilkoot.config -l $(PNR)/pnr.log > $(PNR)/pnr.out 2>&1; \
+	  status=$$?; \
+	  python3 scripts/pnr_summary.py --log $(PNR)/pnr.log $(PNR)/report.pending.json > $(PNR)/summary.txt; \
+	  summary=$$?; cat $(PNR)/summary.txt; \
+	  if [ $$status -ne 0 ]; then echo "nextpnr failed (exit $$status), see $(PNR)/pnr.log"; exit 1; fi; \
+	  exit $$summary
+	mv $(PNR)/report.pending.json $@
+
+# PACKING
+pack: $(PNR)/chilkoot.bit
+
+$(PNR)/chilkoot.bit: $(PNR)/report.json
+	ecppack --compress $(PNR)/chilkoot.config $@
+
+# OUT OF CONTEXT
+# One unit on its own, with every clock port constrained a third above its clock.
+OOC := build/ooc/$(UNIT)
+
+ooc: $(OOC)/report.json
+
+$(OOC)/inputs.sha256: FORCE
+	$(if $(UNIT),,$(error give the unit, as in make ooc UNIT=lane))
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) syn/ooc_clocks.py scripts/pnr_summary.py $(YOSYS_CELLS) $(YOSYS_MODELS),$(UNIT) $(shell yosys -V) $(shell nextpnr-ecp5 --version 2>&1))
+
+$(OOC)/report.json: $(OOC)/inputs.sha256
+	rm -f $@
+	yosys -q -l $(OOC)/synth.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
+	  read_slang $(YOSYS_CELLS) -F $(RTL_LIST) --top $(UNIT); \
+	  synth_ecp5 -top $(UNIT) -nowidelut -json $(OOC)/$(UNIT).json; tee -o $(OOC)/utilization.txt stat"
+	UNIT=$(UNIT) nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	  --pre-pack syn/ooc_clocks.py --json $(OOC)/$(UNIT).json --report $(OOC)/report.pending.json \
+	  -l $(OOC)/pnr.log > $(OOC)/pnr.out 2>&1; \
+	  status=$$?; \
+	  python3 scripts/pnr_summary.py --log $(OOC)/pnr.log --unit $(UNIT) $(OOC)/report.pending.json \
+	    > $(OOC)/summary.txt; \
+	  summary=$$?; cat $(OOC)/summary.txt; \
+	  if [ $$status -ne 0 ]; then echo "nextpnr failed (exit $$status), see $(OOC)/pnr.log"; exit 1; fi; \
+	  exit $$summary
+	mv $(OOC)/report.pending.json $@
