@@ -121,6 +121,24 @@ module tb_top;
   // No case uses the flash updater, so the configuration flash is never selected.
   always @(flash_cs_n) if (flash_cs_n === 1'b0) error("flash_cs_n driven low without a flash request");
 
+  // PER-LINK RESETS IN SHARED DOMAINS
+  // core_clk and sdram_clk keep running while one link resets, so a link's
+  // reset there must change only on that domain's clock edge. A change at
+  // any other time would reach logic that is not reset at an arbitrary
+  // moment. The domain's own reset may still assert at any time.
+  realtime core_edge, sdram_edge;
+
+  always @(posedge dut.core_clk)  core_edge  = $realtime;
+  always @(posedge dut.sdram_clk) sdram_edge = $realtime;
+
+  always @(dut.lane_reset or dut.expression_reset or dut.parser_reset)
+    if (!dut.core_reset && $realtime != core_edge)
+      error("a link's core_clk reset changed between core_clk edges");
+
+  always @(dut.spill_link_reset)
+    if (!dut.sdram_reset && $realtime != sdram_edge)
+      error("a link's sdram_clk reset changed between sdram_clk edges");
+
   // RUN
   string folder;
 
