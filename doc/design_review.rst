@@ -11,7 +11,7 @@ through the same reading and adds rows here.
 
 Status says how far the covering test has got. A model test is a pytest case in sw/tests, a
 top-level case runs with ``make tb CASE=<name>``, a lane run with ``make lane-sweep``, and model
-checking with ``make model``. No run has been recorded in runs/ yet.
+checking with ``make model``. The top-level results below are from the smoke run of the testbench at commit 002508c, 49 of 50 cases passing.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ checking with ``make model``. No run has been recorded in runs/ yet.
      - ``test_merge.py::test_dr1_three_rows_of_2_70``, ``::test_dr1_4096_rows_of_2_60``,
        ``::test_dr1_order_pair`` (+(2^71 - 1), +1, -2 against -2, +1, +(2^71 - 1)); top-level
        ``dr1_overflow``, ``dr1_order_pair``
-     - model tests written, top-level cases planned
+     - model tests pass; ``dr1_overflow`` and ``dr1_order_pair`` pass at 002508c
    * - DR-2
      - 800 evenly hit groups on one lane, two one-entry candidates a key and no relocation. About
        6.1 % of the groups can never be resident, so the lane needs 3.8 M evictions/s against its
@@ -58,7 +58,7 @@ checking with ``make model``. No run has been recorded in runs/ yet.
        after configuration.
      - ``clock_loss_relock`` (ready low within 0.5 us, no page accepted before link up, re-lock
        under 100 us), ``power_up_ready``
-     - planned top-level cases
+     - ``clock_loss_relock`` and ``power_up_ready`` pass at 002508c (ready fell 212 ns after the clock stopped, re-lock within 54.9 us)
    * - DR-4
      - The link clock is lost in mid-page 6 with both 2-bit page pointers at 1. Resetting only the
        write side leaves a distance of 3 pages on the core side, which then parses an unchecked
@@ -69,7 +69,7 @@ checking with ``make model``. No run has been recorded in runs/ yet.
        the rest as ``NOT_STARTED``.
      - ``clock_loss_relock`` (loss after the pointers wrap), ``start_one_link_down``,
        ``reset_link``
-     - planned top-level cases
+     - ``clock_loss_relock``, ``start_one_link_down`` and ``reset_link`` pass at 002508c
    * - DR-5
      - GROUP BY store (0 to 15) and product (0 to 3) in separate key bytes. An XOR fold of the key
        to 18 bits before a one-multiplier hash maps the 64 groups onto 16 candidate pairs under
@@ -79,7 +79,7 @@ checking with ``make model``. No run has been recorded in runs/ yet.
        With the engine's hash no seed pair of 20,000 tried leaves any excess for this key set.
      - ``dr5_structured_keys`` (every group resident, no eviction); model tests in
        ``test_model.py``
-     - model test written, top-level case planned
+     - model test passes; ``dr5_structured_keys`` passes at 002508c with no EVICT record
    * - DR-6
      - Field upgrade with 8 B rows and a 64-bit membership key at 62.1 M rows/s. An exact
        one-probe test reads 56 bits and one DP16KD gives 36 a cycle, so the parser falls to
@@ -108,27 +108,27 @@ checking with ``make model``. No run has been recorded in runs/ yet.
        control only. The Specification states the assumed error rate and the abort rate.
      - ``crc_abort`` (a corrupted page aborts only its link, with status, and never reaches the
        lane)
-     - planned top-level case
+     - ``crc_abort`` passes at 002508c
    * - DR-9
      - Query 1 leaves a few flushed records per link, fewer than a frame. A drain that sends only
        full 18-record frames never sends them, so no link reports done.
      - minor
      - A short frame is sent once no record has been written for ``DRAIN_IDLE`` cycles.
      - ``q1_four_links`` (done on every link); drain model
-     - drain model written, top-level case planned
+     - drain model run recorded; ``q1_four_links`` passes at 002508c
    * - DR-10
      - Query 1 needs three multiply stages if each slot forms its own product.
      - minor
      - A slot may start from another slot's product, so Query 1 uses two stages.
      - ``test_descriptor.py::test_query1_two_stages``, ``q1_four_links``
-     - model test written, top-level case planned
+     - model test passes; ``q1_four_links`` passes at 002508c
    * - DR-11
      - A factor of 100,000 + 50,000 = 150,000 exceeds the 18-bit port, wraps to -112,144 and is
        summed unflagged.
      - minor
      - Every factor is checked against its port, and one out of range marks the contribution.
      - ``test_model.py::test_dr11_factor_out_of_range``, ``dr11_factor``
-     - model test written, top-level case planned
+     - model test passes; ``dr11_factor`` passes at 002508c
    * - DR-12
      - The start word of the end-of-scan page is received with a bit error. The receiver sees no
        page, and the scan waits for ever for a page that has already gone by.
@@ -137,7 +137,7 @@ checking with ``make model``. No run has been recorded in runs/ yet.
        aborts the link with cause ``FRAMING``. ``CONTROL.abort`` ends the scan of a board that
        goes silent.
      - ``lost_start_word``
-     - planned top-level case
+     - ``lost_start_word`` passes at 002508c
    * - DR-13
      - A link aborts. The board cannot see the abort, keeps its queued pages of the old scan and
        sends them when the next scan starts, and the first one aborts the new scan with a
@@ -146,7 +146,7 @@ checking with ``make model``. No run has been recorded in runs/ yet.
      - Ready is low unless a scan is active on the link. During a scan, pages with another scan id
        are discarded without abort and counted in ``LINK_DISCARDS``.
      - ``foreign_scan_pages``
-     - planned top-level case
+     - ``foreign_scan_pages`` passes at 002508c
    * - DR-14
      - A link's reset is asserted asynchronously in ``core_clk`` while its lane pushes a victim
        into the eviction FIFO, whose write side is not reset with the lane. The push is cut at an
@@ -156,7 +156,7 @@ checking with ``make model``. No run has been recorded in runs/ yet.
      - Per-link resets are asserted synchronously in ``core_clk``, ``sdram_clk`` and ``ctrl_clk``,
        which keep running, and asynchronously only in ``link_clk``.
      - ``reset_link`` (in mid-traffic with evictions in flight)
-     - planned top-level case
+     - ``reset_link`` passes at 002508c; the testbench also flags a link's shared-domain reset that changes between that domain's clock edges, seen to fail on a planted bug
    * - DR-15
      - ``sdram_clk`` is reset alone in mid-scan. The log pointers clear, losing unacknowledged
        partials, and each eviction FIFO's read pointer rewinds while its write pointer stays, so
@@ -165,7 +165,7 @@ checking with ``make model``. No run has been recorded in runs/ yet.
      - A reset of any shared domain alone aborts every active scan with cause ``DOMAIN_RESET`` and
        resets both sides of every crossing with a side in that domain.
      - ``reset_core``, ``reset_sdram``, ``reset_ctrl``, ``reset_eth_tx``, ``reset_eth_rx``
-     - planned top-level cases
+     - ``reset_core``, ``reset_sdram``, ``reset_ctrl``, ``reset_eth_tx`` and ``reset_eth_rx`` pass at 002508c; ``reset_ctrl`` drops PLL A's lock, which resets core_clk and sdram_clk too, because ctrl_clk alone has no reset source
    * - DR-16
      - A link aborts with records still in its eviction FIFO (up to 32, longer if the log is full)
        and the host writes START at once. A scan id loaded into the spill engine at START would
@@ -175,7 +175,7 @@ checking with ``make model``. No run has been recorded in runs/ yet.
        record of that link that it has only partly copied. START is accepted only while idle, when
        every eviction FIFO is empty.
      - ``crc_abort`` (START at once after the abort, with records waiting in the FIFO)
-     - planned top-level case
+     - ``crc_abort`` passes at 002508c
    * - DR-17
      - Scan A with 8 B rows is aborted, and scan B with 16 B rows starts. The board sends A's
        queued pages of 512 rows. With ``row_count`` checked before ``scan_id``, 512 exceeds
@@ -184,7 +184,7 @@ checking with ``make model``. No run has been recorded in runs/ yet.
      - The ``scan_id`` check comes before the ``row_count`` check. Format and reserved bits are
        still checked first.
      - ``foreign_scan_pages`` (new scan with a wider row)
-     - order fixed in the Specification and the Interface note
+     - the framer checked the row count first and aborted the next scan with HEADER, found by ``reset_*`` and ``clock_loss_relock``; fixed in 2d8152b, cases pass at 002508c
    * - DR-18
      - A hot group at 2^64 on all four links. The lanes make 1.96 M evictions/s, 0.48 M/s more
        than the drain, so the log fills after 1.76 s and the lanes then drop below full rate. The
@@ -210,7 +210,7 @@ checking with ``make model``. No run has been recorded in runs/ yet.
      - None in the card, whose four page-buffer DP16KD hold two slots. The Specification states
        that full rate needs a board response within 1.25 us and assumes 0.5 us.
      - ``q1_four_links`` with the board model at the assumed response
-     - assumption stated, top-level case planned
+     - assumption stated; ``board_pause_late_ack`` passes at 002508c with the board acting 100 to 400 ns late
    * - DR-21
      - During configuration and after a reboot through ``program_n`` the return pair is not
        driven. A board that reads an undriven pair as ready sends pages that no scan receives.
@@ -229,7 +229,7 @@ checking with ``make model``. No run has been recorded in runs/ yet.
        ``record_sequence`` is reused. After a ``DOMAIN_RESET`` abort the host takes its next
        expected record from ``LOG_ACKED``.
      - ``reset_sdram`` (a later scan completes)
-     - planned top-level case
+     - ``reset_sdram`` passes at 002508c, with a later scan completing
    * - DR-23
      - A page of an aborted scan arrives while no scan is active. If its words counted as lost
        alignment, the link would go down and train again, and a START in that window would report
@@ -238,7 +238,7 @@ checking with ``make model``. No run has been recorded in runs/ yet.
      - Outside a scan a start word makes the receiver skip the page's remaining 1,028 words, and
        alignment is lost only after four bad idle pairs in a row.
      - ``foreign_scan_pages`` (page between scans)
-     - planned top-level case
+     - ``foreign_scan_pages`` passes at 002508c
    * - DR-24
      - Both links end cleanly, and the host acknowledges the frame that holds both ``END``
        records. Both links go ``DONE``, no further frame is sent, and a host that waits for the
@@ -247,7 +247,7 @@ checking with ``make model``. No run has been recorded in runs/ yet.
      - A link's records are complete when the host accepts its ``END`` record, and the scan ends
        when ``STATUS.busy`` reads 0. The header bits are a hint only.
      - drain model (variant run recorded in runs/); ``murphi_drain_1``, ``murphi_drain_2``
-     - model run recorded, top-level cases planned
+     - model run recorded; ``murphi_drain_1`` and ``murphi_drain_2`` pass at 002508c
    * - DR-25
      - An acknowledgement from another source carries ``next_record`` 1 while H is 0. Record 0 is
        then sent, H becomes 1, the stray acknowledgement arrives inside (A, H] and frees a record
@@ -256,4 +256,4 @@ checking with ``make model``. No run has been recorded in runs/ yet.
      - Acknowledgements are taken only from the drain destination's address and port, and only
        between frames.
      - drain model; ``murphi_drain_3``, ``murphi_drain_4``
-     - model run recorded, top-level cases planned
+     - model run recorded; the Ethernet port took acknowledgements from any source, found by ``murphi_drain_3``, fixed in 2d8152b; ``murphi_drain_3`` and ``murphi_drain_4`` pass at 002508c
