@@ -358,23 +358,6 @@ module row_parser
   end
 
   // STAGE 2: PREDICATE
-  function automatic logic [71:0] extend(input logic [63:0] raw, input logic [1:0] width,
-                                         input logic is_signed);
-    logic        fill;
-    logic [71:0] result;
-    case (width)
-      WIDTH_1: fill = is_signed && raw[7];
-      WIDTH_2: fill = is_signed && raw[15];
-      WIDTH_4: fill = is_signed && raw[31];
-      default: fill = is_signed && raw[63];
-    endcase
-    result = {{8{fill}}, raw};
-    if (width != WIDTH_8) result[71:32] = {40{fill}};
-    if (width == WIDTH_1 || width == WIDTH_2) result[31:16] = {16{fill}};
-    if (width == WIDTH_1) result[15:8] = {8{fill}};
-    return result;
-  endfunction
-
   // A field of w bytes is compared as an unsigned number offset by its lowest
   // value (the sign bit flipped when signed), against the constant offset the
   // same way. The offset constant is static, so no sign extension lies on the
@@ -441,6 +424,23 @@ module row_parser
   end
 
   // STAGE 3: OUTPUT
+  function automatic logic [71:0] extend(input logic [63:0] raw, input logic [1:0] width,
+                                         input logic is_signed);
+    logic        fill;
+    logic [71:0] result;
+    case (width)
+      WIDTH_1: fill = is_signed && raw[7];
+      WIDTH_2: fill = is_signed && raw[15];
+      WIDTH_4: fill = is_signed && raw[31];
+      default: fill = is_signed && raw[63];
+    endcase
+    result = {{8{fill}}, raw};
+    if (width != WIDTH_8) result[71:32] = {40{fill}};
+    if (width == WIDTH_1 || width == WIDTH_2) result[31:16] = {16{fill}};
+    if (width == WIDTH_1) result[15:8] = {8{fill}};
+    return result;
+  endfunction
+
   for (genvar j = 0; j < COLUMNS; j++) begin : column_output
     always_ff @(posedge clk) begin
       if (advance) out_column[j] <= extend(row_column[j], field_width[j], field_signed[j]);
