@@ -27,10 +27,11 @@ module lane
 );
 
   localparam int VICTIMS = 8;
+  localparam int PARTS   = SLOTS + 1;                // six slots and the key, each with its own selects
 
   // Entry: valid [0], key [64:1], spare [65], slot t value [66+73t +: 72] and
   // flag [138+73t]. In a record, bit 0 and bit 65 carry the reason.
-  typedef logic [SLOTS-1:0][72:0] slots_t;
+  typedef logic [72:0] slot_t;
 
   localparam logic [1:0] REASON_EVICT    = 2'd0;
   localparam logic [1:0] REASON_OVERFLOW = 2'd1;
@@ -60,20 +61,25 @@ module lane
   logic [SLOTS-1:0] slot_extreme;    // MIN or MAX
   logic [SLOTS-1:0] slot_minimum;
   logic [SLOTS-1:0] slot_keeps;      // SUM, MIN or MAX: the contribution enters
+  logic [SLOTS-1:0] slot_unused;
 
   always_ff @(posedge clk) begin
     key_direct <= desc.key_mode == KEY_DIRECT;
     seed       <= desc.seed;
-    for (int t = 0; t < SLOTS; t++) begin
-      slot_add[t]     <= desc.slot[t].operation == OPERATION_SUM
-                         || desc.slot[t].operation == OPERATION_COUNT;
-      slot_count[t]   <= desc.slot[t].operation == OPERATION_COUNT;
-      slot_extreme[t] <= desc.slot[t].operation == OPERATION_MIN
-                         || desc.slot[t].operation == OPERATION_MAX;
-      slot_minimum[t] <= desc.slot[t].operation == OPERATION_MIN;
-      slot_keeps[t]   <= desc.slot[t].operation == OPERATION_SUM
-                         || desc.slot[t].operation == OPERATION_MIN
-                         || desc.slot[t].operation == OPERATION_MAX;
+  end
+
+  for (genvar t = 0; t < SLOTS; t++) begin : slot_config
+    logic [2:0] operation;
+
+    assign operation = desc.slot[t].operation;
+
+    always_ff @(posedge clk) begin
+      slot_add[t]     <= operation == OPERATION_SUM || operation == OPERATION_COUNT;
+      slot_count[t]   <= operation == OPERATION_COUNT;
+      slot_extreme[t] <= operation == OPERATION_MIN || operation == OPERATION_MAX;
+      slot_minimum[t] <= operation == OPERATION_MIN;
+      slot_keeps[t]   <= operation == OPERATION_SUM || operation == OPERATION_MIN || operation == OPERATION_MAX;
+      slot_unused[t]  <= operation == OPERATION_NONE || operation > OPERATION_MAX;
     end
   end
 
@@ -82,7 +88,7 @@ module lane
   logic [8:0]  cursor;
   logic        cursor_bank;
   logic        end_taken;
-  logic        replace_bank;      // as the update in S2 must see it
+  logic        replace_bank;                 // as the update in S2 must see it
   logic        kill;
 
   logic                   h1_valid, h2_valid, h3_valid;
@@ -111,6 +117,7 @@ module lane
   logic                   s2_valid;
   kind_t                  s2_kind;
   logic [63:0]            s2_key;
+  logic [1:0][63:0]       s2_key_bank;       // copies for each bank's key compare
   logic                   s2_home;
   logic [1:0][8:0]        s2_index;
   logic [SLOTS-1:0][71:0] s2_contribution;
@@ -133,19 +140,15 @@ module lane
   logic [8:0]             s3_index;
   logic [SLOTS-1:0][71:0] s3_contribution;
   logic [SLOTS-1:0]       s3_mark;
-  logic [1:0]             s3_hit_bank;       // candidate hit and valid, after forwarding
-  logic [1:0]             s3_valid_bank;
+  logic [1:0]             s3_forced_hit;     // forwarded and hit
+  logic [1:0]             s3_table_open;     // valid in the RAM and not forwarded
+  logic [1:0][1:0]        s3_half_equal;     // key compare halves
+  logic [1:0]             s3_hit_bank;
+  logic [1:0]             s3_valid_bank;     // candidate valid, after forwarding
   logic                   s3_hit;
+  logic                   s3_evict;
   logic                   s3_spill;          // eviction, flush or END
   logic [1:0]             s3_reason;
-  logic [1:0]             s3_take4_bank;     // old entry source, by target bank
-  logic [1:0]             s3_take5_bank;
-  logic [1:0]             s3_take6_bank;
-  logic [1:0]             s3_table_bank;
-  logic                   s3_take4;          // old entry from the ALU result in S4
-  logic [1:0]             s3_take_table;
-  logic                   s3_take5;
-  logic                   s3_take6;
   logic [1:0][503:1]      s3_table;
 
   logic                   s4_valid;
@@ -155,17 +158,27 @@ module lane
   logic [8:0]             s4_index;
   logic [63:0]            s4_key;
   logic [SLOTS-1:0][71:0] s4_result;
-  logic [SLOTS-1:0]       s4_take_new;       // slot value is the fresh one
-  logic [SLOTS-1:0][71:0] s4_contribution;
-  logic [SLOTS-1:0]       s4_pass;
-  logic [SLOTS-1:0]       s4_flag;
+  logic [SLOTS-1:0]       s4_own_new;        // slot takes its fresh value whatever the others do
+  logic [SLOTS-1:0]       s4_restart;        // some slot overflowed, one copy a slot
+  logic [SLOTS-1:0][71:0] s4_fresh;
+  logic [SLOTS-1:0]       s4_mark;
+  logic [SLOTS-1:0]       s4_old_flag;       // old flag of a hit
   logic                   s4_spill;
-  logic [503:0]           s4_victim;
-  slots_t                 s4_slots;
+  logic [1:0]             s4_reason;
+  logic                   s4_hit;
+  logic [SLOTS-1:0]       s4_overflow;
+  logic [63:0]            s4_victim_key;
+  slot_t [SLOTS-1:0]      s4_victim_slots;
+  slot_t [SLOTS-1:0]      s4_slots;
   logic [503:0]           s4_entry;
+  logic                   s4_overflowed;
+  logic                   s4_push;
+  logic [1:0]             s4_record_reason;
 
   logic [503:1]           s5_entry;          // write-behind
-  logic [503:1]           s6_entry;          // second write-behind, for the S3 selection
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [503:1]           s6_entry;          // second write-behind, for the S3 selection; spare unused
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [1:0][503:0]      table_entry;
   logic [1:0]             table_write;
@@ -268,7 +281,7 @@ module lane
   // S1 READ
   always_ff @(posedge clk) begin
     s1_valid <= !kill && (admit || inject);
-    s1_kind  <= phase == PHASE_CLOSING ? KIND_END : phase == PHASE_FLUSHING ? KIND_FLUSH : KIND_UPDATE;
+    s1_kind  <= kind_t'(phase == PHASE_CLOSING ? KIND_END : phase == PHASE_FLUSHING ? KIND_FLUSH : KIND_UPDATE);
     s1_home  <= inject ? cursor_bank : h3_key[0];
     for (int b = 0; b < 2; b++)
       s1_index[b] <= inject ? cursor : key_direct ? h3_key[9:1] : hash_index[b];
@@ -320,54 +333,71 @@ module lane
     end
   end
 
+  // Each bank's key compare has its own copy of the key, placed with that
+  // bank's key RAMs.
+  for (genvar b = 0; b < 2; b++) begin : key_copy
+    (* keep *)
+    always_ff @(posedge clk) s2_key_bank[b] <= s1_key;
+  end
+
   // S2 MATCH
-  // Only the key compare, each candidate's hit and valid bits and the target
-  // bank are formed after the RAM data arrive, because the target is all the
-  // next update needs. The rest of the decision is taken in S3 from those
-  // registered bits. Everything from the older updates is settled before the
-  // RAM data arrive.
+  // After the RAM data arrive, only the key compare and the target bank are
+  // formed, because the target is all the next update needs. The rest of the
+  // decision is taken in S3 from registered bits. The compare is a tree of
+  // 2-bit compares, groups of four and halves, then one LUT gives each bank's
+  // hit and one the target, with the forwarded terms folded in beforehand.
+  // The kept nets hold that shape, as the mapper otherwise chains the LUTs.
   logic [1:0] from3;
   logic [1:0] forwarded;
   logic [1:0] forward_valid;
   logic [1:0] forward_hit;
   logic [1:0] table_valid;
-  (* keep *) logic [1:0] table_match;
-  (* keep *) logic [1:0] candidate_hit;
   logic [1:0] candidate_valid;
+  logic [1:0] forced_hit;                    // forwarded and hit
+  logic [1:0] table_open;                    // not forwarded and valid in the RAM
+  (* keep *) logic [1:0] seeded_forced;
+  (* keep *) logic [1:0] seeded_open;
+  logic [1:0][1:0] half_equal;
+  (* keep *) logic [1:0] seeded_hit;         // zero unless seeded
   logic       seeded;
+  (* keep *) logic fallback;                 // target when neither bank hits
   (* keep *) logic target;
 
+  assign seeded = s2_kind == KIND_UPDATE && !key_direct;
+
   for (genvar b = 0; b < 2; b++) begin : candidate
+    (* keep *) logic [31:0] pair_equal;
+    (* keep *) logic [7:0]  group_equal;
+
+    for (genvar i = 0; i < 32; i++) begin : pair
+      assign pair_equal[i] = table_entry[b][2*i+2:2*i+1] == s2_key_bank[b][2*i+1:2*i];
+    end
+    for (genvar j = 0; j < 8; j++) begin : group
+      assign group_equal[j] = &pair_equal[4*j+3:4*j];
+    end
+    for (genvar k = 0; k < 2; k++) begin : half
+      assign half_equal[b][k] = &group_equal[4*k+3:4*k];
+    end
+
     assign from3[b]           = s2_near3[b] && s3_bank == 1'(b);
     assign forwarded[b]       = from3[b] || s2_near4[b] || s2_near5[b];
     assign forward_valid[b]   = from3[b] ? s2_valid3 : s2_valid45[b];
     assign forward_hit[b]     = from3[b] ? s2_hit3 : s2_hit45[b];
 
-    // Key compare as a three-level tree of 2-bit compares, because the
-    // mapper otherwise builds a chain of LUTs after the RAM output.
-    (* keep *) logic [31:0] pair_equal;
-    (* keep *) logic [7:0]  group_equal;
-
-    for (genvar i = 0; i < 32; i++) begin : pair
-      assign pair_equal[i] = table_entry[b][2*i+2:2*i+1] == s2_key[2*i+1:2*i];
-    end
-    for (genvar j = 0; j < 8; j++) begin : group
-      assign group_equal[j] = &pair_equal[4*j+3:4*j];
-    end
-
     assign table_valid[b]     = table_entry[b][0];
-    assign table_match[b]     = &group_equal;
     assign candidate_valid[b] = forwarded[b] ? forward_valid[b] : table_valid[b];
-    assign candidate_hit[b]   = forwarded[b] ? forward_hit[b] : table_valid[b] && table_match[b];
+    assign forced_hit[b]      = forwarded[b] && forward_hit[b];
+    assign table_open[b]      = !forwarded[b] && table_valid[b];
+    assign seeded_forced[b]   = seeded && forced_hit[b];
+    assign seeded_open[b]     = seeded && table_open[b];
+    assign seeded_hit[b]      = seeded_forced[b] || seeded_open[b] && &half_equal[b];
   end
 
   // Seeded: hit in bank 0, hit in bank 1, fill bank 0, fill bank 1, else
   // the bank named by the replacement bit. Direct mode, flush steps and END
   // use their one named bank.
-  assign seeded = s2_kind == KIND_UPDATE && !key_direct;
-  assign target = seeded ? !candidate_hit[0] && (candidate_hit[1] || candidate_valid[0]
-                                                 && (!candidate_valid[1] || replace_bank))
-                         : s2_home;
+  assign fallback = seeded ? candidate_valid[0] && (!candidate_valid[1] || replace_bank) : s2_home;
+  assign target   = !seeded_hit[0] && (seeded_hit[1] || fallback);
 
   always_ff @(posedge clk) begin
     s3_valid        <= s2_valid && !kill;
@@ -379,14 +409,34 @@ module lane
     s3_index_bank   <= s2_index;
     s3_contribution <= s2_contribution;
     s3_mark         <= s2_mark;
-    s3_hit_bank     <= candidate_hit;
+    s3_forced_hit   <= forced_hit;
+    s3_table_open   <= table_open;
+    s3_half_equal   <= half_equal;
     s3_valid_bank   <= candidate_valid;
-    for (int b = 0; b < 2; b++) begin
-      s3_take4_bank[b] <= s2_kind != KIND_END && from3[b];
-      s3_take5_bank[b] <= s2_kind != KIND_END && !from3[b] && s2_near4[b];
-      s3_take6_bank[b] <= s2_kind != KIND_END && !from3[b] && !s2_near4[b] && s2_near5[b];
-      s3_table_bank[b] <= s2_kind != KIND_END && !forwarded[b];
-      s3_table[b]      <= table_entry[b][503:1];
+    s3_table        <= {table_entry[1][503:1], table_entry[0][503:1]};
+  end
+
+  // The old entry is selected at the head of S3 from the raw table data and
+  // the write-behind copies, so S2 ends at the registers of the selection.
+  // Each slot and the key keep their own copy of the target bank and of the
+  // source of the old entry in each bank, which bounds each select's fanout
+  // to one slot.
+  logic [PARTS-1:0]      part_bank;
+  logic [PARTS-1:0][1:0] part_take4;         // ALU result now in S4
+  logic [PARTS-1:0][1:0] part_take5;         // S5 copy
+  logic [PARTS-1:0][1:0] part_take6;         // S6 copy
+  logic [PARTS-1:0][1:0] part_table;         // RAM data
+
+  for (genvar p = 0; p < PARTS; p++) begin : part_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      part_bank[p] <= target;
+      for (int b = 0; b < 2; b++) begin
+        part_take4[p][b] <= s2_kind != KIND_END && from3[b];
+        part_take5[p][b] <= s2_kind != KIND_END && !from3[b] && s2_near4[b];
+        part_take6[p][b] <= s2_kind != KIND_END && !from3[b] && !s2_near4[b] && s2_near5[b];
+        part_table[p][b] <= s2_kind != KIND_END && !forwarded[b];
+      end
     end
   end
 
@@ -395,7 +445,6 @@ module lane
   // registers, so the update in S2 sees the register corrected by the one
   // in S3.
   logic replace_bank_q;
-  logic s3_evict;
 
   assign replace_bank = replace_bank_q ^ (s3_valid && s3_seeded && s3_evict);
 
@@ -408,6 +457,10 @@ module lane
   logic home_hit;
   logic home_valid;
 
+  for (genvar b = 0; b < 2; b++) begin : bank_hit
+    assign s3_hit_bank[b] = s3_forced_hit[b] || s3_table_open[b] && &s3_half_equal[b];
+  end
+
   assign home_hit   = s3_hit_bank[s3_home];
   assign home_valid = s3_valid_bank[s3_home];
   assign s3_hit     = s3_kind == KIND_UPDATE && (s3_seeded ? |s3_hit_bank : home_hit);
@@ -416,34 +469,59 @@ module lane
   assign s3_spill   = s3_kind == KIND_END || s3_kind == KIND_FLUSH && home_valid || s3_evict;
   assign s3_reason  = s3_kind == KIND_END ? REASON_END : s3_kind == KIND_FLUSH ? REASON_FLUSH : REASON_EVICT;
   assign s3_index   = s3_index_bank[s3_bank];
-  assign s3_take4   = s3_take4_bank[s3_bank];
-  assign s3_take5   = s3_take5_bank[s3_bank];
-  assign s3_take6   = s3_take6_bank[s3_bank];
-  for (genvar b = 0; b < 2; b++) begin : table_pick
-    assign s3_take_table[b] = s3_bank == 1'(b) && s3_table_bank[b];
-  end
 
   // S3 ALU
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [503:1]           old_entry;         // spare bit unused
-  /* verilator lint_on UNUSEDSIGNAL */
-  slots_t                 old_slots;
+  // Old entry from the S4 result when S4 targets the same place (the loop
+  // that sets the lane's clock), else from S5, S6 or the RAM data.
+  logic [PARTS-1:0][72:0] part_old;
+  logic [PARTS-1:0][72:0] part_behind;
+  logic [PARTS-1:0][72:0] part_behind2;
+  logic [PARTS-1:0][72:0] part_written;
+  logic [PARTS-1:0][1:0][72:0] part_table_data;
   logic [SLOTS-1:0][71:0] result;
   logic [SLOTS-1:0]       overflow;
   logic [SLOTS-1:0]       take_new;
   logic [SLOTS-1:0]       pass;
   logic                   restart;
-  logic                   fresh;
 
-  assign old_entry = s3_take4 ? s4_entry[503:1]
-                   : (s3_table[0] & {503{s3_take_table[0]}}) | (s3_table[1] & {503{s3_take_table[1]}})
-                   | (s5_entry & {503{s3_take5}}) | (s6_entry & {503{s3_take6}});
-  assign old_slots = old_entry[503:66];
-  assign pass      = slot_keeps & ~s3_mark;
+  for (genvar p = 0; p < PARTS; p++) begin : part_select
+    (* keep *) logic take4;
+    (* keep *) logic take5;
+    (* keep *) logic take6;
+    (* keep *) logic [1:0] take_table;
+
+    assign take4 = part_take4[p][part_bank[p]];
+    assign take5 = part_take5[p][part_bank[p]];
+    assign take6 = part_take6[p][part_bank[p]];
+    for (genvar b = 0; b < 2; b++) begin : table_pick
+      assign take_table[b] = part_bank[p] == 1'(b) && part_table[p][b];
+    end
+
+    assign part_old[p] = take4 ? part_written[p]
+                       : (part_table_data[p][0] & {73{take_table[0]}}) | (part_table_data[p][1] & {73{take_table[1]}})
+                       | (part_behind[p] & {73{take5}}) | (part_behind2[p] & {73{take6}});
+  end
+
+  // Part 6 is the key, zero-extended to a slot's width.
+  for (genvar t = 0; t < SLOTS; t++) begin : slot_parts
+    assign part_written[t]       = s4_slots[t];
+    assign part_behind[t]        = s5_entry[66+73*t +: 73];
+    assign part_behind2[t]       = s6_entry[66+73*t +: 73];
+    assign part_table_data[t][0] = s3_table[0][66+73*t +: 73];
+    assign part_table_data[t][1] = s3_table[1][66+73*t +: 73];
+  end
+
+  assign part_written[SLOTS]       = {9'd0, s4_key};
+  assign part_behind[SLOTS]        = {9'd0, s5_entry[64:1]};
+  assign part_behind2[SLOTS]       = {9'd0, s6_entry[64:1]};
+  assign part_table_data[SLOTS][0] = {9'd0, s3_table[0][64:1]};
+  assign part_table_data[SLOTS][1] = {9'd0, s3_table[1][64:1]};
+
+  assign pass = slot_keeps & ~s3_mark;
 
   for (genvar t = 0; t < SLOTS; t++) begin : slot
     lane_alu alu (
-      .old_value   (old_slots[t][71:0]),
+      .old_value   (part_old[t][71:0]),
       .contribution(s3_contribution[t]),
       .pass        (pass[t]),
       .extreme     (slot_extreme[t]),
@@ -456,9 +534,16 @@ module lane
   end
 
   // A SUM or COUNT leaving the range writes the old entry out with reason
-  // OVERFLOW and starts the entry again from this update.
-  assign restart = s3_kind == KIND_UPDATE && s3_hit && |(overflow & slot_add);
-  assign fresh   = !s3_hit || restart;
+  // OVERFLOW and starts the entry again from this update. The overflow bits
+  // are gathered at the end of S3 into one register a slot, and S4 gathers
+  // them again from its own registers for the record. The hit term is left
+  // out of the first gather because a miss takes the fresh value anyway.
+  (* keep *) logic [SLOTS-1:0] slot_overflow;
+  (* keep *) logic             overflow_low;   // slots 0 to 3
+
+  assign slot_overflow = overflow & slot_add;
+  assign overflow_low  = |slot_overflow[3:0];
+  assign restart       = overflow_low || |slot_overflow[5:4];
 
   always_ff @(posedge clk) begin
     s4_valid        <= s3_valid && !kill;
@@ -468,27 +553,48 @@ module lane
     s4_index        <= s3_index;
     s4_key          <= s3_key;
     s4_result       <= result;
-    s4_contribution <= s3_contribution;
-    s4_pass         <= pass;
-    s4_spill        <= s3_spill || restart;
-    for (int t = 0; t < SLOTS; t++) begin
-      s4_take_new[t] <= fresh || !(slot_add[t] || slot_extreme[t]) || slot_extreme[t] && take_new[t];
-      s4_flag[t]     <= s3_mark[t] || old_slots[t][72] && !fresh;
+    s4_mark         <= s3_mark;
+    s4_spill        <= s3_spill;
+    s4_reason       <= s3_reason;
+    s4_hit          <= s3_hit;
+    s4_overflow     <= slot_overflow;
+    s4_victim_key   <= part_old[SLOTS][63:0];
+  end
+
+  for (genvar t = 0; t < SLOTS; t++) begin : slot_result
+    always_ff @(posedge clk) begin
+      s4_own_new[t]      <= !s3_hit || slot_unused[t] || slot_extreme[t] && take_new[t];
+      s4_old_flag[t]     <= part_old[t][72] && s3_hit;
+      s4_victim_slots[t] <= part_old[t];
     end
-    s4_victim <= {old_entry[503:66], restart ? REASON_OVERFLOW[1] : s3_reason[1], old_entry[64:1],
-                  restart ? REASON_OVERFLOW[0] : s3_reason[0]};
+  end
+
+  for (genvar t = 0; t < SLOTS; t++) begin : restart_copy
+    (* keep *)
+    always_ff @(posedge clk) s4_restart[t] <= restart;
+  end
+
+  // The fresh value of a slot is its contribution, zero when marked or
+  // unused, and one for COUNT. Zeroing uses the register's synchronous reset.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < SLOTS; t++) begin
+      if (!pass[t]) s4_fresh[t] <= {71'd0, slot_count[t]};
+      else          s4_fresh[t] <= s3_contribution[t];
+    end
   end
 
   // S4 WRITE
-  // The fresh value of a slot is its contribution, zero when marked or unused, and one for COUNT.
   for (genvar t = 0; t < SLOTS; t++) begin : final_slot
-    logic [71:0] fresh_value;
+    logic take;
 
-    assign fresh_value    = (s4_contribution[t] & {72{s4_pass[t]}}) | {71'd0, slot_count[t]};
-    assign s4_slots[t]    = {s4_flag[t], s4_take_new[t] ? fresh_value : s4_result[t]};
+    assign take        = s4_own_new[t] || s4_restart[t];
+    assign s4_slots[t] = {s4_mark[t] || s4_old_flag[t] && !s4_restart[t], take ? s4_fresh[t] : s4_result[t]};
   end
 
-  assign s4_entry = {s4_slots, 1'b0, s4_key, s4_entry_valid};
+  assign s4_entry         = {s4_slots, 1'b0, s4_key, s4_entry_valid};
+  assign s4_overflowed    = s4_hit && |s4_overflow;
+  assign s4_push          = s4_valid && (s4_spill || s4_overflowed);
+  assign s4_record_reason = s4_overflowed ? REASON_OVERFLOW : s4_reason;
 
   always_ff @(posedge clk) begin
     s5_entry <= s4_entry[503:1];
@@ -516,8 +622,8 @@ module lane
   lane_victims victims (
     .clk        (clk),
     .reset      (reset),
-    .push       (s4_valid && s4_spill),
-    .push_record(s4_victim),
+    .push       (s4_push),
+    .push_record({s4_victim_slots, s4_record_reason[1], s4_victim_key, s4_record_reason[0]}),
     .count      (victim_count),
     .rec_valid  (rec_valid),
     .rec_ready  (rec_ready),

@@ -87,6 +87,13 @@ module lane_victims (
     if (load) rec_word <= next_word;
   end
 
+`ifndef SYNTHESIS
+  // The lane's admission rule keeps a push from ever meeting a full buffer.
+  always @(posedge clk) begin
+    if (!reset && push && count == 4'd8) $error("victim buffer overrun");
+  end
+`endif
+
   // The reset is synchronous, so the word register is still full in its first
   // cycle. The port offers nothing while the reset is asserted.
   assign rec_valid = holding && !reset;

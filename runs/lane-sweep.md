@@ -1,0 +1,66 @@
+# Lane rate sweep
+
+We fed the sweep cases through one lane's RTL in Verilator (`make lane-sweep`, Verilator 5.046) and
+checked every record against the bit-exact model's `Lane` for the same update order. Each case has
+four links, and each link ran as its own scan: a clear, every row that passes the filter offered as
+one update a cycle, then the end-of-scan token and the flush. The figures below come from that
+target on the lane RTL as handed over for integration, before it was committed.
+
+The spill path is a sink on the lane's record port. It takes a record as a burst of 14 words and
+starts one only when its token bucket holds a whole record. The bucket gains one record every
+137.1 core cycles, which is a lane's share of the spill rate (0.547 M records/s at 75 MHz, Spill,
+log and drain in the specification), and holds at most two records. The real eviction FIFO holds
+32 records, so we also ran the sweep once with a bucket of 32 (`sweep.py --bucket-depth 32`) to
+see how much the small depth costs.
+
+## Results
+
+Updates per cycle counts the cycles from the first update taken to the last. Evictions and overflow
+evictions are records sent, summed over the four links. Flush cycles run from the end-of-scan token
+to the END record's last word, worst link.
+
+| Case | Updates | Updates per cycle, bucket 2 | Updates per cycle, bucket 32 | Evictions per update | Overflow evictions | Flush records | Flush cycles | Records against the model |
+|---|---|---|---|---|---|---|---|---|
+| groups_400 | 25,600 | 0.944 | 0.985 | 0.0036 | 0 | 1,600 | 54,739 | equal |
+| groups_600 | 38,400 | 0.247 | 0.250 | 0.0300 | 0 | 2,361 | 81,866 | equal |
+| groups_800 | 51,200 | 0.081 | 0.082 | 0.0901 | 0 | 2,957 | 102,897 | equal |
+| groups_1000 | 64,000 | 0.043 | 0.044 | 0.1684 | 0 | 3,370 | 116,952 | equal |
+| dense_1024 | 65,536 | 1.000 | 1.000 | 0 | 0 | 4,096 | 140,294 | equal |
+| hot_below | 32,768 | 0.892 | 0.929 | 0 | 284 | 4 | 1,052 | equal |
+| hot_above | 32,768 | 0.782 | 0.809 | 0 | 324 | 4 | 1,064 | equal |
+
+## What it shows
+
+- On every link of every case the lane sent exactly the model's records in the model's order:
+  evictions, overflow evictions, the flush in index order with bank 0 first, and END. The record
+  counts also equal the `lane` field of each case.
+- Dense keys in direct mode run at one update a cycle and never evict.
+- With evictions the lane runs at the spill share divided by the evictions per update (0.0073 /
+  0.0300 = 0.24 at 600 groups), so the spill path and not the pipeline sets the rate. The admission
+  rule stalls the input once the victim buffer holds four records, which is why even 400 groups
+  lose 6 % with the two-record bucket and 1.5 % with the 32-record one.
+- The hot group just below the bound (114 rows a partial) took 0.892 updates a cycle when offered
+  one a cycle, above the 0.828 a link delivers at 62.08 M rows/s. Just above the bound (100 rows a
+  partial) it took 0.782, above the 0.729 that the spill share allows at 100 rows a partial
+  (0.547 M/s times 100 is 54.7 M rows/s). The excess is the starting credit of the bucket and the
+  victim buffer, which counts for about ten records in an 8,192-row scan.
+- A flush is paced by the sink at about 137 cycles a record.
+
+## What it does not show
+
+- The cases have 16 rows a key, so their eviction rates include the start of the scan. They are
+  far above the steady-state figures in the specification (Resident capacity): 3.0 % of updates at
+  600 groups against about 0.5 %. The sweep measures these row orders, not the steady state.
+- Updates were offered every cycle, not at a link's 82.8 % with page gaps, so the hot-group rates
+  say the link rate is sustainable on average but were not measured at it.
+- The sink is a token bucket, not the eviction FIFO, the spill engine and the SDRAM.
+- No reset or abort happens in these runs.
+- The lane's clock rate is not part of this run.
+
+## Check of the check
+
+With the overflow restart removed from a copy of the RTL, the same target failed `hot_below` on
+all four links (the lane sent a FLUSH record where the model sends the first OVERFLOW record), and
+the sweep exited with status 1. Four other single faults (no write-behind forwarding, no S4 result
+bypass, a replacement bit that never toggles, admission without its margin of one) each failed 16
+to 23 of the 28 links in the same way.
