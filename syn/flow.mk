@@ -15,10 +15,13 @@ ifneq ($(abspath $(BUILD)),$(abspath build))
 $(error the implementation flow writes under build/, not $(BUILD))
 endif
 
-# Rewrite the stamp $@ only when the hash of the files $(1) and the text $(2) changes.
+# Rewrite the stamp $@ only when the hash of the files $(1) and the text $(2) changes. A missing
+# input stops the stage here.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@sha256sum $(1) > $@.files
+	@{ echo '$(2)'; cat $@.files; } | sha256sum > $@.new
+	@rm -f $@.files
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
@@ -30,10 +33,10 @@ LINT_FLAGS := --lint-only -Wall --timing --timescale 1ns/1ps +define+SIMULATION 
 lint: build/lint/lint.done
 
 build/lint/inputs.sha256: FORCE
-	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(SIM_MODELS),$(shell verilator --version) $(LINT_FLAGS))
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(SIM_MODELS) syn/lint.vlt,$(shell verilator --version) $(LINT_FLAGS))
 
 build/lint/lint.done: build/lint/inputs.sha256
-	verilator $(LINT_FLAGS) -F $(RTL_LIST) $(SIM_MODELS) > build/lint/lint.log 2>&1; \
+	verilator $(LINT_FLAGS) syn/lint.vlt -F $(RTL_LIST) $(SIM_MODELS) > build/lint/lint.log 2>&1; \
 	  status=$$?; grep -v '^ ' build/lint/lint.log; exit $$status
 	cp $< $@
 

@@ -134,8 +134,7 @@ module ctrl_regs
         kind       = KIND_READ_ONLY;
         read_value = link_discards[link_index];
       end else if (is_desc) begin
-        kind       = KIND_READ_WRITE;
-        read_value = desc_words[desc_index];
+        kind       = KIND_READ_WRITE;       // read back from the shadow RAM
       end else begin
         case (offset)
           ADDRESS_ID:            begin kind = KIND_READ_ONLY;  read_value = ID_VALUE; end
@@ -170,13 +169,42 @@ module ctrl_regs
   access_t access;
   logic    accept;
   logic    frozen;          // descriptor and scan id are held while the engine is busy
+  logic    desc_write;
+  logic    desc_read;
 
-  assign accept = access == WAIT_REQUEST && bus_request && !bus_done;
-  assign frozen = busy;
+  assign accept     = access == WAIT_REQUEST && bus_request && !bus_done;
+  assign frozen     = busy;
+  assign desc_write = accept && is_desc && in_range && bus_write && !frozen;
+
+  // DESCRIPTOR READ-BACK
+  // The descriptor stays in registers, which the scan control reads all at
+  // once, and a copy in block RAM serves the register bus. A 48-way read
+  // multiplexer would cost about 1,400 LUTs. Words not written since the last
+  // reset read as zero, as their registers do.
+  (* ram_style = "block" *)
+  logic [31:0]           desc_shadow [DESC_WORDS];
+  logic [31:0]           desc_shadow_word;
+  logic [DESC_WORDS-1:0] desc_written;
+
+  always_ff @(posedge clk) begin
+    if (desc_write) desc_shadow[desc_index] <= bus_write_data;
+    desc_shadow_word <= desc_shadow[desc_index];
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      desc_words   <= '0;
+      desc_written <= '0;
+    end else if (desc_write) begin
+      desc_words[desc_index]   <= bus_write_data;
+      desc_written[desc_index] <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       access            <= WAIT_REQUEST;
+      desc_read         <= 1'b0;
       bus_done          <= 1'b0;
       bus_read_data     <= '0;
       bus_status        <= STATUS_OK;
@@ -185,7 +213,6 @@ module ctrl_regs
       host_abort        <= '0;
       soft_reset_domain <= '0;
       soft_reset_link   <= '0;
-      desc_words        <= '0;
       scan_id           <= '0;
       scratch           <= '0;
       error             <= '0;
@@ -202,6 +229,7 @@ module ctrl_regs
       host_abort        <= '0;
       soft_reset_domain <= '0;
       soft_reset_link   <= '0;
+      desc_read         <= 1'b0;
 
       case (access)
         WAIT_REQUEST: begin
@@ -251,10 +279,10 @@ module ctrl_regs
               end
 
               KIND_READ_WRITE: begin
+                desc_read <= is_desc && !bus_write;
                 if (bus_write) begin
                   if (is_desc) begin
                     if (frozen) bus_status <= STATUS_BUSY;
-                    else        desc_words[desc_index] <= bus_write_data;
                   end else begin
                     case (offset)
                       ADDRESS_SCRATCH:    scratch <= bus_write_data;
@@ -288,6 +316,7 @@ module ctrl_regs
         end
 
         FINISH: begin
+          if (desc_read) bus_read_data <= desc_written[desc_index] ? desc_shadow_word : '0;
           bus_done <= 1'b1;
           access   <= WAIT_REQUEST;
         end

@@ -81,77 +81,71 @@ module scan_ctrl
 
   assign desc = desc_decode(desc_words);
 
-  function automatic logic field_inside(input logic [7:0] offset, input logic [1:0] size,
-                                        input logic [8:0] width);
+  function automatic logic field_outside(input logic [7:0] offset, input logic [1:0] size,
+                                         input logic [8:0] width);
     logic [9:0] last;
     last = {2'b00, offset} + (10'd1 << size);
-    return last <= {1'b0, width};
+    return last > {1'b0, width};
   endfunction
 
-  logic [STAGES-1:0] stage_enabled;
+  function automatic logic source_bad(input logic [3:0] source, input int limit,
+                                      input logic [STAGES-1:0] enabled);
+    logic [2:0] product;
+    product = source[2:0];
+    if (!source[3])             return source > 4'd5;
+    if (int'(product) >= limit) return 1'b1;
+    return !enabled[product];
+  endfunction
 
-  for (genvar s = 0; s < STAGES; s++) begin : stage_flag
+  // Each item is checked on its own, with constant indices into the
+  // descriptor, and the faults are gathered below.
+  logic [STAGES-1:0]     stage_enabled;
+  logic [KEY_FIELDS-1:0] key_bad;
+  logic [COLUMNS-1:0]    column_bad;
+  logic [PREDICATES-1:0] predicate_bad;
+  logic [STAGES-1:0]     stage_bad;
+  logic [SLOTS-1:0]      slot_bad;
+  logic [4:0]            key_total;
+  logic                  width_bad;
+
+  for (genvar s = 0; s < STAGES; s++) begin : stage_check
     assign stage_enabled[s] = desc.stage[s].enable;
+    // A stage may take only an earlier, enabled stage's product.
+    assign stage_bad[s] = desc.stage[s].enable
+                          && (source_bad(desc.stage[s].a_source, s, stage_enabled)
+                              || desc.stage[s].b_column > 3'd5);
   end
 
+  for (genvar k = 0; k < KEY_FIELDS; k++) begin : key_check
+    assign key_bad[k] = desc.key_bytes[k] != '0
+                        && {2'b00, desc.key_offset[k]} + {6'd0, desc.key_bytes[k]} > {1'b0, desc.row_width};
+  end
+
+  for (genvar j = 0; j < COLUMNS; j++) begin : column_check
+    assign column_bad[j] = field_outside(desc.column[j].offset, desc.column[j].width, desc.row_width);
+  end
+
+  for (genvar k = 0; k < PREDICATES; k++) begin : predicate_check
+    assign predicate_bad[k] = field_outside(desc.predicate[k].field.offset, desc.predicate[k].field.width,
+                                            desc.row_width)
+                              || desc.predicate[k].compare > COMPARE_GE;
+  end
+
+  // COUNT and NONE ignore their source.
+  for (genvar t = 0; t < SLOTS; t++) begin : slot_check
+    assign slot_bad[t] = desc.slot[t].operation > OPERATION_MAX
+                         || (desc.slot[t].operation == OPERATION_SUM || desc.slot[t].operation == OPERATION_MIN
+                             || desc.slot[t].operation == OPERATION_MAX)
+                            && source_bad(desc.slot[t].source, STAGES, stage_enabled);
+  end
+
+  assign key_total = {1'b0, desc.key_bytes[0]} + {1'b0, desc.key_bytes[1]}
+                     + {1'b0, desc.key_bytes[2]} + {1'b0, desc.key_bytes[3]};
+  assign width_bad = desc.row_width < 9'd8 || desc.row_width > 9'd256 || desc.row_width[1:0] != 2'b00;
+
   always_ff @(posedge ctrl_clk) begin
-    logic       good;
-    logic [4:0] key_total;
-    logic [3:0] source;
-    logic [2:0] product;
-
-    good      = desc.row_width >= 9'd8 && desc.row_width <= 9'd256 && desc.row_width[1:0] == 2'b00;
-    key_total = '0;
-
-    for (int k = 0; k < KEY_FIELDS; k++) begin
-      key_total = key_total + {1'b0, desc.key_bytes[k]};
-      if (desc.key_bytes[k] != '0
-          && {2'b00, desc.key_offset[k]} + {6'd0, desc.key_bytes[k]} > {1'b0, desc.row_width})
-        good = 1'b0;
-    end
-    if (key_total > 5'd8) good = 1'b0;
-
-    for (int j = 0; j < COLUMNS; j++)
-      if (!field_inside(desc.column[j].offset, desc.column[j].width, desc.row_width)) good = 1'b0;
-
-    for (int k = 0; k < PREDICATES; k++) begin
-      if (!field_inside(desc.predicate[k].field.offset, desc.predicate[k].field.width, desc.row_width))
-        good = 1'b0;
-      if (desc.predicate[k].compare > COMPARE_GE) good = 1'b0;
-    end
-
-    // A stage may take only an earlier, enabled stage's product.
-    for (int s = 0; s < STAGES; s++) begin
-      if (stage_enabled[s]) begin
-        source  = desc.stage[s].a_source;
-        product = source[2:0];
-        if (source[3]) begin
-          if (product >= 3'(s))              good = 1'b0;
-          else if (!stage_enabled[product])  good = 1'b0;
-        end else if (source > 4'd5) begin
-          good = 1'b0;
-        end
-        if (desc.stage[s].b_column > 3'd5) good = 1'b0;
-      end
-    end
-
-    // COUNT and NONE ignore their source.
-    for (int t = 0; t < SLOTS; t++) begin
-      source  = desc.slot[t].source;
-      product = source[2:0];
-      if (desc.slot[t].operation > OPERATION_MAX) good = 1'b0;
-      if (desc.slot[t].operation == OPERATION_SUM || desc.slot[t].operation == OPERATION_MIN
-          || desc.slot[t].operation == OPERATION_MAX) begin
-        if (source[3]) begin
-          if (product > 3'd5)                good = 1'b0;
-          else if (!stage_enabled[product])  good = 1'b0;
-        end else if (source > 4'd5) begin
-          good = 1'b0;
-        end
-      end
-    end
-
-    desc_valid <= good;
+    desc_valid <= !width_bad && key_total <= 5'd8 && key_bad == '0 && column_bad == '0
+                  && predicate_bad == '0 && stage_bad == '0 && slot_bad == '0;
   end
 
   // HANDSHAKES OF A SCAN

@@ -74,7 +74,9 @@ module sdram_ctrl #(
 
   logic [3:0]       bank_open;
   logic [3:0][12:0] bank_row;
-  logic [3:0][3:0]  activate_wait;       // cycles until ACTIVE
+  // A wait loaded with n - 1 by a command in cycle c allows the next
+  // command in cycle c + n.
+  logic [3:0][3:0]  activate_wait;       // until ACTIVE
   logic [3:0][3:0]  access_wait;         // until READ or WRITE
   logic [3:0][3:0]  precharge_wait;      // until PRECHARGE
   logic [1:0]       rrd_wait;
@@ -273,14 +275,14 @@ module sdram_ctrl #(
           command_q   <= held_write ? COMMAND_WRITE : COMMAND_READ;
           address_q   <= {4'b0000, held_column, 2'b00};
           held_valid  <= 1'b0;
-          burst_wait  <= 3'(BURST);
+          burst_wait  <= 3'(BURST - 1);
           if (held_write) begin
             write_count <= 3'(BURST);
-            precharge_wait[held_bank] <= later(precharge_wait[held_bank], 4'(BURST - 1 + T_WR));
+            precharge_wait[held_bank] <= later(precharge_wait[held_bank], 4'(BURST - 2 + T_WR));
           end else begin
             read_track[0] <= 1'b1;
-            turn_wait     <= 4'(READ_TO_WRITE);
-            precharge_wait[held_bank] <= later(precharge_wait[held_bank], 4'(BURST));
+            turn_wait     <= 4'(READ_TO_WRITE - 1);
+            precharge_wait[held_bank] <= later(precharge_wait[held_bank], 4'(BURST - 1));
           end
           if (held_column[6:3] == 4'b1111) begin
             spec_valid <= 1'b1;
@@ -293,38 +295,38 @@ module sdram_ctrl #(
           command_q <= COMMAND_PRECHARGE;
           address_q <= 13'd0;
           bank_open[action_bank] <= 1'b0;
-          activate_wait[action_bank] <= later(activate_wait[action_bank], 4'(T_RP));
+          activate_wait[action_bank] <= later(activate_wait[action_bank], 4'(T_RP - 1));
         end
 
         DO_PRECHARGE_ALL: begin
           command_q <= COMMAND_PRECHARGE;
           address_q <= 13'b0_0100_0000_0000;
           bank_open <= '0;
-          for (int b = 0; b < 4; b++) activate_wait[b] <= later(activate_wait[b], 4'(T_RP));
+          for (int b = 0; b < 4; b++) activate_wait[b] <= later(activate_wait[b], 4'(T_RP - 1));
         end
 
         DO_ACTIVE: begin
           command_q <= COMMAND_ACTIVE;
           bank_open[action_bank]      <= 1'b1;
           bank_row[action_bank]       <= action_row;
-          access_wait[action_bank]    <= 4'(T_RCD);
-          precharge_wait[action_bank] <= 4'(T_RAS);
-          activate_wait[action_bank]  <= 4'(T_RC);
-          rrd_wait                    <= 2'(T_RRD);
+          access_wait[action_bank]    <= 4'(T_RCD - 1);
+          precharge_wait[action_bank] <= 4'(T_RAS - 1);
+          activate_wait[action_bank]  <= 4'(T_RC - 1);
+          rrd_wait                    <= 2'(T_RRD - 1);
           if (spec_valid && action_bank == spec_bank && action_row == spec_row) spec_valid <= 1'b0;
         end
 
         DO_REFRESH: begin
           command_q       <= COMMAND_REFRESH;
           refresh_pending <= 1'b0;
-          for (int b = 0; b < 4; b++) activate_wait[b] <= 4'(T_RFC);
+          for (int b = 0; b < 4; b++) activate_wait[b] <= 4'(T_RFC - 1);
         end
 
         DO_MODE: begin
           command_q <= COMMAND_MODE;
           bank_q    <= 2'b00;
           address_q <= MODE_REGISTER;
-          for (int b = 0; b < 4; b++) activate_wait[b] <= 4'(T_MRD);
+          for (int b = 0; b < 4; b++) activate_wait[b] <= 4'(T_MRD - 1);
         end
 
         default: ;

@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+"""Summarize a nextpnr-ecp5 report against the resource budget and the clock targets.
+
+Exit status: 0 when every section is present and every clock and hold check passes, 1 when a
+clock misses its target or hold is violated, 2 when the report or log is missing, incomplete or
+cannot be parsed.
+"""
+
+import argparse
+import json
+import re
+import sys
+
+# Budget per instance: LUT4, DP16KD, MULT18X18D, and the count of instances on the chip.
+BUDGET = {
+    "link_rx": (1500, 4, 0, 4),
+    "row_parser": (2200, 0, 0, 4),
+    "expr_unit": (1800, 0, 24, 4),
+    "lane": (4500, 28, 2, 4),
+    "spill_engine": (2000, 4, 0, 1),
+    "sdram_ctrl": (1500, 2, 0, 1),
+    "eth_port": (3000, 6, 0, 1),
+    "control": (2500, 2, 0, 1),
+}
+CHIP_BUDGET = (49000, 142, 104)
+DEVICE = {"TRELLIS_COMB": 83640, "TRELLIS_FF": 83640, "DP16KD": 208, "MULT18X18D": 156}
+
+# Clocks of the whole chip, as parts of the names nextpnr gives their global nets.
+CHIP_CLOCKS = {
+    "core_clk": r"core_clk",
+    "sdram_clk": r"sdram_clk(?!_shifted)",
+    "ctrl_clk": r"ctrl_clk",
+    "eth_tx_clk": r"eth_tx_clk(?!_90)",
+    "eth_rx_clk": r"eth_rx_clk|rgmii_rxc",
+    "link_clk[0]": r"link\[0\].*link_clk",
+    "link_clk[1]": r"link\[1\].*link_clk",
+    "link_clk[2]": r"link\[2\].*link_clk",
+    "link_clk[3]": r"link\[3\].*link_clk",
+}
+
+
+class ReportError(Exception):
+    pass
+
+
+def section(report, name):
+    if name not in report or not isinstance(report[name], (dict, list)):
+        raise ReportError("report has no '%s' section" % name)
+    return report[name]
+
+
+def used(utilization, kind):
+    entry = utilization.get(kind)
+    if not isinstance(entry, dict) or "used" not in entry or "available" not in entry:
+        raise ReportError("utilization has no usable '%s' entry" % kind)
+    return int(entry["used"]), int(entry["available"])
+
+
+# nextpnr prints the count of hold violations only when it is not zero, so a finished log
+# without that line has none. The crossings are taken from the last timing report.
+def read_log(path):
+    try:
+        with open(path, encoding="utf-8", errors="replace") as handle:
+            text = handle.read()
+    except OSError as error:
+        raise ReportError("cannot read log %s: %s" % (path, error))
+    if "Program finished normally" not in text and "ERROR:" not in text:
+        raise ReportError("log %s ends before nextpnr finished" % path)
+    if not re.search(r"Max frequency for clock", text):
+        raise ReportError("log %s has no timing result" % path)
+    match = re.search(r"(\d+) Hold/min time violations", text)
+    last_report = text[max(text.rfind("Critical path report"), 0):]
+    crossings = re.findall(r"Max delay (\S+ \S+)\s+-> (\S+ \S+)\s*: ([0-9.]+) ns", last_report)
+    return (int(match.group(1)) if match else 0), crossings
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("report", help="nextpnr --report JSON")
+    parser.add_argument("--log", required=True, help="nextpnr log, for the hold check")
+    parser.add_argument("--unit", help="out-of-context unit, compared with its own budget")
+    arguments = parser.parse_args()
+
+    try:
+        with open(arguments.report, encoding="utf-8") as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        print("pnr_summary: cannot read %s: %s" % (arguments.report, error), file=sys.stderr)
+        return 2
+
+    failed = False
+    try:
+        utilization = section(report, "utilization")
+        fmax = section(report, "fmax")
+        paths = section(report, "critical_paths")
+        hold_violations, crossings = read_log(arguments.log)
+
+        # UTILIZATION
+        if arguments.unit:
+            budget_key = "control" if arguments.unit in ("ctrl_regs", "scan_ctrl", "reset_ctrl") \
+                else "spill_engine" if arguments.unit == "drain_ctrl" else arguments.unit
+            if budget_key not in BUDGET:
+                raise ReportError("no budget for unit '%s'" % arguments.unit)
+            luts, rams, multipliers, _ = BUDGET[budget_key]
+            title = "%s (budget of one %s)" % (arguments.unit, budget_key)
+        else:
+            luts, rams, multipliers = CHIP_BUDGET
+            title = "whole chip"
+        rows = [
+            ("LUT4 (TRELLIS_COMB)", "TRELLIS_COMB", luts),
+            ("TRELLIS_FF", "TRELLIS_FF", None),
+            ("DP16KD", "DP16KD", rams),
+            ("MULT18X18D", "MULT18X18D", multipliers),
+        ]
+        print("Utilization, %s" % title)
+        print("  %-20s %8s %8s %8s %8s" % ("resource", "used", "budget", "device", "of budget"))
+        for label, kind, budget in rows:
+            count, available = used(utilization, kind)
+            share = "%.0f %%" % (100.0 * count / budget) if budget else "-"
+            print("  %-20s %8d %8s %8d %8s" % (label, count, budget if budget is not None else "-",
+                                              available, share))
+
+        # CLOCKS
+        if not fmax:
+            raise ReportError("fmax section lists no clock")
+        print("Clocks")
+        print("  %-50s %10s %10s %6s" % ("clock", "achieved", "target", ""))
+        for name in sorted(fmax):
+            entry = fmax[name]
+            if not isinstance(entry, dict) or "achieved" not in entry or "constraint" not in entry:
+                raise ReportError("clock %s has no achieved or constraint figure" % name)
+            achieved = float(entry["achieved"])
+            target = float(entry["constraint"])
+            verdict = "PASS" if achieved >= target else "FAIL"
+            failed |= verdict == "FAIL"
+            print("  %-50s %7.2f MHz %7.2f MHz %6s" % (name, achieved, target, verdict))
+        if not arguments.unit:
+            for clock, pattern in CHIP_CLOCKS.items():
+                if not any(re.search(pattern, name) for name in fmax):
+                    raise ReportError("no timing result for %s" % clock)
+        print("Hold: %d violation(s) reported" % hold_violations)
+        failed |= hold_violations > 0
+
+        # CROSSINGS
+        # Every pair of clocks is asynchronous, so these are bounded by the crossing rules of the
+        # specification, not by a period.
+        print("Clock crossings, longest routed path")
+        for start, end, delay in crossings:
+            print("  %-48s -> %-48s %6s ns" % (start, end, delay))
+
+        # WORST PATHS
+        print("Worst paths")
+        for path in paths:
+            segments = path.get("path")
+            if not isinstance(segments, list) or not segments:
+                raise ReportError("critical path without segments")
+            total = sum(float(segment["delay"]) for segment in segments)
+            routing = sum(float(segment["delay"]) for segment in segments
+                          if segment.get("type") == "routing")
+            print("  %s -> %s: %.2f ns (%.2f ns routing), %d segments"
+                  % (path["from"], path["to"], total, routing, len(segments)))
+            print("    from %s" % segments[0]["from"]["cell"])
+            print("    to   %s" % segments[-1]["to"]["cell"])
+    except (ReportError, TypeError, ValueError, KeyError) as error:
+        print("pnr_summary: %s" % error, file=sys.stderr)
+        return 2
+
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
