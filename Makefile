@@ -5,13 +5,31 @@ BUILD  ?= build
 export PYTHONPATH := $(CURDIR)/sw
 export TMPDIR ?= /tmp
 
-.PHONY: test pytest pinout model cases clean
+.PHONY: test pytest pinout model cases clean mutants mutant-check-rtl mutant-check-constraints
 
 include syn/flow.mk
 include tests/tb/tb.mk
+include tests/lane/lane.mk
 
 # CI TEST
-test: pytest
+# Synthesis is the longest step, so it starts first and the rest runs beside it.
+test:
+	mkdir -p $(BUILD); $(MAKE) --no-print-directory synth > $(BUILD)/test-synth.log 2>&1 & synth=$$!; \
+	  $(MAKE) --no-print-directory pytest pinout lint tb-smoke mutants; status=$$?; \
+	  wait $$synth; synth_status=$$?; tail -n 8 $(BUILD)/test-synth.log; \
+	  if [ $$synth_status -ne 0 ]; then echo "synthesis failed"; exit 1; fi; \
+	  exit $$status
+
+# PLANTED BUGS
+MUTANT_CASES = q1_four_links dr1_overflow crc_abort bank_collide
+
+mutants:
+	$(PYTHON) scripts/plant_bugs.py run --jobs 3
+
+mutant-check-rtl: lint tb-build
+	$(PYTHON) tests/tb/run_case.py --binary $(TB_BINARY) --out $(BUILD)/tb/runs --jobs 4 $(MUTANT_CASES)
+
+mutant-check-constraints: pinout
 
 pytest:
 	$(PYTHON) -m pytest -q -p no:cacheprovider sw/tests tests/pinout
