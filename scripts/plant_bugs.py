@@ -190,8 +190,10 @@ def check(row, work, timeout):
         return row, "missed", f"check timed out after {timeout} s"
     if result.returncode == 0:
         return row, "missed", f"{target} passed on the planted bug"
-    tail = [line for line in log.read_text().splitlines() if line.strip()][-1:]
-    return row, "caught", tail[0] if tail else "non-zero exit"
+    lines = [line for line in log.read_text().splitlines() if line.strip()]
+    telling = [line for line in lines if re.search(r"passed|failed|FAIL|violation|%Error", line)]
+    detail = (telling or lines or ["non-zero exit"])[-1]
+    return row, "caught", detail.strip()
 
 
 def run(jobs, timeout):
