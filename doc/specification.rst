@@ -998,8 +998,10 @@ them.
 
 The resets are asserted in ``ctrl_clk`` first, then in ``core_clk`` and ``sdram_clk``, and in
 ``link_clk[i]`` only after both have acknowledged. They are released from the lane back to the
-pins: ``sdram_clk`` first, then in ``core_clk`` the lane, expression unit, parser and page buffer
-read side one cycle apart, then ``ctrl_clk``, and last ``link_clk[i]``. The last release waits for
+pins: in ``core_clk`` the lane, expression unit, parser and page buffer read side one cycle apart,
+then ``ctrl_clk``, and last ``link_clk[i]``. The ``sdram_clk`` copy is the lane's reset through
+two flip-flops, so it releases two ``sdram_clk`` cycles after the lane. That is safe, because the
+lane then clears its table for 512 cycles and pushes nothing into the eviction FIFO meanwhile. The last release waits for
 the clock monitor to report the clock good and for ready to have been low for 512 ctrl cycles.
 Neither side of a crossing is then live while the other is held, and the reader of the page buffer
 never sees the writer's counters jump.
