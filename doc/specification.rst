@@ -1010,8 +1010,9 @@ The per-link resets are asserted synchronously in ``core_clk``, ``sdram_clk`` an
 which keep running, and asynchronously only in ``link_clk[i]``, which may have stopped. An
 asynchronous assertion in a running shared domain would change the link's outputs at any moment
 relative to the clock of logic that is not reset. For example, the eviction FIFO's write side is
-not reset with the lane, and a push that is cut in mid-cycle could commit a record pointer that
-the words behind it never reached.
+reset with the lane, and an asynchronous assertion could cut a push in mid-cycle and commit a
+record pointer that the words behind it never reached, while the read side, still running, takes
+the record.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
