@@ -65,7 +65,7 @@ var
   -- RECORDS AS WRITTEN
   history: array [Position] of Entry;
 
--- HELPERS
+-- FUNCTIONS
 
 function HeldCount(): Sequence;
 var total: Sequence;

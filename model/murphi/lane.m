@@ -118,7 +118,7 @@ var
   outstanding: array [Key] of Total;         -- folded in S3 minus drained
   drained_last: array [Key] of Sequence;
 
--- HELPERS
+-- FUNCTIONS
 function same_place(k1: Key; b1: Bank; k2: Key; b2: Bank): boolean;
 begin
   return b1 = b2 & candidate[k1][b1] = candidate[k2][b2];

@@ -37,7 +37,7 @@ def seeded_index(key, seed):
     return mix64_reference(key ^ seed) & 0x1FF
 
 
-# BYTE HELPERS
+# BYTE FUNCTIONS
 def little(value, size):
     return (value & ((1 << (8 * size)) - 1)).to_bytes(size, "little")
 
@@ -63,7 +63,7 @@ def words_to_bytes(words):
     return b"".join(little(word, 4) for word in words)
 
 
-# RESULT HELPERS
+# RESULT FUNCTIONS
 def slot_pairs(results):
     return {key: [(slot.value, bool(slot.flag)) for slot in slots] for key, slots in results.items()}
 
