@@ -90,7 +90,7 @@ module drain_fifo (
   end
 
   // READ SIDE
-  typedef enum logic [1:0] {READ_IDLE, READ_FIRST, READ_SECOND, READ_SEND} read_t;
+  typedef enum logic [2:0] {READ_IDLE, READ_FIRST, READ_SECOND, READ_LENGTH, READ_SEND, READ_GAP} read_t;
 
   logic        read_side_reset;
   read_t       state;
@@ -105,28 +105,28 @@ module drain_fifo (
   logic [31:0] current;
   logic [31:0] following;
   logic        following_valid;
-  logic [3:0]  count_low;
   logic [4:0]  count;
   logic [8:0]  words_to_fetch;
+  logic        fetch_left;
+  logic        frames_waiting;
   logic [1:0]  byte_index;
   logic [10:0] bytes_left;
   logic        consume;
 
   assign read_side_reset = read_reset || read_held;
-  assign in_frame = state != READ_IDLE;
+  assign in_frame = state != READ_IDLE && state != READ_GAP;
 
   sync_bit #(.WIDTH(6)) frame_sync (
     .clk(read_clk), .reset(read_side_reset), .d(frame_gray), .q(frame_gray_seen)
   );
 
-  assign count = {fetched[32], count_low};
 
   always_comb begin
     fetch = 1'b0;
     case (state)
-      READ_IDLE:   fetch = frame_gray_seen != taken_gray;
+      READ_IDLE:   fetch = frames_waiting;
       READ_FIRST:  fetch = 1'b1;
-      READ_SEND:   fetch = !following_valid && !fetch_pending && words_to_fetch != 9'd0;
+      READ_SEND:   fetch = !following_valid && !fetch_pending && fetch_left;
       default:     fetch = 1'b0;
     endcase
   end
@@ -152,12 +152,18 @@ module drain_fifo (
       current         <= '0;
       following       <= '0;
       following_valid <= 1'b0;
-      count_low       <= '0;
+      count           <= '0;
       words_to_fetch  <= '0;
+      fetch_left      <= 1'b0;
+      frames_waiting  <= 1'b0;
       byte_index      <= '0;
       bytes_left      <= '0;
       drain_tx_length <= '0;
     end else begin
+      // Registered a cycle ahead of its use. The gap state after a frame
+      // lets it see the frame count just taken.
+      frames_waiting <= frame_gray_seen != taken_gray;
+
       if (fetch) read_pointer <= read_pointer + 1'b1;
       fetch_pending <= fetch && state == READ_SEND;
 
@@ -165,23 +171,36 @@ module drain_fifo (
         READ_IDLE: if (fetch) state <= READ_FIRST;
 
         READ_FIRST: begin
-          current   <= fetched[31:0];
-          count_low <= fetched[35:32];
-          state     <= READ_SECOND;
+          current    <= fetched[31:0];
+          count[3:0] <= fetched[35:32];
+          state      <= READ_SECOND;
         end
 
+        // The block RAM output is slow, so the length is worked out from
+        // registered copies one cycle later.
         READ_SECOND: begin
           following       <= fetched[31:0];
           following_valid <= 1'b1;
+          count[4]        <= fetched[32];
+          state           <= READ_LENGTH;
+        end
+
+        READ_LENGTH: begin
           drain_tx_length <= 16'd16 + {5'd0, count, 6'd0} + {7'd0, count, 4'd0};
           bytes_left      <= 11'd16 + {count, 6'd0} + {2'd0, count, 4'd0};
           words_to_fetch  <= 9'd2 + {count, 4'd0} + {2'd0, count, 2'd0};
+          fetch_left      <= 1'b1;
           byte_index      <= '0;
           state           <= READ_SEND;
         end
 
+        READ_GAP: state <= READ_IDLE;
+
         default: begin
-          if (fetch) words_to_fetch <= words_to_fetch - 1'b1;
+          if (fetch) begin
+            words_to_fetch <= words_to_fetch - 1'b1;
+            fetch_left     <= words_to_fetch != 9'd1;
+          end
           if (fetch_pending) begin
             following       <= fetched[31:0];
             following_valid <= 1'b1;
@@ -199,7 +218,7 @@ module drain_fifo (
             if (bytes_left == 11'd1) begin
               taken_count <= taken_count + 1'b1;
               taken_gray  <= to_gray_count(taken_count + 1'b1);
-              state       <= READ_IDLE;
+              state       <= READ_GAP;
             end
           end
         end

@@ -70,7 +70,7 @@ module spill_engine
     return 13;
   endfunction
 
-  function automatic int first_word_using(input int fifo_word);
+  function automatic int word_using(input int fifo_word);
     for (int k = 15; k >= 0; k--) if (window_word(k) == fifo_word) return k;
     return 0;
   endfunction
@@ -136,42 +136,79 @@ module spill_engine
   end
 
   // ROOM IN THE LOG
-  // The record being assembled counts until it is committed.
+  // The record being assembled counts until it is committed. The room is
+  // compared a cycle ahead against each possible number of records not yet
+  // in W, and a commit in the last cycle is added back.
   logic [19:0] occupied;
   logic        in_flight;
+  logic        committed_last;
+  logic [2:0]  room_below;             // occupied below the capacity less 0, 1 or 2
   logic        log_room;
 
   assign occupied = log_write[19:0] - log_acked[19:0];
-  assign log_room = in_flight ? occupied < 20'(CAPACITY - 1) : occupied < 20'(CAPACITY);
+
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      room_below     <= '0;
+      committed_last <= 1'b0;
+    end else begin
+      room_below     <= {occupied < 20'(CAPACITY - 2), occupied < 20'(CAPACITY - 1), occupied < 20'(CAPACITY)};
+      committed_last <= commit && commit_counted;
+    end
+  end
+
+  always_comb begin
+    case (2'(committed_last) + 2'(in_flight))
+      2'd0:    log_room = room_below[0];
+      2'd1:    log_room = room_below[1];
+      default: log_room = room_below[2];
+    endcase
+  end
 
   // RECORD SELECTION
   // The loader takes the next record, round-robin over the lanes, as soon
   // as the window is no longer needed by the record being assembled, and
-  // fetches its first two words.
-  typedef enum logic [1:0] {LOAD_IDLE, LOAD_FIRST, LOAD_READY} load_t;
+  // fetches its first two words. Every decision is made from registers a
+  // cycle ahead, because the block RAM enable and address are late inputs.
+  typedef enum logic [1:0] {LOAD_IDLE, LOAD_TAKE, LOAD_FIRST, LOAD_READY} load_t;
 
   load_t       load_state;
   logic [1:0]  last_lane;
   logic [1:0]  chosen_lane;
   logic        choice;
+  logic [1:0]  chosen_next;
+  logic        choice_next;
   logic        window_free;
   logic        select;
   logic [1:0]  window_lane;
   logic [4:0]  window_slot;
   logic [3:0]  fetch_word;
+  logic        fetch_more;
   logic [35:0] window_low;
   logic [35:0] window_high;
   logic [35:0] fetched;
   logic        next_dropped;
 
   always_comb begin
-    choice = 1'b0;
-    chosen_lane = last_lane;
-    for (int step = 1; step <= 4; step++) begin
-      if (!choice && lane_available[2'(last_lane + step)]) begin
-        choice = 1'b1;
-        chosen_lane = 2'(last_lane + step);
+    choice_next = 1'b0;
+    chosen_next = last_lane;
+    for (int offset = 1; offset <= 4; offset++) begin
+      if (!choice_next && lane_available[2'(last_lane + offset)]) begin
+        choice_next = 1'b1;
+        chosen_next = 2'(last_lane + offset);
       end
+    end
+  end
+
+  // The choice may be a cycle old when it is taken. Only a link reset can
+  // withdraw a record meanwhile, and that record is then marked dropped.
+  always_ff @(posedge sdram_clk or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      choice      <= 1'b0;
+      chosen_lane <= '0;
+    end else begin
+      choice      <= choice_next;
+      chosen_lane <= chosen_next;
     end
   end
 
@@ -183,6 +220,8 @@ module spill_engine
   logic        cur_dropped;
   logic        cur_committed;
   logic [4:0]  cur_k;                 // next record word to build, 20 when all are built
+  logic        cur_more;              // cur_k below 20
+  logic        cur_shifts;            // building word cur_k moves the window
   logic [31:0] cur_sequence;
   logic [1:0]  reason;
   logic [4:0]  flags;
@@ -191,27 +230,31 @@ module spill_engine
   logic        out_last;
   logic        step;
   logic        finish;
+  logic        promote_ready;
   logic        promote;
   logic        build;
-  logic [4:0]  build_k;
-  logic [31:0] built;
   logic        shift;
+  logic [31:0] built;
+  logic [31:0] built_first;
+  logic [4:0]  next_k;
 
   assign in_flight = cur_valid && !cur_committed;
   assign window_free = !cur_valid || cur_k >= 5'd16;
   assign select = load_state == LOAD_IDLE && window_free && choice && log_room;
 
+  // Only step depends on the controller in this cycle, so it comes last.
+  assign promote_ready = load_state == LOAD_READY && (!cur_valid || (out_valid && out_last));
   assign step    = !out_valid || write_next;
   assign finish  = step && out_valid && out_last;
-  assign promote = step && load_state == LOAD_READY && (!cur_valid || finish);
-  assign build   = promote || (step && cur_valid && cur_k < 5'd20);
-  assign build_k = promote ? 5'd0 : cur_k;
-  assign shift   = build && build_k < 5'd16 && SHIFT_AFTER[build_k[3:0]];
+  assign promote = step && promote_ready;
+  assign build   = step && (promote_ready || (cur_valid && cur_more));
+  assign shift   = step && (promote_ready || (cur_valid && cur_more && cur_shifts));
+  assign next_k  = promote_ready ? 5'd1 : cur_k + 1'b1;
 
   // WORD BUILDER
-  logic [71:0]      window;
+  logic [71:0]       window;
   logic [15:0][31:0] body;
-  logic [31:0]      last_body_word;
+  logic [31:0]       last_body_word;
 
   assign window = {window_high, window_low};
 
@@ -228,33 +271,38 @@ module spill_engine
 
   assign last_body_word = body[15] | {2'b00, reason, 2'b00, cur_lane, 2'b00,
                                       window_high[flag_bit(5)], flags, 16'h0000};
+  assign built_first = body[0];
 
   always_comb begin
-    case (build_k)
+    case (cur_k)
       5'd15:   built = last_body_word;
       5'd16:   built = {16'h0000, scan_id[cur_lane]};
       5'd17:   built = cur_sequence;
       5'd18,
       5'd19:   built = '0;
-      default: built = body[build_k[3:0]];
+      default: built = body[cur_k[3:0]];
     endcase
   end
 
   // FIFO READS
+  assign fetch_more = fetch_word <= 4'd13;
+
   always_comb begin
     lane_take    = '0;
     lane_enable  = '0;
     lane_address = {window_slot, fetch_word};
-    if (select) begin
-      lane_take[chosen_lane]   = 1'b1;
-      lane_enable[chosen_lane] = 1'b1;
-      lane_address             = {lane_slot[chosen_lane], 4'd0};
-    end else if (load_state == LOAD_FIRST) begin
-      lane_enable[window_lane] = 1'b1;
-      lane_address             = {window_slot, 4'd1};
-    end else if (shift && fetch_word <= 4'd13) begin
-      lane_enable[window_lane] = 1'b1;
-    end
+    case (load_state)
+      LOAD_TAKE: begin
+        lane_take[window_lane]   = lane_available[window_lane];
+        lane_enable[window_lane] = 1'b1;
+        lane_address             = {lane_slot[window_lane], 4'd0};
+      end
+      LOAD_FIRST: begin
+        lane_enable[window_lane] = 1'b1;
+        lane_address             = {window_slot, 4'd1};
+      end
+      default: lane_enable[window_lane] = shift && fetch_more;
+    endcase
   end
 
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
@@ -268,20 +316,28 @@ module spill_engine
     end else begin
       if (load_state != LOAD_IDLE && lane_cleared[window_lane]) next_dropped <= 1'b1;
 
-      if (select) begin
-        load_state   <= LOAD_FIRST;
-        last_lane    <= chosen_lane;
-        window_lane  <= chosen_lane;
-        window_slot  <= lane_slot[chosen_lane];
-        next_dropped <= 1'b0;
-      end else if (load_state == LOAD_FIRST) begin
-        load_state <= LOAD_READY;
-        fetch_word <= 4'd2;
-      end else if (promote) begin
-        load_state <= LOAD_IDLE;
-      end
+      case (load_state)
+        LOAD_IDLE: begin
+          if (select) begin
+            load_state   <= LOAD_TAKE;
+            last_lane    <= chosen_lane;
+            window_lane  <= chosen_lane;
+            next_dropped <= 1'b0;
+          end
+        end
+        LOAD_TAKE: begin
+          window_slot <= lane_slot[window_lane];
+          if (!lane_available[window_lane]) next_dropped <= 1'b1;
+          load_state  <= LOAD_FIRST;
+        end
+        LOAD_FIRST: begin
+          fetch_word <= 4'd2;
+          load_state <= LOAD_READY;
+        end
+        default: if (promote) load_state <= LOAD_IDLE;
+      endcase
 
-      if (shift && fetch_word <= 4'd13) fetch_word <= fetch_word + 1'b1;
+      if (load_state != LOAD_FIRST && shift && fetch_more) fetch_word <= fetch_word + 1'b1;
     end
   end
 
@@ -303,6 +359,8 @@ module spill_engine
       cur_dropped   <= 1'b0;
       cur_committed <= 1'b0;
       cur_k         <= '0;
+      cur_more      <= 1'b0;
+      cur_shifts    <= 1'b0;
       cur_sequence  <= '0;
       reason        <= '0;
       flags         <= '0;
@@ -325,16 +383,18 @@ module spill_engine
 
       if (step) begin
         out_valid <= build;
-        out_word  <= built;
-        out_last  <= build_k == 5'd19;
+        out_word  <= promote_ready ? built_first : built;
+        out_last  <= !promote_ready && cur_k == 5'd19;
       end
 
       if (build) begin
-        cur_k <= build_k + 1'b1;
-        if (build_k == 5'd0) reason[0] <= window_high[0];
-        if (build_k == 5'd1) reason[1] <= window_high[65 - 36];
+        cur_k      <= next_k;
+        cur_more   <= next_k < 5'd20;
+        cur_shifts <= next_k < 5'd16 && SHIFT_AFTER[next_k[3:0]];
+        if (promote_ready) reason[0] <= window_high[0];
+        if (!promote_ready && cur_k == 5'd1) reason[1] <= window_high[65 - 36];
         for (int t = 0; t < 5; t++) begin
-          if (build_k == 5'(first_word_using(flag_word(t)))) flags[t] <= window_high[flag_bit(t)];
+          if (!promote_ready && cur_k == 5'(word_using(flag_word(t)))) flags[t] <= window_high[flag_bit(t)];
         end
       end
     end
