@@ -61,6 +61,8 @@ ecppack, Verilator 5.046, Icarus Verilog 13, rumur from Debian and Python 3 with
 ## Status
 
 Figures below come from commit 3de0a45 (runs/synth-after-area.md) unless a run record in `runs/` names another.
+`.ci/run` also passed on a clean clone of 1b784bf, the last change to the RTL, in 14 min 9 s with
+the same test counts (synthesis: 69,187 LUT4, 60,872 TRELLIS_FF).
 
 ### Met
 
