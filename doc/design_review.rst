@@ -257,3 +257,17 @@ checking with ``make model``. The top-level results below are from the smoke run
        between frames.
      - drain model; ``murphi_drain_3``, ``murphi_drain_4``
      - model run recorded; the Ethernet port took acknowledgements from any source, found by ``murphi_drain_3``, fixed in 2d8152b; ``murphi_drain_3`` and ``murphi_drain_4`` pass at 002508c
+   * - DR-26
+     - The whole chip after the expression units' delay lines moved into distributed RAM:
+       81,399 LUT positions and 1,368 TRELLIS_DPR16X4 (about 8,200 more positions) against the
+       device's 83,640, so placement cannot be legal. Each expression unit took 9,439
+       TRELLIS_COMB out of context, of which about 6,300 LUT4 selected its operands and slot
+       sources, because any of them could take any column or product.
+     - serious
+     - Stage s takes column cs or product p[s - 1], and slot t takes column ct or product p[t].
+       The register encoding is unchanged and START refuses any other source. The host library
+       lays each slot's chain out so that it ends at the slot's own stage and describes a column
+       twice where two readers need it. Query 1 and every earlier case still compile.
+     - model tests of the chain rules and the layout; top-level ``descriptor_refused``;
+       ``make ooc UNIT=expr_unit``; whole-chip synthesis and place and route
+     - in progress

@@ -288,9 +288,10 @@ one predicate in f0, for example, the table is 0xAAAA.
 Multiply stages
 ~~~~~~~~~~~~~~~
 
-Stage s (0 to 5) forms the product ``p[s] = a * b``, where ``a`` is a column or an earlier stage's
-product and ``b`` is an 18-bit factor. Stage s is described by ``DESC[21 + 2s]`` and
-``DESC[22 + 2s]``.
+Stage s (0 to 5) forms the product ``p[s] = a * b``, where ``a`` is column cs or the product of
+stage s - 1, and ``b`` is an 18-bit factor. The stages form a chain, so a slot's product of several
+factors takes consecutive stages and ends in the stage with the slot's own number. Stage s is
+described by ``DESC[21 + 2s]`` and ``DESC[22 + 2s]``.
 
 .. list-table::
    :header-rows: 1
@@ -303,13 +304,13 @@ product and ``b`` is an 18-bit factor. Stage s is described by ``DESC[21 + 2s]``
      - ``enable``
    * - ``DESC[21 + 2s]``
      - [7:4]
-     - ``a_source``: 0 to 5 column c0 to c5, 8 to 13 product p0 to p5 of an earlier stage
+     - ``a_source``: s for column cs, or 8 + s - 1 for product p[s - 1] (stages 1 to 5)
    * - ``DESC[21 + 2s]``
      - [9:8]
      - ``b_kind``: 0 constant, 1 column, 2 constant plus column, 3 constant minus column
    * - ``DESC[21 + 2s]``
      - [14:12]
-     - ``b_column``, 0 to 5
+     - ``b_column``, 0 to 5, any column
    * - ``DESC[22 + 2s]``
      - [17:0]
      - ``b_constant``, signed 18 bits
@@ -334,21 +335,35 @@ Slots
      - ``operator[t]``: 0 none, 1 SUM, 2 COUNT, 3 MIN, 4 MAX
    * - ``DESC[33 + t/3]``
      - [10(t mod 3)+7 : 10(t mod 3)+4]
-     - ``source[t]``: as ``a_source``
+     - ``source[t]``: t for column ct, or 8 + t for product p[t]
 
 A slot's contribution is its source value sign-extended to 72 bits, with the mark of its source.
 COUNT ignores its source. ``DESC[35]`` to ``DESC[47]`` are reserved for the membership filter and
 must be zero.
+
+Column cj is therefore read by stage j's operand, by slot j and by any stage's factor. The same
+bytes may be described in two columns. Query 1, for example, describes the price in c1 for its
+price sum and again in c2 for the chain ``p[2] = c2 * (100 - c4)``, ``p[3] = p[2] * (100 + c3)``,
+whose two products are slots 2 and 3.
 
 Validation at START
 ~~~~~~~~~~~~~~~~~~~
 
 START is refused with ``STATUS.error`` = ``DESCRIPTOR`` when: ``row_width`` is out of range or not
 a multiple of 4, the key bytes add up to more than 8, a used field does not lie inside the row, a
-compare code is 6 or 7, an enabled stage names a later or disabled stage or a column index above 5,
-a slot names a disabled stage, or an operator code is above 4. The host library gives the same
-errors before any register is written, and also rejects what the hardware cannot see: a negative
-rescale exponent, more than six multiply stages, and a constant outside its port's range.
+compare code is 6 or 7, an enabled stage has an ``a_source`` other than its own column or the
+product of the stage before it, names that product while the stage before it is disabled, or has a
+``b_column`` above 5, a SUM, MIN or MAX slot has a ``source`` other than its own column or its own
+stage's product, or names that product while the stage is disabled, or an operator code is above
+4. The host library gives the same errors before any register is written, and also rejects what
+the hardware cannot see: a negative rescale exponent, a query whose products do not fit the chain,
+a constant outside its port's range, and a nonzero field that the descriptor does not use (the
+source of a COUNT or NONE slot, the words of a disabled stage, the constant of a column factor and
+the column of a constant factor).
+
+The host library builds a slot's chain from its base column, then the query's own factors in
+order, then the rescale by 10^5 steps and the remainder. A slot that starts from another slot's
+value takes that value before the other slot's rescale.
 
 Aggregation results
 -------------------

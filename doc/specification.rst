@@ -184,6 +184,17 @@ fits the 18-bit port (at most 131,071), so one stage covers five decades. Query 
 because the second slot starts from the first slot's product. Factor and product ranges and the
 marking of a contribution are defined in the Interface note.
 
+The stages form a fixed chain. Stage s multiplies column cs or the product of stage s - 1, and
+slot t takes column ct or product p[t], while a factor may still read any column. Every 72-bit
+operand and slot source is then a two-way choice, and the unit carries each value only as far as
+its one reader. We chose this after the first whole-chip synthesis, in which any operand and any
+slot could take any column or product. That selection network cost about 6,300 LUT4 a unit, and
+the chip needed 81,399 LUT positions and 1,368 distributed RAMs against the device's 83,640 (see
+the design review, DR-26). The chain keeps every query the architecture names: a slot whose
+value takes m stages is placed so that its chain ends at its own stage, and a column that two
+readers need in different places is described twice. A query that cannot be laid out this way
+in six stages and six columns is refused by the host library.
+
 Aggregation lane
 ~~~~~~~~~~~~~~~~
 

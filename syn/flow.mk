@@ -1,7 +1,7 @@
 # Lint, synthesis, place and route, packing and out-of-context timing. Each stage keeps a stamp
 # holding the SHA-256 of its inputs, tools and settings, and runs again only when that changes.
 
-.PHONY: lint synth pnr pack ooc FORCE
+.PHONY: lint synth pnr pack pack-check signoff ooc FORCE
 
 SEED        ?= 1
 RTL_LIST    := syn/rtl.f
@@ -64,23 +64,51 @@ pnr: $(PNR)/report.json
 $(PNR)/inputs.sha256: FORCE
 	$(call stamp,build/syn/chilkoot.json $(LPF) $(ECLK_HOOKS) scripts/pnr_summary.py,$(shell nextpnr-ecp5 --version 2>&1) $(PNR_FLAGS))
 
-# The summary runs on a failed run too, so its figures are kept. The run's own status decides.
-$(PNR)/report.json: build/syn/chilkoot.json $(PNR)/inputs.sha256
-	rm -f $@
+# nextpnr reports a missed clock as an error but still writes the routed design, so the run keeps
+# its exit status and summary status and the targets below judge them.
+$(PNR)/run.done: build/syn/chilkoot.json $(PNR)/inputs.sha256
+	rm -f $@ $(PNR)/chilkoot.config $(PNR)/report.pending.json
 	nextpnr-ecp5 $(PNR_FLAGS) --json build/syn/chilkoot.json --report $(PNR)/report.pending.json \
 	  --write $(PNR)/routed.json --textcfg $(PNR)/chilkoot.config -l $(PNR)/pnr.log > $(PNR)/pnr.out 2>&1; \
-	  status=$$?; \
-	  python3 scripts/pnr_summary.py --log $(PNR)/pnr.log $(PNR)/report.pending.json > $(PNR)/summary.txt; \
-	  summary=$$?; cat $(PNR)/summary.txt; \
-	  if [ $$status -ne 0 ]; then echo "nextpnr failed (exit $$status), see $(PNR)/pnr.log"; exit 1; fi; \
-	  exit $$summary
-	mv $(PNR)/report.pending.json $@
+	  echo $$? > $(PNR)/nextpnr.status
+	python3 scripts/pnr_summary.py --log $(PNR)/pnr.log $(PNR)/report.pending.json > $(PNR)/summary.txt; \
+	  echo $$? > $(PNR)/summary.status; cat $(PNR)/summary.txt
+	cp $(PNR)/inputs.sha256 $@
+
+# Sign-off: every clock met, hold too, with no allow-fail option.
+$(PNR)/report.json: $(PNR)/run.done
+	@if [ "$$(cat $(PNR)/nextpnr.status)" != 0 ]; then echo "nextpnr failed (exit $$(cat $(PNR)/nextpnr.status)), see $(PNR)/pnr.log"; exit 1; fi
+	@if [ "$$(cat $(PNR)/summary.status)" != 0 ]; then echo "timing or report check failed, see $(PNR)/summary.txt"; exit 1; fi
+	cp $(PNR)/report.pending.json $@
 
 # PACKING
 pack: $(PNR)/chilkoot.bit
 
 $(PNR)/chilkoot.bit: $(PNR)/report.json
 	ecppack --compress $(PNR)/chilkoot.config $@
+
+# CI packs the routed design of seed 1 even when a clock misses its target, because the check is
+# that the bitstream can be made. Any error other than a missed clock still fails it.
+pack-check: $(PNR)/check.bit
+
+$(PNR)/check.bit: $(PNR)/run.done
+	@if [ "$$(cat $(PNR)/summary.status)" = 2 ]; then echo "the place-and-route report is incomplete"; exit 1; fi
+	@if grep '^ERROR:' $(PNR)/pnr.log | grep -qv 'Max frequency for clock'; then \
+	  grep '^ERROR:' $(PNR)/pnr.log | head -5; exit 1; fi
+	@test -s $(PNR)/chilkoot.config || { echo "nextpnr wrote no configuration"; exit 1; }
+	ecppack --compress $(PNR)/chilkoot.config $@
+	@echo "packed $@ ($$(stat -c %s $@) bytes); timing: $$(grep -c FAIL $(PNR)/summary.txt) clock(s) below target"
+
+# SIGN-OFF
+# Four seeds side by side, each on its own core, then the picture and the bitstream of seed 1.
+SEEDS := 1 2 3 4
+
+signoff: synth
+	for seed in $(SEEDS); do $(MAKE) --no-print-directory SEED=$$seed build/pnr/seed$$seed/run.done \
+	  > build/pnr-seed$$seed.out 2>&1 & done; wait
+	for seed in $(SEEDS); do echo "== seed $$seed"; cat build/pnr/seed$$seed/summary.txt; done
+	python3 scripts/placement_png.py build/pnr/seed1/routed.json build/pnr/seed1/placement.png
+	$(MAKE) --no-print-directory SEED=1 pack
 
 # OUT OF CONTEXT
 # One unit on its own, with every clock port constrained a third above its clock.

@@ -88,13 +88,11 @@ module scan_ctrl
     return last > {1'b0, width};
   endfunction
 
-  function automatic logic source_bad(input logic [3:0] source, input int limit,
-                                      input logic [STAGES-1:0] enabled);
-    logic [2:0] product;
-    product = source[2:0];
-    if (!source[3])             return source > 4'd5;
-    if (int'(product) >= limit) return 1'b1;
-    return !enabled[product];
+  // A source is the reader's own column, or the one product that the chain
+  // hands it while that stage is enabled.
+  function automatic logic source_bad(input logic [3:0] source, input logic [3:0] column,
+                                      input logic [3:0] product, input logic product_enabled);
+    return source != column && !(product_enabled && source == product);
   endfunction
 
   // Each item is checked on its own, with constant indices into the
@@ -109,10 +107,18 @@ module scan_ctrl
   logic                  width_bad;
 
   for (genvar s = 0; s < STAGES; s++) begin : stage_check
+    logic previous_enabled;
+
     assign stage_enabled[s] = desc.stage[s].enable;
-    // A stage may take only an earlier, enabled stage's product.
+    if (s == 0) begin : first
+      assign previous_enabled = 1'b0;
+    end else begin : chained
+      assign previous_enabled = stage_enabled[s-1];
+    end
+
     assign stage_bad[s] = desc.stage[s].enable
-                          && (source_bad(desc.stage[s].a_source, s, stage_enabled)
+                          && (source_bad(desc.stage[s].a_source, 4'(s), SOURCE_PRODUCT + 4'(s - 1),
+                                         previous_enabled)
                               || desc.stage[s].b_column > 3'd5);
   end
 
@@ -136,7 +142,7 @@ module scan_ctrl
     assign slot_bad[t] = desc.slot[t].operation > OPERATION_MAX
                          || (desc.slot[t].operation == OPERATION_SUM || desc.slot[t].operation == OPERATION_MIN
                              || desc.slot[t].operation == OPERATION_MAX)
-                            && source_bad(desc.slot[t].source, STAGES, stage_enabled);
+                            && source_bad(desc.slot[t].source, 4'(t), SOURCE_PRODUCT + 4'(t), stage_enabled[t]);
   end
 
   assign key_total = {1'b0, desc.key_bytes[0]} + {1'b0, desc.key_bytes[1]}

@@ -1,4 +1,4 @@
-// Rescale and expression unit: six chained multiply stages and the slot contributions of each row.
+// Rescale and expression unit: a chain of six multiply stages and the slot contributions of each row.
 module expr_unit
   import desc_pkg::*;
 (
@@ -28,17 +28,15 @@ module expr_unit
 
   // Step 0 is the cycle that accepts a row. Stage s registers its operands at
   // the end of step 2s, multiplies in step 2s+1 and adds up its product in
-  // step 2s+2, where stage s+1 already takes it. Step 13 loads the output
-  // registers. Every other value is picked once, in step 0 for a column or in
-  // step 2s+3 from the registered product, and waits in a lane until it is
-  // used.
+  // step 2s+2, where stage s+1 takes it as its operand. Step 13 loads the
+  // outputs. A column waits for its stage or slot, and a product for its
+  // slot, in a lane of its own.
   //
   // A lane is a 16-entry distributed RAM written on every advance at the
-  // shared write pointer and read the lane's delay behind it, so all lanes
-  // stall with the pipeline and need no valid bits of their own. The delay
-  // follows the descriptor, which must not change while a row is in flight.
+  // shared write pointer and read its delay behind it, so all lanes stall
+  // with the pipeline and need no valid bits. A slot lane's delay follows the
+  // descriptor, which must not change while a row is in flight.
   localparam int LAST_STEP = 2*STAGES + 1;
-  localparam int SLOT_STEP = LAST_STEP;
 
   logic advance;
 
@@ -46,14 +44,14 @@ module expr_unit
   assign advance  = !out_valid || out_ready;
   assign in_ready = advance && !reset;
 
+  // Every read pointer is registered from the next write pointer, so the
+  // wide fan-out to the lanes starts at a flip-flop.
   logic [3:0] write_pointer;
+  logic [3:0] write_next;
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      write_pointer <= '0;
-    else if (advance)
-      write_pointer <= write_pointer + 4'd1;
-  end
+  assign write_next = reset ? 4'd0 : write_pointer + 4'(advance);
+
+  always_ff @(posedge clk) write_pointer <= write_next;
 
   // VALID AND END
   logic [LAST_STEP:0] valid_pipe;
@@ -74,224 +72,170 @@ module expr_unit
   assign out_end   = end_pipe[LAST_STEP];
 
   // COLUMNS
-  logic [COLUMNS-1:0][71:0] column;
-  logic [COLUMNS-1:0]       column_narrow;            // fits 20 bits signed
+  logic [COLUMNS-1:0] column_narrow;                // fits 19 bits signed
 
   for (genvar j = 0; j < COLUMNS; j++) begin : column_view
-    assign column[j]        = {{7{in_column[j][64]}}, in_column[j][64:0]};
-    assign column_narrow[j] = &in_column[j][64:19] || !(|in_column[j][64:19]);
+    assign column_narrow[j] = &in_column[j][64:18] || !(|in_column[j][64:18]);
   end
 
-  function automatic logic [71:0] pick_column(input logic [COLUMNS*72-1:0] values,
-                                              input logic [COLUMNS-1:0] pick);
-    logic [71:0] result;
-    result = '0;
-    for (int j = 0; j < COLUMNS; j++)
-      result |= values[72*j +: 72] & {72{pick[j]}};
-    return result;
-  endfunction
-
   // PRODUCTS
-  // product[s] is valid in step 2s+2 only, and finished[s] and
-  // product_mark[s] in step 2s+3. The lanes are written from the registered
-  // product, because the adders and a lane's selection do not fit one step.
-  // The marks are carried to the last step that reads them in mark_file,
-  // entry [k][s] being registered at the end of step k.
-  logic [STAGES-1:0][71:0]          product;
-  logic [STAGES-1:0][71:0]          finished;
-  logic [STAGES-1:0]                product_mark;
-  logic [LAST_STEP-1:0][STAGES-1:0] mark_file;
+  // product[s] is valid in step 2s+2 only. finished[s] holds it and
+  // product_mark[s] is known in step 2s+3.
+  logic [STAGES-1:0][71:0] product;
+  logic [STAGES-1:0][71:0] finished;
+  logic [STAGES-1:0]       product_mark;
 
   always_ff @(posedge clk) begin
     if (advance) finished <= product;
   end
 
-  for (genvar s = 0; s < STAGES; s++) begin : mark_carry
-    for (genvar k = 0; k < LAST_STEP; k++) begin : step
-      if (k == 2*s + 3) begin : fresh
-        always_ff @(posedge clk) if (advance) mark_file[k][s] <= product_mark[s];
-      end else if (k > 2*s + 3) begin : held
-        always_ff @(posedge clk) if (advance) mark_file[k][s] <= mark_file[k-1][s];
-      end else begin : none
-        assign mark_file[k][s] = 1'b0;
-      end
-    end
-  end
-
   // MULTIPLY STAGES
   for (genvar s = 0; s < STAGES; s++) begin : stage
-    localparam int OPERAND_STEP = 2*s;
+    localparam int DELAY = 2*s;                   // from step 0 to the operand step
 
     // configuration, registered from the descriptor
-    stage_t               config_stage;
-    logic                 enable;
-    logic [COLUMNS-1:0]   a_column;               // a is this column
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [STAGES-1:0]    a_product;              // a is this earlier product, never in stage 0
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [COLUMNS-1:0]   b_pick;
-    logic                 b_constant_only;
-    logic                 subtract;
-    logic [20:0]          factor_constant;
+    stage_t             config_stage;
+    logic               enable;
+    logic               use_column;               // a is column cs
+    logic               use_product;              // a is product p[s-1]
+    logic [COLUMNS-1:0] b_pick;
+    logic               b_constant_only;
+    logic               subtract;
+    logic [19:0]        factor_constant;
 
     assign config_stage = desc.stage[s];
 
     always_ff @(posedge clk) begin
       enable          <= config_stage.enable;
+      use_column      <= config_stage.enable && config_stage.a_source == 4'(s);
+      use_product     <= s > 0 && config_stage.enable && config_stage.a_source == SOURCE_PRODUCT + 4'(s - 1);
       b_constant_only <= config_stage.b_kind == FACTOR_CONSTANT;
       subtract        <= config_stage.b_kind == FACTOR_MINUS;
-      factor_constant <= config_stage.b_kind == FACTOR_COLUMN ? '0 : 21'($signed(config_stage.b_constant));
-      for (int j = 0; j < COLUMNS; j++) begin
-        a_column[j] <= config_stage.enable && config_stage.a_source == 4'(j);
-        b_pick[j]   <= config_stage.b_kind != FACTOR_CONSTANT && config_stage.b_column == 3'(j);
-      end
-      for (int p = 0; p < STAGES; p++)
-        a_product[p] <= p < s && config_stage.enable && config_stage.a_source == SOURCE_PRODUCT + 4'(p);
+      factor_constant <= config_stage.b_kind == FACTOR_COLUMN ? '0 : 20'($signed(config_stage.b_constant));
+      for (int j = 0; j < COLUMNS; j++)
+        b_pick[j] <= config_stage.b_kind != FACTOR_CONSTANT && config_stage.b_column == 3'(j);
     end
 
-    // Step 0: factor b on 21 bits. The column enters only when it fits 20
-    // bits, and any column outside that makes b out of range anyway.
-    logic [19:0] factor_column;
-    logic        factor_narrow;
-    logic [20:0] factor_addend;
-    logic [20:0] factor;
-    logic [18:0] factor_in;                       // fits flag and b, as formed in step 0
+    // Step 0: factor b on 20 bits. The column enters only when it fits 19
+    // bits, because any column outside that puts b out of its 18-bit range
+    // whatever the constant.
+    logic [COLUMNS-1:0][18:0] factor_term;
+    logic [18:0]              factor_column;
+    logic                     factor_narrow;
+    logic [19:0]              factor_addend;
+    logic [19:0]              factor;
+    logic [18:0]              factor_in;          // fits flag and b
+
+    for (genvar j = 0; j < COLUMNS; j++) begin : factor_pick
+      assign factor_term[j] = in_column[j][18:0] & {19{b_pick[j]}};
+    end
 
     always_comb begin
       factor_column = '0;
       factor_narrow = b_constant_only;
       for (int j = 0; j < COLUMNS; j++) begin
-        factor_column |= column[j][19:0] & {20{b_pick[j]}};
+        factor_column |= factor_term[j];
         factor_narrow |= column_narrow[j] && b_pick[j];
       end
     end
 
-    assign factor_addend = 21'($signed(factor_column)) ^ {21{subtract}};
+    assign factor_addend = 20'($signed(factor_column)) ^ {20{subtract}};
 
     // one adder for both signs, the extra low bit carries the 1 of the negation
-    assign factor    = 21'(({factor_constant, 1'b1} + {factor_addend, subtract}) >> 1);
-    assign factor_in = {factor_narrow && (&factor[20:17] || !(|factor[20:17])), factor[17:0]};
+    assign factor    = 20'(({factor_constant, 1'b1} + {factor_addend, subtract}) >> 1);
+    assign factor_in = {factor_narrow && (&factor[19:17] || !(|factor[19:17])), factor[17:0]};
 
-    // Operand a and factor b as they reach the operand step
-    logic [71:0] a_waiting;                       // a column or older product, else zero
+    // Column cs and factor b as they reach the operand step. Two steps are
+    // cheaper in flip-flops, longer waits share one lane.
+    logic [64:0] column_waiting;
     logic [18:0] b_waiting;
-    logic        older_mark;
 
-    if (s == 0) begin : first
-      assign a_waiting  = pick_column(column, a_column);
-      assign b_waiting  = factor_in;
-      assign older_mark = 1'b0;
-    end else if (s == 1) begin : second
-      // two steps are cheaper in flip-flops than in a lane
-      logic [1:0][71:0] a_carry;
-      logic [1:0][18:0] b_carry;
+    if (DELAY == 0) begin : direct
+      assign column_waiting = in_column[s][64:0];
+      assign b_waiting      = factor_in;
+    end else if (DELAY <= 2) begin : registered
+      logic [DELAY-1:0][83:0] carry;
 
       always_ff @(posedge clk) begin
         if (advance) begin
-          a_carry <= {a_carry[0], pick_column(column, a_column)};
-          b_carry <= {b_carry[0], factor_in};
+          carry[0] <= {factor_in, in_column[s][64:0]};
+          for (int k = 1; k < DELAY; k++)
+            carry[k] <= carry[k-1];
         end
       end
 
-      assign a_waiting  = a_carry[1];
-      assign b_waiting  = b_carry[1];
-      assign older_mark = 1'b0;
-    end else begin : later
-      // The a lane is written in step 0 with a column, or in step 2p+3 with an
-      // older product p, and the b lane always in step 0.
-      logic [71:0] a_lane [16];
-      logic [18:0] b_lane [16];
-      logic [71:0] a_write;
-      logic [3:0]  a_delay;                       // 2s less the step that writes the lane
-      logic [3:0]  a_read;
-      logic [3:0]  b_read;
+      assign {b_waiting, column_waiting} = carry[DELAY-1];
+    end else begin : lane
+      logic [83:0] store [16];
+      logic [3:0]  read_pointer;
 
       always_ff @(posedge clk) begin
-        a_delay <= 4'(OPERAND_STEP);
-        for (int p = 0; p < s - 1; p++)
-          if (config_stage.a_source == SOURCE_PRODUCT + 4'(p))
-            a_delay <= 4'(OPERAND_STEP - 2*p - 3);
+        if (advance) store[write_pointer] <= {factor_in, in_column[s][64:0]};
+        read_pointer <= write_next - 4'(DELAY);
       end
 
-      always_comb begin
-        a_write = pick_column(column, a_column);
-        for (int p = 0; p < s - 1; p++)
-          a_write |= finished[p] & {72{a_product[p]}};
-      end
-
-      always_ff @(posedge clk) begin
-        if (advance) begin
-          a_lane[write_pointer] <= a_write;
-          b_lane[write_pointer] <= factor_in;
-        end
-      end
-
-      assign a_read    = write_pointer - a_delay;
-      assign b_read    = write_pointer - 4'(OPERAND_STEP);
-      assign a_waiting = a_lane[a_read];
-      assign b_waiting = b_lane[b_read];
-
-      always_comb begin
-        older_mark = 1'b0;
-        for (int p = 0; p < s - 1; p++)
-          older_mark |= a_product[p] && mark_file[OPERAND_STEP-1][p];
-      end
+      assign {b_waiting, column_waiting} = store[read_pointer];
     end
 
-    // Operand step. A disabled stage picks no operand, so its product is zero
+    // Operand step. A disabled stage takes no operand, so its product is zero
     // and unmarked. The mark of the product finished in this step is not known
     // yet and joins in the multiply step.
     logic [71:0] a;
     logic [17:0] b;
     logic        operand_mark;
+    logic [71:0] previous_product;
     logic        fresh_mark;
 
     if (s == 0) begin : first_operand
-      assign fresh_mark = 1'b0;
-      always_ff @(posedge clk) begin
-        if (advance) a <= a_waiting;
-      end
+      assign previous_product = '0;
+      assign fresh_mark       = 1'b0;
     end else begin : chained_operand
-      logic fresh;                                // a is the product finished in the operand step
+      assign previous_product = product[s-1];
+      assign fresh_mark       = use_product && product_mark[s-1];
+    end
 
-      assign fresh      = a_product[s-1];
-      assign fresh_mark = fresh && product_mark[s-1];
-      always_ff @(posedge clk) begin
-        if (advance) a <= a_waiting | (product[s-1] & {72{fresh}});
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        if (use_product)
+          a <= previous_product;
+        else if (use_column)
+          a <= 72'($signed(column_waiting));
+        else
+          a <= '0;
       end
     end
 
     always_ff @(posedge clk) begin
       if (advance) begin
         b            <= b_waiting[17:0];
-        operand_mark <= older_mark || (enable && !b_waiting[18]);
+        operand_mark <= enable && !b_waiting[18];
       end
     end
 
     // Multiply step, four 18 by 18 products. The partial products are
     // registered straight out of the multipliers, whose routing in and out
     // takes most of the cycle. The previous stage's mark arrives here.
-    logic [36:0] partial_0;
-    logic [36:0] partial_1;
-    logic [36:0] partial_2;
+    logic [35:0] partial_0;
+    logic [35:0] partial_1;
+    logic [35:0] partial_2;
     logic [35:0] partial_3;
     logic        multiply_mark;
 
     always_ff @(posedge clk) begin
       if (advance) begin
-        partial_0     <= $signed({1'b0, a[17:0]})  * $signed(b);
-        partial_1     <= $signed({1'b0, a[35:18]}) * $signed(b);
-        partial_2     <= $signed({1'b0, a[53:36]}) * $signed(b);
-        partial_3     <= $signed(a[71:54])         * $signed(b);
+        partial_0     <= 36'($signed({1'b0, a[17:0]})  * $signed(b));
+        partial_1     <= 36'($signed({1'b0, a[35:18]}) * $signed(b));
+        partial_2     <= 36'($signed({1'b0, a[53:36]}) * $signed(b));
+        partial_3     <= $signed(a[71:54]) * $signed(b);
         multiply_mark <= operand_mark || fresh_mark;
       end
     end
 
-    // Finishing step. The low bits of each partial sum pass through, so the
-    // adders are 37, 36 and 54 bits wide. The range check of the product
-    // (bits 89 to 71 all equal) is split: groups of four bits are reduced here
-    // and registered, and the rest is done in the next step, which is when
-    // the next stage's multiply step first needs the mark.
+    // Finishing step. The low bits of each pair of partials pass through, so
+    // the adders are 37, 36 and 54 bits wide and only two deep. The range
+    // check of the product (bits 89 to 71 all equal) is split: groups of four
+    // bits are reduced here and registered, and the rest is done in the next
+    // step, which is when the next stage's multiply step first needs the mark.
     logic [54:0] low;
     logic [53:0] high;
     logic [89:0] full;
@@ -301,9 +245,9 @@ module expr_unit
     logic        finished_mark;
 
     assign low[17:0]   = partial_0[17:0];
-    assign low[54:18]  = 37'($signed(partial_0[36:18])) + 37'($signed(partial_1));
+    assign low[54:18]  = 37'($signed(partial_0[35:18])) + 37'($signed(partial_1));
     assign high[17:0]  = partial_2[17:0];
-    assign high[53:18] = 36'($signed(partial_2[36:18])) + partial_3;
+    assign high[53:18] = 36'($signed(partial_2[35:18])) + partial_3;
     assign full[35:0]  = low[35:0];
     assign full[89:36] = 54'($signed(low[54:36])) + high;
     assign product[s]  = full[71:0];
@@ -323,80 +267,91 @@ module expr_unit
     assign product_mark[s] = finished_mark || !(&top_ones || &top_zeros);
   end
 
-  // SLOTS
-  // A slot lane is written in step 0 with a column or in step 2p+3 with
-  // product p, for p up to 4. The last product joins at the output, in step
-  // 13. A slot that picks nothing writes zeros.
+  // KEY
   logic [63:0] key_lane [16];
   logic [3:0]  key_read;
 
   always_ff @(posedge clk) begin
     if (advance) key_lane[write_pointer] <= in_key;
+    key_read <= write_next - 4'(LAST_STEP);
   end
-
-  assign key_read = write_pointer - 4'(SLOT_STEP);
 
   always_ff @(posedge clk) begin
     if (advance) out_key <= key_lane[key_read];
   end
 
+  // SLOTS
+  // Slot t's lane is written in step 0 with column ct, or in step 2t+3 with
+  // product p[t], and read in step 13. The last product is taken at the
+  // output instead. Its mark waits in flip-flops.
   for (genvar t = 0; t < SLOTS; t++) begin : slot
-    slot_t              config_slot;
-    logic               picks;
-    logic [COLUMNS-1:0] source_column;
-    logic [STAGES-1:0]  source_product;
-    logic               count;
-    logic [3:0]         delay;
+    localparam int PRODUCT_DELAY = LAST_STEP - 2*t - 3;
+
+    slot_t config_slot;
+    logic  picks;
+    logic  source_column;
+    logic  source_product;
+    logic  count;
 
     assign config_slot = desc.slot[t];
     assign picks       = config_slot.operation == OPERATION_SUM || config_slot.operation == OPERATION_MIN
                          || config_slot.operation == OPERATION_MAX;
 
     always_ff @(posedge clk) begin
-      count <= config_slot.operation == OPERATION_COUNT;
-      delay <= 4'(SLOT_STEP);
-      for (int j = 0; j < COLUMNS; j++)
-        source_column[j] <= picks && config_slot.source == 4'(j);
-      for (int p = 0; p < STAGES; p++) begin
-        source_product[p] <= picks && config_slot.source == SOURCE_PRODUCT + 4'(p);
-        if (p < STAGES - 1 && config_slot.source == SOURCE_PRODUCT + 4'(p))
-          delay <= 4'(SLOT_STEP - 2*p - 3);
-      end
+      count          <= config_slot.operation == OPERATION_COUNT;
+      source_column  <= picks && config_slot.source == 4'(t);
+      source_product <= picks && config_slot.source == SOURCE_PRODUCT + 4'(t);
     end
 
-    logic [71:0] lane [16];
-    logic [71:0] lane_write;
-    logic [3:0]  lane_read;
     logic [71:0] value;
     logic        marked;
 
-    always_comb begin
-      lane_write = pick_column(column, source_column);
-      for (int p = 0; p < STAGES - 1; p++)
-        lane_write |= finished[p] & {72{source_product[p]}};
+    if (PRODUCT_DELAY == 0) begin : last
+      logic [64:0] lane [16];
+      logic [3:0]  lane_read;
+
+      always_ff @(posedge clk) begin
+        if (advance) lane[write_pointer] <= in_column[t][64:0];
+        lane_read <= write_next - 4'(LAST_STEP);
+      end
+
+      assign value  = source_product ? finished[t] : 72'($signed(lane[lane_read]));
+      assign marked = source_product && product_mark[t];
+    end else begin : waiting
+      logic [71:0]              lane [16];
+      logic [71:0]              lane_write;
+      logic [3:0]               lane_read;
+      logic [PRODUCT_DELAY-1:0] mark_carry;
+
+      assign lane_write = source_product ? finished[t] : in_column[t];
+
+      always_ff @(posedge clk) begin
+        lane_read <= write_next - (source_product ? 4'(PRODUCT_DELAY) : 4'(LAST_STEP));
+        if (advance) begin
+          lane[write_pointer] <= lane_write;
+          mark_carry[0]       <= product_mark[t];
+          for (int k = 1; k < PRODUCT_DELAY; k++)
+            mark_carry[k] <= mark_carry[k-1];
+        end
+      end
+
+      assign value  = lane[lane_read];
+      assign marked = source_product && mark_carry[PRODUCT_DELAY-1];
     end
 
-    always_ff @(posedge clk) begin
-      if (advance) lane[write_pointer] <= lane_write;
-    end
+    // A marked contribution is zero. The zero and the COUNT one are loaded
+    // as a reset of the output register, so the value needs no gate.
+    logic keep;
 
-    assign lane_read = write_pointer - delay;
-    assign value     = lane[lane_read] | (finished[STAGES-1] & {72{source_product[STAGES-1]}}) | 72'(count);
+    assign keep = source_column || (source_product && !marked);
 
-    always_comb begin
-      marked = source_product[STAGES-1] && product_mark[STAGES-1];
-      for (int p = 0; p < STAGES - 1; p++)
-        marked |= source_product[p] && mark_file[SLOT_STEP-1][p];
-    end
-
-    // A marked contribution is zero, so the lane needs no mask of its own.
     always_ff @(posedge clk) begin
       if (advance) begin
         out_mark[t] <= marked;
-        if (marked)
-          out_contribution[t] <= '0;
-        else
+        if (keep)
           out_contribution[t] <= value;
+        else
+          out_contribution[t] <= 72'(count);
       end
     end
   end

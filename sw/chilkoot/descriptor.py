@@ -184,15 +184,9 @@ class Descriptor:
         if not isinstance(self.truth_table, int) or not 0 <= self.truth_table <= 0xFFFF:
             raise DescriptorError(f"truth table {self.truth_table} is not a 16-bit value")
 
-    def _check_source(self, source, name):
-        code = source_code(source)
-        if code < 8:
-            if code >= len(self.columns):
-                raise DescriptorError(f"{name} uses column {source}, which is not described")
-            return
-        stage = code - 8
-        if stage >= len(self.stages) or self.stages[stage] is None:
-            raise DescriptorError(f"{name} takes {source} from a disabled stage")
+    def _check_column(self, j, name):
+        if j >= len(self.columns):
+            raise DescriptorError(f"{name} uses column c{j}, which is not described")
 
     def _validate_stages(self):
         if len(self.stages) > MAX_STAGES:
@@ -202,10 +196,15 @@ class Descriptor:
                 continue
             name = f"stage {s}"
             code = source_code(stage.a_source)
-            if code >= 8 and code - 8 >= s:
-                raise DescriptorError(f"{name} takes {stage.a_source} from a later stage "
-                                      f"(a stage may only use an earlier product)")
-            self._check_source(stage.a_source, name)
+            if code == s:
+                self._check_column(s, name)
+            elif s > 0 and code == 8 + s - 1:
+                if self.stages[s - 1] is None:
+                    raise DescriptorError(f"{name} takes p{s - 1}, but stage {s - 1} is disabled")
+            else:
+                allowed = f"c{s} or p{s - 1}" if s else "c0"
+                raise DescriptorError(f"{name} takes {stage.a_source}, but its operand can only be {allowed} "
+                                      f"(its own column or the product of the stage before it)")
             if stage.b_kind not in B_KINDS:
                 raise DescriptorError(f"{name} factor kind {stage.b_kind!r} is not one of "
                                       f"{', '.join(B_KINDS)}")
@@ -218,8 +217,8 @@ class Descriptor:
                 raise DescriptorError(f"{name} has a constant factor but names column c{stage.b_column}")
             if stage.b_kind == "column" and stage.b_constant:
                 raise DescriptorError(f"{name} has a column factor but a nonzero constant")
-            if stage.b_kind != "const" and stage.b_column >= len(self.columns):
-                raise DescriptorError(f"{name} uses column c{stage.b_column}, which is not described")
+            if stage.b_kind != "const":
+                self._check_column(stage.b_column, name)
 
     def _validate_slots(self):
         if len(self.slots) > MAX_SLOTS:
@@ -234,7 +233,15 @@ class Descriptor:
                 continue
             if slot.source is None:
                 raise DescriptorError(f"slot {t} {slot.operator} needs a source")
-            self._check_source(slot.source, f"slot {t}")
+            code = source_code(slot.source)
+            if code == t:
+                self._check_column(t, f"slot {t}")
+            elif code == 8 + t:
+                if t >= len(self.stages) or self.stages[t] is None:
+                    raise DescriptorError(f"slot {t} takes p{t}, but stage {t} is disabled")
+            else:
+                raise DescriptorError(f"slot {t} takes {slot.source}, but a {slot.operator} slot can only "
+                                      f"take c{t} or p{t} (its own column or its own stage's product)")
 
     # ENCODING
     def encode(self):
@@ -376,94 +383,199 @@ class Descriptor:
 
 
 # QUERY COMPILER
+ZERO_FIELD = Field(0, 1, False)
+
+
+def describe_field(item):
+    kind = "signed" if item.signed else "unsigned"
+    return f"{kind} {item.width}-byte field at byte {item.offset}"
+
+
+def describe_stage(s, content):
+    operand, (b_kind, constant, column) = content
+    a = f"column ({describe_field(operand[1])})" if operand[0] == "column" else f"p{s - 1}"
+    if b_kind == "const":
+        b = str(constant)
+    else:
+        b = {"column": "", "const+column": f"{constant} + ", "const-column": f"{constant} - "}[b_kind]
+        b += f"column ({describe_field(column)})"
+    return f"{a} * ({b})"
+
+
 def compile_query(row_width, key_fields, columns, predicates=(), truth_table=0xFFFF, slots=(),
                   key_mode="hash", seeds=None):
     fields = [column for column, _ in columns]
     scales = [scale for _, scale in columns]
     slots = list(slots)
-    expressions = [expression for _, expression, _ in slots]
-    stages = []
-    stage_numbers = {}
+    if len(slots) > MAX_SLOTS:
+        raise DescriptorError(f"{len(slots)} slots, at most {MAX_SLOTS}")
 
-    def column_index(name):
+    def column_index(name, t):
         if isinstance(name, str) and len(name) == 2 and name[0] == "c" and name[1].isdigit():
             j = int(name[1])
             if j < len(fields):
                 return j
-        raise DescriptorError(f"expression names column {name!r}, which is not described")
+        raise DescriptorError(f"slot {t} names column {name!r}, which is not described")
 
-    def check_constant(value):
+    def check_constant(value, t):
         if not isinstance(value, int) or not FACTOR_MIN <= value <= FACTOR_MAX:
-            raise DescriptorError(f"constant {value} is outside the 18-bit signed factor port "
+            raise DescriptorError(f"slot {t} has the constant {value}, outside the 18-bit signed factor port "
                                   f"({FACTOR_MIN} to {FACTOR_MAX})")
         return value
 
-    def check_column_scale(name, scale):
-        j = column_index(name)
+    def check_column_scale(name, scale, t):
+        j = column_index(name, t)
         if scale != scales[j]:
-            raise DescriptorError(f"factor on {name} has scale {scale} but the column has scale {scales[j]}")
-        return j
+            raise DescriptorError(f"slot {t} has a factor on {name} with scale {scale}, "
+                                  f"but the column has scale {scales[j]}")
+        return fields[j]
 
-    def factor_parts(factor):
-        kind = factor[0]
-        if kind == "const":
+    # A factor is (b_kind, constant, field or None, scale).
+    def factor_parts(factor, t):
+        kind = factor[0] if isinstance(factor, tuple) and factor else None
+        if kind == "const" and len(factor) == 3:
             _, value, scale = factor
-            return "const", check_constant(value), 0, scale
-        if kind == "col":
+            return "const", check_constant(value, t), None, scale
+        if kind == "col" and len(factor) == 3:
             _, name, scale = factor
-            return "column", 0, check_column_scale(name, scale), scale
-        if kind in ("const+col", "const-col"):
+            return "column", 0, check_column_scale(name, scale, t), scale
+        if kind in ("const+col", "const-col") and len(factor) == 4:
             _, value, name, scale = factor
             b_kind = "const+column" if kind == "const+col" else "const-column"
-            return b_kind, check_constant(value), check_column_scale(name, scale), scale
-        raise DescriptorError(f"factor {factor!r} is not const, col, const+col or const-col")
+            return b_kind, check_constant(value, t), check_column_scale(name, scale, t), scale
+        raise DescriptorError(f"slot {t} factor {factor!r} is not const, col, const+col or const-col")
 
-    def emit(a_source, b_kind, constant, column):
-        stage = Stage(a_source, b_kind, constant, column)
-        if stage not in stage_numbers:
-            stage_numbers[stage] = len(stages)
-            stages.append(stage)
-        return f"p{stage_numbers[stage]}"
+    def has_value(u):
+        return isinstance(u, int) and 0 <= u < len(slots) and slots[u][0] not in ("NONE", "COUNT")
 
-    def build(expression, visiting):
+    # VALUES
+    # A slot's value is a base column times a list of factors, before its own rescale.
+    values = {}
+
+    def value(t, visiting):
+        if t in values:
+            return values[t]
+        expression = slots[t][1]
+        own = []
+        while isinstance(expression, tuple) and len(expression) == 3 and expression[0] == "mul":
+            own.append(factor_parts(expression[2], t))
+            expression = expression[1]
+        own.reverse()
+
         if isinstance(expression, str):
-            return expression, scales[column_index(expression)]
-        if not isinstance(expression, tuple) or not expression:
-            raise DescriptorError(f"expression {expression!r} is not understood")
-        if expression[0] == "slot":
-            t = expression[1]
-            if not isinstance(t, int) or not 0 <= t < len(slots) or expressions[t] is None:
-                raise DescriptorError(f"expression reuses slot {t}, which has no product")
-            if t in visiting:
-                raise DescriptorError(f"slot {t} reuses its own product")
-            return build(expressions[t], visiting | {t})
-        if expression[0] == "mul":
-            a_source, a_scale = build(expression[1], visiting)
-            b_kind, constant, column, factor_scale = factor_parts(expression[2])
-            return emit(a_source, b_kind, constant, column), a_scale + factor_scale
-        raise DescriptorError(f"expression {expression!r} is not understood")
+            base = None
+            column = column_index(expression, t)
+            factors = []
+            scale = scales[column]
+        elif isinstance(expression, tuple) and len(expression) == 2 and expression[0] == "slot":
+            base = expression[1]
+            if not has_value(base):
+                raise DescriptorError(f"slot {t} reuses slot {base}, which has no value")
+            if base in visiting:
+                raise DescriptorError(f"slot {t} reuses slot {base}, whose value depends on slot {t}")
+            column, factors, scale, _, _ = value(base, visiting | {base})
+            factors = list(factors)
+        else:
+            raise DescriptorError(f"slot {t} expression {expression!r} is not understood")
+
+        scale += sum(item[3] for item in own)
+        values[t] = (column, tuple(factors + own), scale, base, tuple(own))
+        return values[t]
+
+    def rescale(t):
+        _, _, scale, _, _ = value(t, {t})
+        exponent = slots[t][2] - scale
+        if exponent < 0:
+            raise DescriptorError(f"slot {t} has scale {slots[t][2]} but its value has scale {scale}, "
+                                  f"a negative rescale exponent of {exponent}")
+        steps = []
+        while exponent > 0:
+            step = min(exponent, DECADES_PER_STAGE)
+            steps.append(("const", 10 ** step, None, 0))
+            exponent -= step
+        return steps
+
+    # CHAINS
+    column_claims = {}
+    stage_claims = {}
+
+    def claim_column(position, item, t):
+        held = column_claims.get(position)
+        if held and held[0] != item:
+            raise DescriptorError(f"slot {t} needs column c{position} to hold the {describe_field(item)}, "
+                                  f"but slot {held[1]} needs it to hold the {describe_field(held[0])}")
+        column_claims.setdefault(position, (item, t))
+
+    def claim_stage(s, content, t):
+        held = stage_claims.get(s)
+        if held and held[0] != content:
+            raise DescriptorError(f"slot {t} needs stage {s} for {describe_stage(s, content)}, "
+                                  f"but slot {held[1]} needs it for {describe_stage(s, held[0])}")
+        stage_claims.setdefault(s, (content, t))
 
     compiled = []
-    for t, (operator, expression, slot_scale) in enumerate(slots):
+    for t, slot in enumerate(slots):
+        operator = slot[0]
+        if operator not in OPERATORS:
+            raise DescriptorError(f"slot {t} operator {operator!r} is not one of {', '.join(OPERATORS)}")
         if operator in ("NONE", "COUNT"):
             compiled.append(Slot(operator, None))
             continue
-        source, scale = build(expression, {t})
-        exponent = slot_scale - scale
-        if exponent < 0:
-            raise DescriptorError(f"slot {t} has scale {slot_scale} but its value has scale {scale}, "
-                                  f"a negative rescale exponent of {exponent}")
-        while exponent > 0:
-            step = min(exponent, DECADES_PER_STAGE)
-            source = emit(source, "const", 10 ** step, 0)
-            exponent -= step
-        compiled.append(Slot(operator, source))
+        column, factors, _, base, own = value(t, {t})
+        steps = rescale(t)
+        if not factors and not steps:
+            claim_column(t, fields[column], t)
+            compiled.append(Slot(operator, f"c{t}"))
+            continue
 
-    if len(stages) > MAX_STAGES:
-        raise DescriptorError(f"the query needs {len(stages)} multiply stages, at most {MAX_STAGES}")
+        # A reused slot's stages are shared only when its product is exactly p[u] and the
+        # stages this slot adds end at its own stage, so slots are never moved.
+        added = list(own) + steps
+        shared = (base is not None and base < t and values[base][1] and not rescale(base)
+                  and base == t - len(added))
+        if shared:
+            chain = added
+            first = base + 1
+            operand = ("product",)
+        else:
+            chain = list(factors) + steps
+            first = t - len(chain) + 1
+            if first < 0:
+                raise DescriptorError(f"slot {t} needs {len(chain)} multiply stages ending at stage {t}, "
+                                      f"so its chain would start at stage {first}, below stage 0")
+            operand = ("column", fields[column])
+            claim_column(first, fields[column], t)
+
+        for i, (b_kind, constant, item, _) in enumerate(chain):
+            claim_stage(first + i, (operand if i == 0 else ("product",), (b_kind, constant, item)), t)
+        compiled.append(Slot(operator, f"p{t}"))
+
+    # FACTOR COLUMNS
+    # A factor reads any column, so it takes a position that already holds its field, else the
+    # lowest free one.
+    stages = [None] * (max(stage_claims) + 1 if stage_claims else 0)
+    for s in sorted(stage_claims):
+        (operand, (b_kind, constant, item)), t = stage_claims[s]
+        b_column = 0
+        if item is not None:
+            held = [p for p in sorted(column_claims) if column_claims[p][0] == item]
+            free = [p for p in range(MAX_COLUMNS) if p not in column_claims]
+            if held:
+                b_column = held[0]
+            elif free:
+                b_column = free[0]
+                column_claims[b_column] = (item, t)
+            else:
+                raise DescriptorError(f"slot {t} needs a seventh column for the factor of stage {s} "
+                                      f"({describe_field(item)}), and only six exist")
+        a_source = f"c{s}" if operand[0] == "column" else f"p{s - 1}"
+        stages[s] = Stage(a_source, b_kind, constant, b_column)
+
+    width = max(column_claims) + 1 if column_claims else 0
+    layout = [column_claims[p][0] if p in column_claims else ZERO_FIELD for p in range(width)]
 
     descriptor = Descriptor(row_width=row_width, key_fields=key_fields, key_mode=key_mode,
-                            seeds=DEFAULT_SEEDS if seeds is None else seeds, columns=fields,
+                            seeds=DEFAULT_SEEDS if seeds is None else seeds, columns=layout,
                             predicates=list(predicates), truth_table=truth_table, stages=stages,
                             slots=compiled)
     descriptor.validate()

@@ -6,7 +6,7 @@ import sys
 from datetime import date, timedelta
 from pathlib import Path
 
-from .descriptor import Descriptor, DescriptorError, Field, Slot, Stage, query1_descriptor
+from .descriptor import ZERO_FIELD, Descriptor, DescriptorError, Field, Slot, Stage, query1_descriptor
 from .frames import PAYLOAD_BYTES
 from .merge import merge, reference
 from .model import Lane, contributions, extract_key, mix64, row_passes
@@ -183,7 +183,8 @@ def query1_cases():
             f"(day {QUERY1_SHIPDATE_LIMIT} from 1970-01-01) on comparison 0, truth table 0xAAAA. "
             "Slots: sum_qty (scale 2), sum_base_price (2), sum_disc_price = price*(100-discount) "
             "(4), sum_charge = that product *(100+tax) (6), sum_disc (2), count_order. The two "
-            f"products share stages p0 and p1. Key mode {key_mode}.")
+            "products are p2 and p3 in stages 2 and 3, with the price described again in c2 for "
+            f"stage 2. Key mode {key_mode}.")
         cases.append(("query1", f"query1_{key_mode}", build_case(
             f"query1_{key_mode}", description, query1_descriptor(key_mode=key_mode), rows, scan_id,
             expect_no_eviction=True, extra={"slot_names": QUERY1_SLOTS, "slot_scales": QUERY1_SCALES})))
@@ -192,8 +193,9 @@ def query1_cases():
 
 # SIMPLE GROUPED ROWS
 def keyed_descriptor():
-    return Descriptor(row_width=16, key_fields=[(0, 8)], columns=[Field(8, 8, True)],
-                      slots=[Slot("SUM", "c0"), Slot("COUNT"), Slot("MIN", "c0"), Slot("MAX", "c0")])
+    value = Field(8, 8, True)
+    return Descriptor(row_width=16, key_fields=[(0, 8)], columns=[value, ZERO_FIELD, value, value],
+                      slots=[Slot("SUM", "c0"), Slot("COUNT"), Slot("MIN", "c2"), Slot("MAX", "c3")])
 
 
 def keyed_rows(rng, keys, per_key):
@@ -264,10 +266,11 @@ def bank_collide_cases():
 
 
 def dr5_cases():
+    amount = Field(4, 4, True)
     desc = Descriptor(
         row_width=16, key_fields=[(2, 1), (9, 1)],
-        columns=[Field(4, 4, True), Field(8, 1, False)],
-        slots=[Slot("SUM", "c0"), Slot("COUNT"), Slot("SUM", "c1"), Slot("MIN", "c0"), Slot("MAX", "c0")])
+        columns=[amount, ZERO_FIELD, Field(8, 1, False), amount, amount],
+        slots=[Slot("SUM", "c0"), Slot("COUNT"), Slot("SUM", "c2"), Slot("MIN", "c3"), Slot("MAX", "c4")])
     rng = random.Random(0xD5)
     per_link = []
     for _ in range(LINKS):
@@ -297,10 +300,11 @@ def dr5_cases():
 
 
 def dense_descriptor():
+    value = Field(4, 4, True)
     return Descriptor(row_width=8, key_fields=[(0, 2)], key_mode="direct",
-                      columns=[Field(4, 4, True), Field(2, 2, False)],
-                      slots=[Slot("SUM", "c0"), Slot("COUNT"), Slot("SUM", "c1"), Slot("MIN", "c0"),
-                             Slot("MAX", "c0")])
+                      columns=[value, ZERO_FIELD, Field(2, 2, False), value, value],
+                      slots=[Slot("SUM", "c0"), Slot("COUNT"), Slot("SUM", "c2"), Slot("MIN", "c3"),
+                             Slot("MAX", "c4")])
 
 
 def dense_rows(rng, per_key):
@@ -326,10 +330,11 @@ def dense_cases():
 
 # DR-1 AND DR-11
 def dr1_descriptor():
+    value = Field(8, 8, True)
     return Descriptor(row_width=16, key_fields=[(0, 4)],
-                      columns=[Field(8, 8, True), Field(4, 4, True)],
+                      columns=[value, Field(4, 4, True), value],
                       stages=[Stage("c0", "column", 0, 1)],
-                      slots=[Slot("SUM", "p0"), Slot("COUNT"), Slot("SUM", "c0")])
+                      slots=[Slot("SUM", "p0"), Slot("COUNT"), Slot("SUM", "c2")])
 
 
 def dr1_row(key, value, factor):
@@ -382,11 +387,14 @@ def dr1_cases():
 
 
 def dr11_cases():
+    # MIN and MAX form their own copy of p0 in stages 2 and 3.
+    value = Field(8, 8, True)
     desc = Descriptor(row_width=16, key_fields=[(0, 4)],
-                      columns=[Field(8, 8, True), Field(4, 4, False)],
-                      stages=[Stage("c0", "const+column", 100_000, 1), Stage("p0", "const", 10)],
-                      slots=[Slot("SUM", "p0"), Slot("SUM", "p1"), Slot("MIN", "p0"), Slot("MAX", "p0"),
-                             Slot("COUNT"), Slot("SUM", "c0")])
+                      columns=[value, Field(4, 4, False), value, value, ZERO_FIELD, value],
+                      stages=[Stage("c0", "const+column", 100_000, 1), Stage("p0", "const", 10),
+                              Stage("c2", "const+column", 100_000, 1), Stage("c3", "const+column", 100_000, 1)],
+                      slots=[Slot("SUM", "p0"), Slot("SUM", "p1"), Slot("MIN", "p2"), Slot("MAX", "p3"),
+                             Slot("COUNT"), Slot("SUM", "c5")])
     rng = random.Random(0xB11)
 
     def row(key, value, rate):
@@ -405,7 +413,8 @@ def dr11_cases():
         rng.shuffle(rows)
     description = (
         "Factor checks. p0 = value * (100,000 + rate) with value an i64 at byte 8 and rate a u32 "
-        "at byte 4; p1 = p0 * 10. Slots: SUM p0, SUM p1, MIN p0, MAX p0, COUNT, SUM value. Groups "
+        "at byte 4; p1 = p0 * 10. Slots: SUM p0, SUM p1, MIN and MAX of the same product (formed "
+        "again as p2 and p3), COUNT, SUM value. Groups "
         "0xA to 0xE get 8 ordinary rows a link (rate below 30,000). Group 0xB gets one row with "
         "rate 50,000, so the factor 150,000 leaves the 18-bit port: p0 and p1 are marked and count "
         "as zero. Group 0xC gets rate 31,072 (factor 131,072, one past the port). Group 0xD gets "
@@ -416,8 +425,9 @@ def dr11_cases():
 
 # RATE SWEEP
 def sweep_descriptor():
-    return Descriptor(row_width=8, key_fields=[(0, 4)], columns=[Field(4, 4, True)],
-                      slots=[Slot("COUNT"), Slot("SUM", "c0"), Slot("MIN", "c0"), Slot("MAX", "c0")])
+    value = Field(4, 4, True)
+    return Descriptor(row_width=8, key_fields=[(0, 4)], columns=[ZERO_FIELD, value, value, value],
+                      slots=[Slot("COUNT"), Slot("SUM", "c1"), Slot("MIN", "c2"), Slot("MAX", "c3")])
 
 
 def sweep_keys(groups, seed):
@@ -437,9 +447,11 @@ SWEEP_PER_KEY = 16
 
 
 def hot_bound_descriptor():
+    # A two-stage product can end no lower than slot 1, so SUM comes after COUNT, and MAX takes
+    # the same product through a third stage of factor 1.
     return Descriptor(row_width=8, key_fields=[(4, 2)], columns=[Field(0, 4, False)],
-                      stages=[Stage("c0", "const", 65536), Stage("p0", "const", 98304)],
-                      slots=[Slot("SUM", "p1"), Slot("COUNT"), Slot("MAX", "p1")])
+                      stages=[Stage("c0", "const", 65536), Stage("p0", "const", 98304), Stage("p1", "const", 1)],
+                      slots=[Slot("COUNT"), Slot("SUM", "p1"), Slot("MAX", "p2")])
 
 
 HOT_MULTIPLIER = 65536 * 98304
@@ -498,7 +510,7 @@ def sweep_cases():
             f"{side}. The bound is B = floor((2^71 - 1) / 114) = {bound} (2^{math.log2(bound):.2f}), "
             "114 rows being the fewest rows a partial that keep one lane's overflow evictions within "
             "its quarter of the spill rate. The merged SUM lies outside 72 bits, so its flag is set. "
-            "Slots SUM p1, COUNT, MAX p1.")
+            "Slots COUNT, SUM p1, MAX p2 (p2 = p1 * 1).")
         cases.append(("sweep", name, build_case(name, description, desc, rows, scan_id,
                                                 extra={"rows_per_partial": per_partial,
                                                        "contribution_range": [str(low), str(high)]})))

@@ -269,3 +269,35 @@ def exact_totals(words, rows):
     return {key: [(value, flag or (op in ("SUM", "COUNT") and not VALUE_MIN <= value <= VALUE_MAX))
                   for op, value, flag in zip(operators, values, flags)]
             for key, (values, flags) in totals.items()}
+
+
+# CHAIN RULES FROM DESCRIPTOR WORDS
+def chain_faults(words):
+    faults = []
+    enabled = [bool(words[21 + 2 * s] & 1) for s in range(6)]
+    for s in range(6):
+        if not enabled[s]:
+            continue
+        word = words[21 + 2 * s]
+        source, column = word >> 4 & 0xF, word >> 12 & 7
+        if source == 8 + s - 1 and s > 0:
+            if not enabled[s - 1]:
+                faults.append(f"stage {s} takes p{s - 1} while stage {s - 1} is disabled")
+        elif source != s:
+            faults.append(f"stage {s} has a_source {source}")
+        if column > 5:
+            faults.append(f"stage {s} has b_column {column}")
+
+    for t in range(6):
+        field = words[33 + t // 3] >> (10 * (t % 3)) & 0x3FF
+        operator, source = field & 7, field >> 4 & 0xF
+        if operator > 4:
+            faults.append(f"slot {t} has operator code {operator}")
+        if operator not in (1, 3, 4):
+            continue
+        if source == 8 + t:
+            if not enabled[t]:
+                faults.append(f"slot {t} takes p{t} while stage {t} is disabled")
+        elif source != t:
+            faults.append(f"slot {t} has source {source}")
+    return faults

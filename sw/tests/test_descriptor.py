@@ -20,20 +20,23 @@ def sample():
         key_fields=[(0, 2), (5, 1)],
         key_mode="hash",
         seeds=(0x0123456789ABCDEF, 0xFEDCBA9876543210),
-        columns=[Field(8, 8, True), Field(16, 4, False), Field(20, 2, True), Field(22, 1, False)],
+        columns=[Field(8, 8, True), Field(16, 4, False), Field(20, 2, True), Field(22, 1, False),
+                 Field(8, 8, True)],
         predicates=[Predicate(Field(24, 4, False), "LE", 10471), Predicate(Field(28, 1, True), "GT", -5)],
         truth_table=0x8888,
         stages=[
-            Stage("c0", "const-column", 100, 2),
-            Stage("p0", "const+column", 100, 3),
-            Stage("c1", "const", -7),
+            None,
+            None,
+            Stage("c2", "const-column", 100, 1),
+            Stage("p2", "const+column", 100, 3),
+            Stage("c4", "const", -7),
         ],
         slots=[
             Slot("SUM", "c0"),
             Slot("COUNT", None),
-            Slot("MIN", "p1"),
-            Slot("MAX", "p2"),
-            Slot("SUM", "p0"),
+            Slot("MIN", "p2"),
+            Slot("MAX", "p3"),
+            Slot("SUM", "p4"),
             Slot("NONE", None),
         ],
     )
@@ -50,6 +53,7 @@ def sample_words():
     # column fields
     words[7] = 0x0708 | (0x0210 << 16)
     words[8] = 0x0514 | (0x0016 << 16)
+    words[9] = 0x0708
 
     # predicate fields and constants
     words[10] = 0x3218 | (0x441C << 16)
@@ -57,14 +61,14 @@ def sample_words():
     words[14], words[15] = 0xFFFFFFFB, 0xFFFFFFFF
     words[20] = 0x8888
 
-    # stages
-    words[21], words[22] = 0x2301, 100
-    words[23], words[24] = 0x3281, 100
-    words[25], words[26] = 0x0011, 0x3FFF9
+    # stages 2 to 4
+    words[25], words[26] = 0x1321, 100
+    words[27], words[28] = 0x32A1, 100
+    words[29], words[30] = 0x0041, 0x3FFF9
 
     # slots
-    words[33] = 0x001 | (0x002 << 10) | (0x093 << 20)
-    words[34] = 0x0A4 | (0x081 << 10)
+    words[33] = 0x001 | (0x002 << 10) | (0x0A3 << 20)
+    words[34] = 0x0B4 | (0x0C1 << 10)
     return words
 
 
@@ -126,21 +130,22 @@ def test_decode_round_trip():
     assert [tuple(k) for k in decoded.key_fields][:2] == [(0, 2), (5, 1)]
     assert decoded.truth_table == 0x8888
 
-    columns = [(c.offset, c.width, bool(c.signed)) for c in decoded.columns[:4]]
-    assert columns == [(8, 8, True), (16, 4, False), (20, 2, True), (22, 1, False)]
+    columns = [(c.offset, c.width, bool(c.signed)) for c in decoded.columns[:5]]
+    assert columns == [(8, 8, True), (16, 4, False), (20, 2, True), (22, 1, False), (8, 8, True)]
 
     predicates = [(p.field.offset, p.field.width, bool(p.field.signed), p.compare, p.constant)
                   for p in decoded.predicates[:2]]
     assert predicates == [(24, 4, False, "LE", 10471), (28, 1, True, "GT", -5)]
 
-    stages = [(s.a_source, s.b_kind, s.b_constant) for s in decoded.stages[:3]]
-    assert stages == [("c0", "const-column", 100), ("p0", "const+column", 100), ("c1", "const", -7)]
-    assert [s.b_column for s in decoded.stages[:2]] == [2, 3]
+    assert decoded.stages[:2] == [None, None]
+    stages = [(s.a_source, s.b_kind, s.b_constant) for s in decoded.stages[2:5]]
+    assert stages == [("c2", "const-column", 100), ("p2", "const+column", 100), ("c4", "const", -7)]
+    assert [s.b_column for s in decoded.stages[2:4]] == [1, 3]
 
     operators = [s.operator for s in decoded.slots]
     operators += ["NONE"] * (6 - len(operators))
     assert operators == ["SUM", "COUNT", "MIN", "MAX", "SUM", "NONE"]
-    assert [decoded.slots[t].source for t in (0, 2, 3, 4)] == ["c0", "p1", "p2", "p0"]
+    assert [decoded.slots[t].source for t in (0, 2, 3, 4)] == ["c0", "p2", "p3", "p4"]
 
 
 def test_encode_decode_direct_round_trip():
@@ -192,28 +197,30 @@ def test_error_operator_code_above_4():
 
 
 def test_error_stage_refers_to_later_stage():
-    rejected(lambda: minimal(stages=[Stage("p1", "const", 3), Stage("c0", "const", 5)],
+    rejected(lambda: minimal(stages=[Stage("p1", "const", 3), Stage("p0", "const", 5)],
                              slots=[Slot("SUM", "p0")]))
     rejected(lambda: minimal(stages=[Stage("p0", "const", 3)], slots=[Slot("SUM", "p0")]))
-    minimal(stages=[Stage("c0", "const", 5), Stage("p0", "const", 3)], slots=[Slot("SUM", "p1")]).validate()
+    minimal(stages=[Stage("c0", "const", 5), Stage("p0", "const", 3)],
+            slots=[Slot("COUNT", None), Slot("SUM", "p1")]).validate()
 
 
 def test_error_stage_refers_to_later_stage_in_words():
-    words = minimal(stages=[Stage("c0", "const", 3), Stage("c0", "const", 5)],
-                    slots=[Slot("SUM", "p1")]).encode()
+    words = minimal(stages=[Stage("c0", "const", 3), Stage("p0", "const", 5)],
+                    slots=[Slot("COUNT", None), Slot("SUM", "p1")]).encode()
     words[21] = (words[21] & ~0xF0) | (9 << 4)
     with pytest.raises(DescriptorError):
         Descriptor.decode(words).validate()
 
 
 def test_error_slot_names_missing_stage():
-    rejected(lambda: minimal(stages=[Stage("c0", "const", 3)], slots=[Slot("SUM", "p1")]))
+    rejected(lambda: minimal(stages=[Stage("c0", "const", 3)], slots=[Slot("COUNT", None), Slot("SUM", "p1")]))
 
 
 def test_error_seven_stages():
     stages = [Stage("c0", "const", 2)] + [Stage(f"p{s - 1}", "const", 2) for s in range(1, 7)]
-    rejected(lambda: minimal(stages=stages, slots=[Slot("SUM", "p5")]))
-    minimal(stages=stages[:6], slots=[Slot("SUM", "p5")]).validate()
+    slots = [Slot("COUNT", None)] * 5 + [Slot("SUM", "p5")]
+    rejected(lambda: minimal(stages=stages, slots=slots))
+    minimal(stages=stages[:6], slots=slots).validate()
 
 
 @pytest.mark.parametrize("constant", [131072, -131073, 1 << 20])
@@ -249,6 +256,10 @@ def stage_fields(words, s):
     return {"a": (word >> 4) & 0xF, "kind": (word >> 8) & 3, "column": (word >> 12) & 7, "constant": constant}
 
 
+def column_half(words, j):
+    return words[7 + j // 2] >> (16 * (j % 2)) & 0xFFFF
+
+
 def slot_fields(words, t):
     word = words[33 + t // 3] >> (10 * (t % 3))
     return {"operator": word & 7, "source": (word >> 4) & 0xF}
@@ -270,24 +281,29 @@ def test_compile_no_rescale_when_scales_agree():
 
 
 def test_compile_rescale_splits_at_five_decades():
-    words = compile_single([(Field(8, 8, True), 0)], [("SUM", "c0", 7)]).encode()
+    words = compile_single([(Field(8, 8, True), 0)], [("COUNT", None, 0), ("SUM", "c0", 7)]).encode()
     stages = enabled_stages(words)
     assert len(stages) == 2
     constants = [stage_fields(words, s)["constant"] for s in stages]
     assert all(stage_fields(words, s)["kind"] == 0 for s in stages)
     assert sorted(constants) == [100, 100000]
 
-    chain_end = slot_fields(words, 0)["source"]
-    assert chain_end == 8 + stages[1]
-    assert stage_fields(words, stages[1])["a"] == 8 + stages[0]
-    assert stage_fields(words, stages[0])["a"] == 0
+    assert stages == [0, 1]
+    assert slot_fields(words, 1)["source"] == 8 + 1
+    assert stage_fields(words, 1)["a"] == 8 + 0
+    assert stage_fields(words, 0)["a"] == 0
+    assert words[7] & 0xFFFF == Field(8, 8, True).encode()
+
+    with pytest.raises(DescriptorError):
+        compile_single([(Field(8, 8, True), 0)], [("SUM", "c0", 7)]).validate()
 
 
 def test_compile_rescale_limit_six_stages():
-    words = compile_single([(Field(8, 8, True), 0)], [("SUM", "c0", 30)]).encode()
+    counts = [("COUNT", None, 0)] * 5
+    words = compile_single([(Field(8, 8, True), 0)], counts + [("SUM", "c0", 30)]).encode()
     assert len(enabled_stages(words)) == 6
     with pytest.raises(DescriptorError):
-        compile_single([(Field(8, 8, True), 0)], [("SUM", "c0", 31)]).validate()
+        compile_single([(Field(8, 8, True), 0)], counts + [("SUM", "c0", 31)]).validate()
 
 
 def test_error_seven_stages_from_products():
@@ -320,13 +336,14 @@ def test_compile_factor_kinds():
     ]
     words = compile_single(columns, slots).encode()
     stages = enabled_stages(words)
-    assert len(stages) == 3
+    assert stages == [0, 1, 2]
     kinds = {}
     for t in range(3):
-        source = slot_fields(words, t)["source"]
-        assert source >= 8
-        fields = stage_fields(words, source - 8)
-        assert fields["a"] == 0 and fields["column"] == 1
+        assert slot_fields(words, t)["source"] == 8 + t
+        fields = stage_fields(words, t)
+        assert fields["a"] == t
+        assert column_half(words, t) == Field(8, 8, True).encode()
+        assert column_half(words, fields["column"]) == Field(16, 2).encode()
         kinds[t] = (fields["kind"], fields["constant"] if fields["kind"] != 1 else None)
     assert kinds == {0: (3, 100), 1: (1, None), 2: (2, 100)}
 

@@ -73,7 +73,8 @@ def test_dr1_4096_rows_of_2_60():
 
 
 def test_dr1_order_pair():
-    desc = descriptor(slots=[Slot("SUM", "c0"), Slot("COUNT", None), Slot("MIN", "c0"), Slot("MAX", "c0")])
+    desc = descriptor(columns=[Field(8, 8, True)] * 4,
+                      slots=[Slot("SUM", "c0"), Slot("COUNT", None), Slot("MIN", "c2"), Slot("MAX", "c3")])
     results = []
     overflow_counts = []
     for order in ([VALUE_MAX, 1, -2], [-2, 1, VALUE_MAX]):
@@ -93,7 +94,8 @@ def test_dr1_order_pair():
 
 # MERGE RULES
 def test_merge_across_links():
-    desc = descriptor(slots=[Slot("SUM", "c0"), Slot("COUNT", None), Slot("MIN", "c0"), Slot("MAX", "c0"),
+    desc = descriptor(columns=[Field(8, 8, True)] * 4,
+                      slots=[Slot("SUM", "c0"), Slot("COUNT", None), Slot("MIN", "c2"), Slot("MAX", "c3"),
                              Slot("NONE", None)])
     link0 = run_link(desc, [row(1, 10), row(2, -4), row(1, 7)], link=0, scan_id=4)
     link1 = run_link(desc, [row(1, -30), row(3, 8)], link=1, scan_id=4)
@@ -147,9 +149,10 @@ def test_merge_flag_rules():
 
 
 def test_merge_marked_contribution_one_link():
-    desc = descriptor(columns=[Field(8, 4, True), Field(12, 4, True)],
-                      stages=[Stage("c0", "const+column", 100000, 1)],
-                      slots=[Slot("SUM", "p0"), Slot("MAX", "p0")])
+    # Both slots form the same product, each in its own stage from its own copy of the column.
+    desc = descriptor(columns=[Field(8, 4, True), Field(8, 4, True), Field(12, 4, True)],
+                      stages=[Stage("c0", "const+column", 100000, 2), Stage("c1", "const+column", 100000, 2)],
+                      slots=[Slot("SUM", "p0"), Slot("MAX", "p1")])
 
     def factor_row(key, value, column):
         data = bytearray(16)
@@ -185,8 +188,9 @@ def test_merge_any_order_matches_reference():
     desc = descriptor(
         predicates=[Predicate(Field(12, 1), "NE", 0x7F)],
         truth_table=0xAAAA,
+        columns=[Field(8, 8, True)] * 5,
         stages=[Stage("c0", "const", 50000)],
-        slots=[Slot("SUM", "p0"), Slot("COUNT", None), Slot("MIN", "c0"), Slot("MAX", "c0"), Slot("SUM", "c0")],
+        slots=[Slot("SUM", "p0"), Slot("COUNT", None), Slot("MIN", "c2"), Slot("MAX", "c3"), Slot("SUM", "c4")],
     )
     generator = random.Random(7)
     rows = []
@@ -206,6 +210,7 @@ def test_merge_any_order_matches_reference():
 
 
 def test_reference_direct_sums():
-    desc = descriptor(slots=[Slot("SUM", "c0"), Slot("COUNT", None), Slot("MIN", "c0"), Slot("MAX", "c0")])
+    desc = descriptor(columns=[Field(8, 8, True)] * 4,
+                      slots=[Slot("SUM", "c0"), Slot("COUNT", None), Slot("MIN", "c2"), Slot("MAX", "c3")])
     expected = slot_pairs(reference(desc, {0: [row(1, 5), row(1, -2)], 1: [row(1, 9)]}))
     assert expected == {1: [(12, False), (3, False), (-2, False), (9, False), (0, False), (0, False)]}

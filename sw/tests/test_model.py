@@ -11,6 +11,7 @@ from conftest import (
     VALUE_MIN,
     ReferenceLane,
     WordsEvaluator,
+    chain_faults,
     mix64_reference,
     put,
     record_bytes,
@@ -213,6 +214,8 @@ def random_descriptor(generator):
     # Unsigned 8-byte columns are kept out, because values above 2^63 - 1 are refused.
     columns = [field() for _ in range(generator.randint(1, 6))]
     columns = [Field(c.offset, c.width, True) if c.width == 8 else c for c in columns]
+    if generator.random() < 0.3:
+        columns[generator.randrange(len(columns))] = generator.choice(columns)
     predicates = []
     for _ in range(generator.randint(0, 4)):
         target = field()
@@ -220,17 +223,26 @@ def random_descriptor(generator):
         low, high = (-(1 << bits - 1), (1 << bits - 1) - 1) if target.signed else (0, (1 << bits) - 1)
         predicates.append(Predicate(target, generator.choice(["EQ", "NE", "LT", "LE", "GT", "GE"]),
                                     generator.randint(low, high)))
+    # Stage s may take only cs or p[s - 1], and slot t only ct or p[t].
     stages = []
     for s in range(generator.randint(0, 6)):
-        sources = [f"c{j}" for j in range(len(columns))] + [f"p{k}" for k in range(s)]
+        sources = [f"c{s}"] if s < len(columns) else []
+        if s and stages[s - 1] is not None:
+            sources.append(f"p{s - 1}")
+        if not sources or generator.random() < 0.15:
+            stages.append(None)
+            continue
         kind = generator.choice(["const", "column", "const+column", "const-column"])
         constant = 0 if kind == "column" else generator.randint(-131072, 131071)
         column = 0 if kind == "const" else generator.randrange(len(columns))
         stages.append(Stage(generator.choice(sources), kind, constant, column))
     slots = []
-    for _ in range(generator.randint(1, 6)):
-        operator = generator.choice(["NONE", "SUM", "COUNT", "MIN", "MAX"])
-        sources = [f"c{j}" for j in range(len(columns))] + [f"p{k}" for k in range(len(stages))]
+    for t in range(generator.randint(1, 6)):
+        sources = [f"c{t}"] if t < len(columns) else []
+        if t < len(stages) and stages[t] is not None:
+            sources.append(f"p{t}")
+        operators = ["NONE", "COUNT"] + (["SUM", "MIN", "MAX"] if sources else [])
+        operator = generator.choice(operators)
         slots.append(Slot(operator, None if operator in ("NONE", "COUNT") else generator.choice(sources)))
     key_fields = []
     remaining = 8
@@ -250,6 +262,7 @@ def test_row_functions_match_words_reference():
     for trial in range(300):
         desc = random_descriptor(generator)
         words = desc.encode()
+        assert chain_faults(words) == [], (trial, desc)
         evaluator = WordsEvaluator(words)
         for _ in range(20):
             data = bytes(generator.choice([0, 0xFF, generator.getrandbits(8)]) for _ in range(desc.row_width))
@@ -288,21 +301,23 @@ def test_unsigned_8_byte_column_limit():
 
 
 def test_contributions_count_and_none():
-    desc = descriptor(slots=[Slot("COUNT", None), Slot("NONE", None), Slot("MIN", "c0"), Slot("MAX", "c0")])
+    desc = descriptor(columns=[Field(8, 8, True)] * 4,
+                      slots=[Slot("COUNT", None), Slot("NONE", None), Slot("MIN", "c2"), Slot("MAX", "c3")])
     found = [tuple(pair) for pair in contributions(desc, row(o8=(-9, 8)))]
     assert found == [(1, False), (0, False), (-9, False), (-9, False), (0, False), (0, False)]
 
 
 def test_product_factor_kinds():
+    # The price is described four times, once for each stage that starts a chain.
     desc = descriptor(
-        columns=[Field(8, 8, True), Field(16, 2, True)],
+        columns=[Field(8, 8, True)] * 4 + [Field(16, 2, True)],
         stages=[
             Stage("c0", "const", -7),
-            Stage("c0", "column", 0, 1),
-            Stage("c0", "const+column", 100, 1),
-            Stage("c0", "const-column", 100, 1),
+            Stage("c1", "column", 0, 4),
+            Stage("c2", "const+column", 100, 4),
+            Stage("c3", "const-column", 100, 4),
             Stage("p3", "const", 1000),
-            Stage("p4", "column", 0, 1),
+            Stage("p4", "column", 0, 4),
         ],
         slots=[Slot("SUM", f"p{s}") for s in range(6)],
     )
@@ -354,9 +369,9 @@ def test_factor_lower_port_limit():
 
 def test_product_range_and_mark_propagation():
     desc = descriptor(
-        columns=[Field(8, 8, True)],
-        stages=[Stage("c0", "const", 131071), Stage("p0", "const", 1), Stage("c0", "const", 1024)],
-        slots=[Slot("SUM", "p0"), Slot("SUM", "p1"), Slot("SUM", "p2"), Slot("SUM", "c0")],
+        columns=[Field(8, 8, True)] * 4,
+        stages=[Stage("c0", "const", 131071), Stage("p0", "const", 1), Stage("c2", "const", 1024)],
+        slots=[Slot("SUM", "p0"), Slot("SUM", "p1"), Slot("SUM", "p2"), Slot("SUM", "c3")],
     )
     big = 1 << 62
     found = [tuple(pair) for pair in contributions(desc, row(o8=(big, 8)))]
@@ -373,8 +388,8 @@ def test_product_range_and_mark_propagation():
 
 # LANE
 def lane_descriptor(operators, key_mode="hash", seeds=SEEDS):
-    return descriptor(key_mode=key_mode, seeds=seeds, slots=[Slot(op, "c0" if op not in ("COUNT", "NONE") else None)
-                                                             for op in operators])
+    slots = [Slot(op, f"c{t}" if op not in ("COUNT", "NONE") else None) for t, op in enumerate(operators)]
+    return descriptor(key_mode=key_mode, seeds=seeds, columns=[Field(8, 8, True)] * len(operators), slots=slots)
 
 
 def keys_at(index, seed, count, start=1):

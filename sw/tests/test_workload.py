@@ -16,6 +16,7 @@ from conftest import (
     VALUE_MAX,
     ReferenceLane,
     WordsEvaluator,
+    chain_faults,
     exact_totals,
     read_field,
     seeded_index,
@@ -127,6 +128,14 @@ def test_case_pages(name):
         assert all(len(page["rows"]) <= 4096 // width for page in pages)
         assert sum(len(page["rows"]) for page in pages) == link["row_count"]
         assert all(len(bytes.fromhex(text)) == width for page in pages for text in page["rows"])
+
+
+@pytest.mark.parametrize("name", ALL_CASES)
+def test_case_descriptor_obeys_chain(name):
+    # The card refuses START on any other stage operand or slot source, so such a case would never run.
+    words = load(name)["descriptor"]
+    assert chain_faults(words) == []
+    assert Descriptor.decode(words).encode() == words
 
 
 @pytest.mark.parametrize("name", ALL_CASES)

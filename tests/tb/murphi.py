@@ -146,16 +146,20 @@ def murphi_case(name, seed):
 # on link 0 alone, one 8-byte row per trace cycle: a row carries its key and a
 # value that five stages scale by 2^70, and an idle cycle is a row that the
 # predicate drops. Links 1 to 3 have no clock and are not started.
-LANE_SCALE = 1 << 70
+LANE_UNIT = 1 << 16
 
 
 def lane_descriptor(mode):
+    # The 2^70 product needs five stages, so it ends at slot 4. Slot 0 sums p0, the value times
+    # 2^16, which restarts with slot 4 on every OVERFLOW, so the checker reads the trace's
+    # values from slot 0 in units of 2^16.
     from chilkoot.descriptor import Descriptor, Field, Predicate, Slot, Stage
     stages = [Stage("c0", "const", 1 << 16)] + [Stage(f"p{s}", "const", 1 << 16) for s in range(3)]
     stages.append(Stage("p3", "const", 1 << 6))
     return Descriptor(row_width=8, key_fields=[(0, 4)], key_mode="direct" if mode == "direct" else "hash",
                       columns=[Field(4, 2, True)], predicates=[Predicate(Field(6, 1, False), "EQ", 1)],
-                      truth_table=0xAAAA, stages=stages, slots=[Slot("SUM", "p4")])
+                      truth_table=0xAAAA, stages=stages,
+                      slots=[Slot("SUM", "p0"), Slot("NONE"), Slot("NONE"), Slot("NONE"), Slot("SUM", "p4")])
 
 
 def seeded_keys(desc, candidates):
@@ -236,7 +240,7 @@ def lane_case(name, stem, trace, seed):
         notes.append(f"the trace holds the victim buffer's drain ({trace['drain']}), which the card's ports "
                      "cannot do; the run checks the records and totals only")
     expected = {"link": 0, "scan_id": scan_id, "keys": {n: k for n, k in keys.items()},
-                "records": trace["expect"]["records"], "unit": LANE_SCALE}
+                "records": trace["expect"]["records"], "unit": LANE_UNIT}
     description = f"{trace['description']} ({trace['source']})"
     return Scenario(name, description, boards, script, [scan],
                     extra={"lane_trace": expected, "limitations": notes})

@@ -4,6 +4,7 @@ import zlib
 from dataclasses import dataclass, field
 from pathlib import Path
 
+from chilkoot.descriptor import Descriptor, DescriptorError
 from chilkoot.frames import encode_page
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -546,6 +547,61 @@ def reset_link(seed):
                       "on all four links.")
 
 
+def descriptor_refused(seed):
+    # Each refused descriptor is Query 1's with a single source moved off the
+    # chain, which the earlier any-source rules accepted. The host library must
+    # refuse it too, so a change of Query 1's layout cannot quietly make it legal.
+    name = "descriptor_refused"
+    boards = new_boards(name, seed)
+    query1 = load("query1/query1_hash.json")
+    legal = query1.descriptor
+    Descriptor.decode(legal)
+    refusals = []
+    stage_off_chain = list(legal)
+    stage_off_chain[21 + 2 * 4] = 1 | (8 + 2) << 4
+    stage_off_chain[22 + 2 * 4] = 10
+    refusals.append(("stage 4 takes p2", stage_off_chain))
+    slot_column = list(legal)
+    slot_column[33] = slot_column[33] & ~(0xF << 14) | 3 << 14
+    refusals.append(("slot 1 takes c3", slot_column))
+    slot_product = list(legal)
+    slot_product[33] = slot_product[33] & ~(0xF << 24) | (8 + 3) << 24
+    refusals.append(("slot 2 takes p3", slot_product))
+    for what, words in refusals:
+        try:
+            Descriptor.decode(words)
+        except DescriptorError:
+            continue
+        raise ValueError(f"the descriptor with {what} is legal, so it cannot test a refusal")
+
+    scan = Scan(0x2704, query1, "scan1")
+    for link in range(LINKS):
+        boards[link].pages += scan.pages(link)
+    script = Script()
+    script.boot()
+    checks = []
+    for index, (what, words) in enumerate(refusals):
+        refused = Scan(0x2701 + index, Workload("refused", words, query1.row_width, [[]] * LINKS),
+                       f"refused{index + 1}")
+        script.configure(refused)
+        script.start(refused)
+        label = f"after_{refused.label}"
+        script.add("delay 5", f"request {label} r:0x{ADDRESS_STATUS:x} "
+                   + " ".join(f"r:0x{ADDRESS_LINK_STATUS + 4 * n:x}" for n in range(LINKS)))
+        script.add(*[f"ready_low {n} refused_descriptor" for n in range(LINKS)])
+        checks.append([label, ADDRESS_STATUS, 4, 0xF, 2, f"STATUS.error after START with {what}"])
+        checks.append([label, ADDRESS_STATUS, 0, 1, 0, f"STATUS.busy after START with {what}"])
+        checks += [[label, ADDRESS_LINK_STATUS + 4 * n, 4, 7, 0, f"LINK_STATUS[{n}].state after START with {what}"]
+                   for n in range(LINKS)]
+    script.configure(scan)
+    script.start(scan)
+    script.finish(scan)
+    return Scenario(name, "START with a descriptor off the stage chain (stage 4 takes p2, then slot 1 takes c3, "
+                    "then slot 2 takes p3) is refused with STATUS.error DESCRIPTOR, every link stays IDLE and its "
+                    "ready low. Query 1 laid out on the chain then runs on all four links and matches the model.",
+                    boards, script, [scan], extra={"expect_registers": checks})
+
+
 FIXED = {
     "q1_four_links": q1_four_links,
     "hot_group": hot_group,
@@ -567,6 +623,7 @@ FIXED = {
     "reset_eth_tx": reset_eth_tx,
     "reset_eth_rx": reset_eth_rx,
     "reset_link": reset_link,
+    "descriptor_refused": descriptor_refused,
 }
 
 
