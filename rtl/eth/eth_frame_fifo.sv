@@ -34,8 +34,6 @@ module eth_frame_fifo #(
     return binary;
   endfunction
 
-  logic [WIDTH-1:0] memory [2**ADDRESS_WIDTH];
-
   logic [P-1:0] write_pointer;    // next word of the open frame
   logic [P-1:0] frame_base;       // first word after the last committed frame
   logic [P-1:0] base_gray;
@@ -51,9 +49,17 @@ module eth_frame_fifo #(
   logic [P-1:0]     base_gray_seen;
   logic             empty;
   logic             fetch;
-  logic             move;
-  logic             ram_valid;
+  logic             pop;
+  logic [1:0]       in_flight;        // fetched one and two edges ago
+  logic             arrive;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0]      ram_word;         // of which WIDTH bits are used
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [WIDTH-1:0] ram_data;
+  logic [1:0]       held;             // words in the holding registers
+  logic [WIDTH-1:0] holding [2];
+  logic             put_index;
+  logic             take_index;
 
   // WRITE SIDE
   sync_bit #(.WIDTH(P), .STAGES(STAGES)) read_pointer_sync (
@@ -79,9 +85,12 @@ module eth_frame_fifo #(
   assign store         = write_valid && (write_first || accepting) && room_ok;
   assign store_address = write_first ? frame_base : write_pointer;
 
-  always_ff @(posedge write_clk) begin
-    if (store) memory[store_address[ADDRESS_WIDTH-1:0]] <= write_data;
-  end
+  dual_clock_ram memory (
+    .write_clk(write_clk), .write_enable(store), .write_address(store_address[ADDRESS_WIDTH-1:0]),
+    .write_data(36'(write_data)),
+    .read_clk(read_clk), .read_enable(fetch), .read_address(read_pointer[ADDRESS_WIDTH-1:0]),
+    .read_output_enable(1'b1), .read_data(ram_word)
+  );
 
   always_ff @(posedge write_clk or posedge write_reset) begin
     if (write_reset) begin
@@ -107,40 +116,48 @@ module eth_frame_fifo #(
   end
 
   // READ SIDE
-  // The block RAM output goes through one fabric register before it is
-  // used, because its clock-to-output time alone fills most of a cycle.
+  // A word reaches the block RAM's output register two edges after its
+  // fetch and stays there only until one edge after the next fetch, so it
+  // is always taken into one of two holding registers on arrival. A fetch
+  // is made only while fewer than two words are in flight or held, which
+  // leaves room for every arrival. A pop in the same cycle is not counted,
+  // and a pop moves only the read index, so that the reader's ready reaches
+  // neither the block RAM enable nor the data registers. That halves the
+  // rate to a word every two cycles, more than either reader needs.
   sync_bit #(.WIDTH(P), .STAGES(STAGES)) base_pointer_sync (
     .clk(read_clk), .reset(read_reset), .d(base_gray), .q(base_gray_seen)
   );
 
-  assign empty = read_gray == base_gray_seen;
-  assign move  = ram_valid && (!read_valid || read_ready);
-  assign fetch = !empty && (!ram_valid || move);
+  assign ram_data = ram_word[WIDTH-1:0];
+  assign empty    = read_gray == base_gray_seen;
+  assign pop      = read_valid && read_ready;
+  assign arrive   = in_flight[1];
+  assign fetch    = !empty && 3'(held) + 3'(in_flight[0]) + 3'(in_flight[1]) < 3'd2;
+
+  assign read_valid = held != 2'd0;
+  assign read_data  = holding[take_index];
 
   always_ff @(posedge read_clk) begin
-    if (fetch) ram_data <= memory[read_pointer[ADDRESS_WIDTH-1:0]];
+    if (arrive) holding[put_index] <= ram_data;
   end
 
   always_ff @(posedge read_clk or posedge read_reset) begin
     if (read_reset) begin
       read_pointer <= '0;
       read_gray    <= '0;
-      ram_valid    <= 1'b0;
-      read_valid   <= 1'b0;
-      read_data    <= '0;
+      in_flight    <= '0;
+      held         <= '0;
+      put_index    <= 1'b0;
+      take_index   <= 1'b0;
     end else begin
       if (fetch) begin
         read_pointer <= read_pointer + 1'b1;
         read_gray    <= to_gray(read_pointer + 1'b1);
       end
-      if (fetch)     ram_valid <= 1'b1;
-      else if (move) ram_valid <= 1'b0;
-      if (move) begin
-        read_data  <= ram_data;
-        read_valid <= 1'b1;
-      end else if (read_ready) begin
-        read_valid <= 1'b0;
-      end
+      in_flight <= {in_flight[0], fetch};
+      held      <= held + 2'(arrive) - 2'(pop);
+      if (arrive) put_index  <= !put_index;
+      if (pop)    take_index <= !take_index;
     end
   end
 

@@ -45,6 +45,18 @@ module eth_rx_parse
   logic [5:0]  index;             // byte of the frame, while in_header
   logic        in_header;
 
+  // The wide field registers load on byte ranges decoded a cycle ahead
+  // from the index that the next byte will have.
+  logic        at_source_mac;     // bytes 6 to 11
+  logic        at_arp_mac;        // 22 to 27
+  logic        at_arp_ip;         // 28 to 31
+  logic        at_target_ip;      // 38 to 41
+  logic        at_source_ip;      // 26 to 29
+  logic        at_destination_ip; // 30 to 33
+  logic        at_next_record;    // 46 to 49
+  logic        at_header_word;    // odd bytes 15 to 33, the second byte of each IPv4 header word
+  logic        total_bad;         // the IPv4 total length is out of range
+
   // Each group of checks keeps its own flag, so no single flag collects
   // every condition of the header in one cycle.
   logic        ethertype_ok;
@@ -69,6 +81,8 @@ module eth_rx_parse
   logic [31:0] destination_ip;
   logic [15:0] destination_port;
   logic [15:0] udp_length;
+  logic [15:0] udp_expected;      // total_length - 20, what the UDP length must be
+  logic        udp_mismatch;
   logic [31:0] target_ip;
   logic [31:0] next_record;
   logic [10:0] datagram_left;     // bytes of the IPv4 datagram still to come
@@ -76,6 +90,49 @@ module eth_rx_parse
   logic        target_match;
   logic [10:0] payload_left;      // UDP payload bytes still to come
   logic        payload_started;
+
+  // Each range is a 64-bit table looked up by the present index, one table
+  // for the case that a byte arrives and one for the case that none does,
+  // so no adder or magnitude compare sits in front of the flags. A frame
+  // end takes the index to 0, which is in none of the ranges.
+  function automatic logic [63:0] range_mask(input int first, input int last, input int ahead, input bit odd);
+    logic [63:0] mask;
+    for (int i = 0; i < 64; i++) begin
+      mask[i] = (i + ahead) % 64 >= first && (i + ahead) % 64 <= last && (!odd || (i + ahead) % 2 == 1);
+    end
+    return mask;
+  endfunction
+
+  localparam logic [1:0][63:0] SOURCE_MAC     = {range_mask(6, 11, 1, 0), range_mask(6, 11, 0, 0)};
+  localparam logic [1:0][63:0] ARP_MAC        = {range_mask(22, 27, 1, 0), range_mask(22, 27, 0, 0)};
+  localparam logic [1:0][63:0] ARP_IP         = {range_mask(28, 31, 1, 0), range_mask(28, 31, 0, 0)};
+  localparam logic [1:0][63:0] TARGET_IP      = {range_mask(38, 41, 1, 0), range_mask(38, 41, 0, 0)};
+  localparam logic [1:0][63:0] SOURCE_IP      = {range_mask(26, 29, 1, 0), range_mask(26, 29, 0, 0)};
+  localparam logic [1:0][63:0] DESTINATION_IP = {range_mask(30, 33, 1, 0), range_mask(30, 33, 0, 0)};
+  localparam logic [1:0][63:0] NEXT_RECORD    = {range_mask(46, 49, 1, 0), range_mask(46, 49, 0, 0)};
+  localparam logic [1:0][63:0] HEADER_WORD    = {range_mask(15, 33, 1, 1), range_mask(15, 33, 0, 1)};
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      at_source_mac     <= 1'b0;
+      at_arp_mac        <= 1'b0;
+      at_arp_ip         <= 1'b0;
+      at_target_ip      <= 1'b0;
+      at_source_ip      <= 1'b0;
+      at_destination_ip <= 1'b0;
+      at_next_record    <= 1'b0;
+      at_header_word    <= 1'b0;
+    end else begin
+      at_source_mac     <= !end_valid && SOURCE_MAC[in_valid][index];
+      at_arp_mac        <= !end_valid && ARP_MAC[in_valid][index];
+      at_arp_ip         <= !end_valid && ARP_IP[in_valid][index];
+      at_target_ip      <= !end_valid && TARGET_IP[in_valid][index];
+      at_source_ip      <= !end_valid && SOURCE_IP[in_valid][index];
+      at_destination_ip <= !end_valid && DESTINATION_IP[in_valid][index];
+      at_next_record    <= !end_valid && NEXT_RECORD[in_valid][index];
+      at_header_word    <= !end_valid && HEADER_WORD[in_valid][index];
+    end
+  end
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -102,6 +159,9 @@ module eth_rx_parse
       destination_ip   <= '0;
       destination_port <= '0;
       udp_length       <= '0;
+      udp_expected     <= '0;
+      udp_mismatch     <= 1'b0;
+      total_bad        <= 1'b0;
       target_ip        <= '0;
       next_record      <= '0;
       datagram_left    <= '0;
@@ -131,6 +191,9 @@ module eth_rx_parse
       arp_valid      <= 1'b0;
 
       ok <= ethertype_ok && (is_arp ? arp_ok : ip_ok && address_ok && checksum_ok && port_ok && length_ok);
+
+      // The IPv4 length is complete by byte 18, long before the UDP length.
+      udp_expected <= total_length - 16'd20;
 
       if (in_valid) begin
         previous <= in_data;
@@ -163,8 +226,8 @@ module eth_rx_parse
 
         if (in_first || in_header) begin
           // ETHERNET HEADER
+          if (at_source_mac) source_mac <= {source_mac[39:0], in_data};
           case (index)
-            6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11: source_mac <= {source_mac[39:0], in_data};
             6'd12: if (in_data != 8'h08) ethertype_ok <= 1'b0;
             6'd13: begin
               if (in_data == ETHERTYPE_ARP[7:0]) is_arp <= 1'b1;
@@ -175,19 +238,16 @@ module eth_rx_parse
 
           // ARP REQUEST
           if (is_arp) begin
+            if (at_arp_mac)   arp_mac   <= {arp_mac[39:0], in_data};
+            if (at_arp_ip)    arp_ip    <= {arp_ip[23:0], in_data};
+            if (at_target_ip) target_ip <= {target_ip[23:0], in_data};
             case (index)
               6'd14, 6'd17, 6'd20: if (in_data != 8'h00) arp_ok <= 1'b0;
               6'd15, 6'd21:        if (in_data != 8'h01) arp_ok <= 1'b0;
               6'd16:               if (in_data != 8'h08) arp_ok <= 1'b0;
               6'd18:               if (in_data != 8'h06) arp_ok <= 1'b0;
               6'd19:               if (in_data != 8'h04) arp_ok <= 1'b0;
-              6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: arp_mac <= {arp_mac[39:0], in_data};
-              6'd28, 6'd29, 6'd30, 6'd31:               arp_ip <= {arp_ip[23:0], in_data};
-              6'd38, 6'd39, 6'd40:                      target_ip <= {target_ip[23:0], in_data};
-              6'd41: begin
-                target_ip    <= {target_ip[23:0], in_data};
-                arp_complete <= 1'b1;
-              end
+              6'd41: arp_complete <= 1'b1;
               6'd42: target_match <= target_ip == card_ip;
               default: ;
             endcase
@@ -196,26 +256,22 @@ module eth_rx_parse
           // IPV4 AND UDP HEADERS
           // Options and fragments are refused, and the header sum must come to 0xFFFF.
           if (!is_arp) begin
-            case (index)
-              6'd15, 6'd19, 6'd21, 6'd23, 6'd25, 6'd27, 6'd29, 6'd31, 6'd33:
-                checksum <= checksum + {4'h0, previous, in_data};
-              default: ;
-            endcase
+            if (at_source_ip)      source_ip      <= {source_ip[23:0], in_data};
+            if (at_destination_ip) destination_ip <= {destination_ip[23:0], in_data};
+            if (at_header_word)    checksum       <= checksum + {4'h0, previous, in_data};
             case (index)
               6'd14: if (in_data != 8'h45) ip_ok <= 1'b0;
               6'd16: total_length[15:8] <= in_data;
               6'd17: begin
-                checksum          <= checksum + {4'h0, previous, in_data};
                 total_length[7:0] <= in_data;
                 datagram_left     <= {previous[2:0], in_data} - 11'd4;   // bytes 18 onwards
                 datagram_done     <= 1'b0;
-                if ({previous, in_data} > 16'd1500 || {previous, in_data} < 16'd28) length_ok <= 1'b0;
+                total_bad         <= {previous, in_data} > 16'd1500 || {previous, in_data} < 16'd28;
               end
+              6'd18: if (total_bad) length_ok <= 1'b0;
               6'd20: if ((in_data & 8'hBF) != 8'h00) ip_ok <= 1'b0;
               6'd21: if (in_data != 8'h00) ip_ok <= 1'b0;
               6'd23: if (in_data != PROTOCOL_UDP) ip_ok <= 1'b0;
-              6'd26, 6'd27, 6'd28, 6'd29: source_ip <= {source_ip[23:0], in_data};
-              6'd30, 6'd31, 6'd32, 6'd33: destination_ip <= {destination_ip[23:0], in_data};
               6'd34: begin
                 source_port[15:8] <= in_data;
                 checksum_fold     <= {1'b0, checksum[15:0]} + {13'd0, checksum[19:16]};
@@ -234,20 +290,21 @@ module eth_rx_parse
               end
               6'd39: begin
                 udp_length[7:0] <= in_data;
+                udp_mismatch    <= {previous, in_data} != udp_expected;
                 payload_left    <= {previous[2:0], in_data} - 11'd8;
               end
-              6'd40: if (udp_length != total_length - 16'd20) length_ok <= 1'b0;
+              6'd40: if (udp_mismatch) length_ok <= 1'b0;
               default: ;
             endcase
 
             // DRAIN PORT
             if (to_drain) begin
+              if (at_next_record) next_record <= {in_data, next_record[31:8]};
               case (index)
                 6'd42: if (udp_length != 16'(8 + ACK_BYTES) || in_data != FRAME_MAGIC[7:0]) ack_ok <= 1'b0;
                 6'd43: if (in_data != FRAME_MAGIC[15:8]) ack_ok <= 1'b0;
                 6'd44: if (in_data != FRAME_VERSION) ack_ok <= 1'b0;
                 6'd45: if (in_data != TYPE_ACK) ack_ok <= 1'b0;
-                6'd46, 6'd47, 6'd48, 6'd49: next_record <= {in_data, next_record[31:8]};
                 default: ;
               endcase
             end

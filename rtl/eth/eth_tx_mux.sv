@@ -46,7 +46,7 @@ module eth_tx_mux
   localparam int UDP_HEADER = 42;
   localparam int REPLY_HEADER = 54;    // with the 12-byte register header
 
-  typedef enum logic [2:0] {IDLE, REPLY_LOAD, HEADER, REPLY_PAYLOAD, DRAIN_PAYLOAD, DRAIN_DROP} state_t;
+  typedef enum logic [2:0] {IDLE, START, REPLY_LOAD, HEADER, REPLY_PAYLOAD, DRAIN_PAYLOAD, DRAIN_DROP} state_t;
   typedef enum logic [1:0] {KIND_ARP, KIND_REPLY, KIND_DRAIN} kind_t;
   typedef enum logic [3:0] {
     FIELD_CONSTANT, FIELD_DEST_MAC, FIELD_SOURCE_MAC, FIELD_IP_LENGTH, FIELD_CHECKSUM, FIELD_SOURCE_IP,
@@ -102,7 +102,43 @@ module eth_tx_mux
   logic [7:0]  header_byte;
 
   assign idle    = state == IDLE;
-  assign advance = !out_valid || out_ready;
+
+  // OUTPUT QUEUE
+  // Each byte is made into made_* and then waits in a queue of two for the
+  // MAC. A byte moves on while at most one is waiting, judged from the
+  // registered count, so the MAC's ready reaches none of the wide loads of
+  // the header builder. The queue keeps up with the MAC byte for byte.
+  logic        made_valid;
+  logic [7:0]  made_data;
+  logic        made_last;
+  logic        made_error;
+  logic [1:0]  waiting;
+  logic [1:0][9:0] waiting_byte;   // {error, last, data}, entry 0 first
+  logic        room;
+  logic        take;
+
+  assign room    = waiting <= 2'd1;
+  assign take    = out_valid && out_ready;
+  assign advance = !made_valid || room;
+
+  assign out_valid = waiting != 2'd0;
+  assign {out_error, out_last, out_data} = waiting_byte[0];
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      waiting      <= '0;
+      waiting_byte <= '0;
+    end else begin
+      waiting <= waiting + 2'(made_valid && room) - 2'(take);
+      for (int i = 0; i < 2; i++) begin
+        if (made_valid && room && waiting - 2'(take) == 2'(i)) begin
+          waiting_byte[i] <= {made_error, made_last, made_data};
+        end else if (take && i == 0) begin
+          waiting_byte[0] <= waiting_byte[1];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or posedge reply_reset) begin
     if (reply_reset) reply_lost <= 1'b1;
@@ -299,10 +335,10 @@ module eth_tx_mux
       payload_length   <= '0;
       reply_sequence   <= '0;
       reply_count      <= '0;
-      out_valid        <= 1'b0;
-      out_data         <= '0;
-      out_last         <= 1'b0;
-      out_error        <= 1'b0;
+      made_valid       <= 1'b0;
+      made_data        <= '0;
+      made_last        <= 1'b0;
+      made_error       <= 1'b0;
     end else begin
       if (arp_valid) arp_pending <= 1'b1;
 
@@ -316,14 +352,15 @@ module eth_tx_mux
       end
 
       if (advance) begin
-        out_valid <= 1'b0;
-        out_last  <= 1'b0;
-        out_error <= 1'b0;
+        made_valid <= 1'b0;
+        made_last  <= 1'b0;
+        made_error <= 1'b0;
       end
 
       case (state)
         // ARP first, then register replies, then drain frames, chosen only
-        // between frames.
+        // between frames. The frame's fields are loaded a cycle after the
+        // choice, so the wide load does not wait on the arbitration.
         IDLE: begin
           index        <= '0;
           lookahead    <= 6'd1;
@@ -334,23 +371,36 @@ module eth_tx_mux
           next_loaded  <= 1'b0;
           if (configured) begin
             if (arp_pending && !arp_valid) begin
-              arp_pending     <= 1'b0;
-              kind            <= KIND_ARP;
+              arp_pending <= 1'b0;
+              kind        <= KIND_ARP;
+              state       <= START;
+            end else if (reply_valid) begin
+              kind  <= KIND_REPLY;
+              state <= START;
+            end else if (drain_tx_valid) begin
+              kind  <= KIND_DRAIN;
+              state <= START;
+            end
+          end
+        end
+
+        // Settings hold still from here to the end of the frame.
+        START: begin
+          case (kind)
+            KIND_ARP: begin
               slot            <= LAYOUT[64];
               destination_mac <= arp_mac;
               destination_ip  <= arp_ip;
               header_last     <= 6'(UDP_HEADER - 1);
               state           <= HEADER;
-            end else if (reply_valid) begin
-              kind        <= KIND_REPLY;
+            end
+            KIND_REPLY: begin
               slot        <= LAYOUT[0];
               source_port <= register_port;
               header_last <= 6'(REPLY_HEADER - 1);
               state       <= REPLY_LOAD;
-            end else if (drain_tx_valid && !drain_dest_valid) begin
-              state <= DRAIN_DROP;
-            end else if (drain_tx_valid) begin
-              kind             <= KIND_DRAIN;
+            end
+            default: begin
               slot             <= LAYOUT[0];
               source_port      <= drain_port;
               destination_mac  <= drain_dest_mac;
@@ -358,9 +408,9 @@ module eth_tx_mux
               destination_port <= drain_dest_port;
               payload_length   <= drain_tx_length;
               header_last      <= 6'(UDP_HEADER - 1);
-              state            <= HEADER;
+              state            <= drain_dest_valid ? HEADER : DRAIN_DROP;
             end
-          end
+          endcase
         end
 
         // REGISTER REPLY ADDRESSES
@@ -393,15 +443,15 @@ module eth_tx_mux
             header_next <= header_byte;
             slot        <= LAYOUT[{kind == KIND_ARP, lookahead}];
           end else if (advance) begin
-            out_valid   <= 1'b1;
-            out_data    <= header_next;
+            made_valid   <= 1'b1;
+            made_data    <= header_next;
             index       <= index + 1'b1;
             lookahead   <= lookahead + 1'b1;
             header_next <= header_byte;
             slot        <= LAYOUT[{kind == KIND_ARP, lookahead}];
             if (index == header_last) begin
               case (kind)
-                KIND_ARP:   begin out_last <= 1'b1; state <= IDLE; end
+                KIND_ARP:   begin made_last <= 1'b1; state <= IDLE; end
                 KIND_REPLY: begin
                   current_word <= next_word;
                   next_loaded  <= 1'b0;
@@ -419,16 +469,16 @@ module eth_tx_mux
         // A word that is late for its turn spoils the frame the same way.
         REPLY_PAYLOAD: begin
           if (advance) begin
-            out_valid   <= 1'b1;
-            out_data    <= current_word[8*byte_select +: 8];
-            out_error   <= reply_broken;
+            made_valid   <= 1'b1;
+            made_data    <= current_word[8*byte_select +: 8];
+            made_error   <= reply_broken;
             byte_select <= byte_select + 1'b1;
             if (byte_select == 2'd3) begin
               words_left   <= words_left - 1'b1;
               current_word <= next_word;
               next_loaded  <= 1'b0;
               if (words_left == 7'd1) begin
-                out_last <= 1'b1;
+                made_last <= 1'b1;
                 state    <= IDLE;
               end else if (!next_loaded) begin
                 reply_broken <= 1'b1;
@@ -440,11 +490,11 @@ module eth_tx_mux
         // DRAIN PAYLOAD
         DRAIN_PAYLOAD: begin
           if (advance) begin
-            out_valid <= 1'b1;
-            out_data  <= drain_tx_data;
-            out_error <= !drain_tx_valid;
+            made_valid <= 1'b1;
+            made_data  <= drain_tx_data;
+            made_error <= !drain_tx_valid;
             if (drain_tx_valid && drain_tx_last) begin
-              out_last <= 1'b1;
+              made_last <= 1'b1;
               state    <= IDLE;
             end
           end

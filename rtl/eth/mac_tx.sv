@@ -28,8 +28,10 @@ module mac_tx
   logic [31:0] fcs;
   logic        spoiled;
   logic [7:0]  byte_out;
+  logic        long_enough;   // 59 bytes taken before this one, so no padding follows
 
-  assign in_ready = state == DATA;
+  // in_ready is a register set on entry to DATA, because it gates the
+  // header builder's wide loads.
 
   // A gap inside a frame cannot be filled, so it spoils the frame instead.
   assign byte_out = in_valid ? in_data : 8'h00;
@@ -45,6 +47,8 @@ module mac_tx
       tx_data  <= '0;
       tx_valid <= 1'b0;
       tx_error <= 1'b0;
+      in_ready <= 1'b0;
+      long_enough <= 1'b0;
     end else begin
       tx_error <= 1'b0;
 
@@ -64,7 +68,11 @@ module mac_tx
           length   <= '0;
           crc      <= CRC_INITIAL;
           spoiled  <= 1'b0;
-          if (count == 4'd7) state <= DATA;
+          long_enough <= 1'b0;
+          if (count == 4'd7) begin
+            state    <= DATA;
+            in_ready <= 1'b1;
+          end
         end
 
         // FRAME BYTES
@@ -73,10 +81,12 @@ module mac_tx
           crc     <= crc_byte(crc, byte_out);
           length  <= length + 1'b1;
           spoiled <= spoiled | in_error | !in_valid;
+          if (length == 11'(MIN_BYTES - 2)) long_enough <= 1'b1;
           if (in_valid && in_last) begin
-            if (length + 1'b1 < 11'(MIN_BYTES)) state <= PAD;
-            else                                state <= FCS;
-            count <= '0;
+            if (long_enough) state <= FCS;
+            else             state <= PAD;
+            count    <= '0;
+            in_ready <= 1'b0;
           end
         end
 
@@ -84,7 +94,7 @@ module mac_tx
           tx_data <= 8'h00;
           crc     <= crc_byte(crc, 8'h00);
           length  <= length + 1'b1;
-          if (length + 1'b1 == 11'(MIN_BYTES)) begin
+          if (length == 11'(MIN_BYTES - 1)) begin
             state <= FCS;
             count <= '0;
           end

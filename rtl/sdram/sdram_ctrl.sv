@@ -97,6 +97,14 @@ module sdram_ctrl #(
   logic [1:0]  spec_bank;
 
   // DECISION
+  // The decision reads only registered flags, each worked out a cycle
+  // earlier from the state as it then stood. They are exact because no
+  // command is issued in the cycle after a command, which is the only thing
+  // that loads a bank's state or its waits, and because a newly accepted
+  // burst is left alone for a cycle. A wait flag is set when the wait is at
+  // most 1, since the wait counts down once more before the flag is read.
+  // Every timing rule is at least two cycles, and bursts of four still go
+  // out every four cycles with one free command slot between them.
   typedef enum logic [2:0] {
     DO_NOTHING, DO_ACCESS, DO_PRECHARGE, DO_PRECHARGE_ALL, DO_ACTIVE, DO_REFRESH, DO_MODE
   } action_t;
@@ -104,67 +112,133 @@ module sdram_ctrl #(
   action_t     action;
   logic [1:0]  action_bank;
   logic [12:0] action_row;
-  logic        hit;
-  logic        spec_hit;
-  logic        all_closed;
-  logic        precharge_all_ready;
-  logic        activate_all_ready;
+  logic        issued;               // a command was decided in the last cycle
+  logic        held_settled;         // held_valid a cycle ago
+  logic        held_ready;           // the held burst was there a cycle ago
 
-  assign hit      = bank_open[held_bank] && bank_row[held_bank] == held_row;
-  assign spec_hit = bank_open[spec_bank] && bank_row[spec_bank] == spec_row;
-  assign all_closed = bank_open == 4'b0000;
+  // FLAGS
+  // Each flag names the one command that the decision may take from it, so
+  // the decision itself is a few gates.
+  logic        access_go;            // the held burst can be issued
+  logic        held_precharge_go;    // its bank holds another row and may close
+  logic        held_activate_go;     // its bank is closed and may open
+  logic        held_any_go;          // one of the three above
+  logic        spec_precharge_go;
+  logic        spec_activate_go;
+  logic        refresh_precharge_go; // a bank is open and all may close
+  logic        refresh_go;           // every bank is closed and may refresh
+  logic        spec_hit;
+  logic        init_due;             // init_count reaches 0
+  logic [3:0]  held_select;          // held_bank, one-hot
+  logic [3:0]  spec_select;          // spec_bank, one-hot
+
+  function automatic logic soon(input logic [3:0] wait_cycles);
+    return wait_cycles <= 4'd1;
+  endfunction
+
+  logic hit_now;
+  logic open_now;
+  logic spec_hit_now;
+  logic spec_open_now;
+  logic refresh_close_now;
+
+  assign hit_now       = bank_row[held_bank] == held_row;
+  assign open_now      = bank_open[held_bank];
+  assign spec_hit_now  = bank_row[spec_bank] == spec_row;
+  assign spec_open_now = bank_open[spec_bank];
 
   always_comb begin
-    precharge_all_ready = 1'b1;
-    activate_all_ready = 1'b1;
-    for (int b = 0; b < 4; b++) begin
-      if (precharge_wait[b] != 4'd0) precharge_all_ready = 1'b0;
-      if (activate_wait[b] != 4'd0) activate_all_ready = 1'b0;
+    refresh_close_now = bank_open != 4'b0000;
+    for (int b = 0; b < 4; b++) if (!soon(precharge_wait[b])) refresh_close_now = 1'b0;
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      issued               <= 1'b1;
+      held_settled         <= 1'b0;
+      access_go            <= 1'b0;
+      held_precharge_go    <= 1'b0;
+      held_activate_go     <= 1'b0;
+      held_any_go          <= 1'b0;
+      spec_precharge_go    <= 1'b0;
+      spec_activate_go     <= 1'b0;
+      refresh_precharge_go <= 1'b0;
+      refresh_go           <= 1'b0;
+      spec_hit             <= 1'b0;
+      init_due             <= 1'b0;
+      held_select          <= '0;
+      spec_select          <= '0;
+    end else begin
+      issued       <= action != DO_NOTHING;
+      held_settled <= held_valid;
+      init_due     <= init_count <= 15'd1 && state != INIT_START;
+      held_select  <= 4'b0001 << held_bank;
+      spec_select  <= 4'b0001 << spec_bank;
+
+      access_go <= open_now && hit_now && soon(access_wait[held_bank]) && burst_wait <= 3'd1
+                   && (!held_write || soon(turn_wait));
+      held_precharge_go <= open_now && !hit_now && soon(precharge_wait[held_bank]);
+      held_activate_go  <= !open_now && soon(activate_wait[held_bank]) && rrd_wait <= 2'd1;
+      held_any_go       <= (open_now && hit_now && soon(access_wait[held_bank]) && burst_wait <= 3'd1
+                            && (!held_write || soon(turn_wait)))
+                           || (open_now && !hit_now && soon(precharge_wait[held_bank]))
+                           || (!open_now && soon(activate_wait[held_bank]) && rrd_wait <= 2'd1);
+
+      spec_hit          <= spec_open_now && spec_hit_now;
+      spec_precharge_go <= spec_valid && !(held_valid && held_bank == spec_bank) && spec_open_now
+                           && !spec_hit_now && soon(precharge_wait[spec_bank]);
+      spec_activate_go  <= spec_valid && !(held_valid && held_bank == spec_bank) && !spec_open_now
+                           && soon(activate_wait[spec_bank]) && rrd_wait <= 2'd1;
+
+      refresh_precharge_go <= refresh_close_now;
+      refresh_go           <= !refresh_close_now && bank_open == 4'b0000;
+      for (int b = 0; b < 4; b++) if (!soon(activate_wait[b])) refresh_go <= 1'b0;
     end
   end
 
+  // One signal per command. A held burst that is not settled blocks the
+  // speculation too, because the flags do not yet know its bank.
+  logic run_quiet;
+  logic do_access;
+  logic do_held_precharge;
+  logic do_held_activate;
+  logic do_spec_precharge;
+  logic do_spec_activate;
+  logic do_precharge_all;
+  logic do_refresh;
+  logic do_mode;
+  logic held_ready_now;
+  logic spec_free;
+
+  assign run_quiet      = state == RUN && !issued;
+  assign held_ready     = held_valid && held_settled;
+  assign held_ready_now = run_quiet && !refresh_pending && held_ready;
+  assign spec_free      = run_quiet && !refresh_pending && spec_valid && !(held_valid && !held_settled)
+                          && !(held_ready && held_any_go);
+
+  assign do_access         = held_ready_now && access_go;
+  assign do_held_precharge = held_ready_now && !access_go && held_precharge_go;
+  assign do_held_activate  = held_ready_now && !access_go && !held_precharge_go && held_activate_go;
+  assign do_spec_precharge = spec_free && spec_precharge_go;
+  assign do_spec_activate  = spec_free && !spec_precharge_go && spec_activate_go;
+  assign do_precharge_all  = (run_quiet && refresh_pending && refresh_precharge_go)
+                          || (state == INIT_PRECHARGE && init_due && !issued);
+  assign do_refresh        = (run_quiet && refresh_pending && refresh_go)
+                          || (state == INIT_REFRESH && init_due && !issued);
+  assign do_mode           = state == INIT_MODE && init_due && !issued;
+
   always_comb begin
     action = DO_NOTHING;
-    action_bank = held_bank;
-    action_row = held_row;
-    case (state)
-      INIT_PRECHARGE: if (init_count == 15'd0) action = DO_PRECHARGE_ALL;
-      INIT_REFRESH:   if (init_count == 15'd0) action = DO_REFRESH;
-      INIT_MODE:      if (init_count == 15'd0) action = DO_MODE;
-      RUN: begin
-        // Refresh first: close every bank, then refresh.
-        if (refresh_pending) begin
-          if (!all_closed) begin
-            if (precharge_all_ready) action = DO_PRECHARGE_ALL;
-          end else if (activate_all_ready) begin
-            action = DO_REFRESH;
-          end
-        end else if (held_valid && hit) begin
-          if (access_wait[held_bank] == 4'd0 && burst_wait == 3'd0 && (!held_write || turn_wait == 4'd0)) begin
-            action = DO_ACCESS;
-          end
-        end else if (held_valid && bank_open[held_bank]) begin
-          if (precharge_wait[held_bank] == 4'd0) action = DO_PRECHARGE;
-        end else if (held_valid) begin
-          if (activate_wait[held_bank] == 4'd0 && rrd_wait == 2'd0) action = DO_ACTIVE;
-        end
-
-        // The next 2 KB run of a sequential stream lies in the next bank, so
-        // its row is opened while the current run ends, in the command slots
-        // that the bursts leave free.
-        if (action == DO_NOTHING && spec_valid && !spec_hit && !(held_valid && held_bank == spec_bank)
-            && !refresh_pending) begin
-          action_bank = spec_bank;
-          action_row = spec_row;
-          if (bank_open[spec_bank]) begin
-            if (precharge_wait[spec_bank] == 4'd0) action = DO_PRECHARGE;
-          end else if (activate_wait[spec_bank] == 4'd0 && rrd_wait == 2'd0) begin
-            action = DO_ACTIVE;
-          end
-        end
-      end
-      default: action = DO_NOTHING;
-    endcase
+    if (do_access)                              action = DO_ACCESS;
+    if (do_held_precharge || do_spec_precharge) action = DO_PRECHARGE;
+    if (do_precharge_all)                       action = DO_PRECHARGE_ALL;
+    if (do_held_activate || do_spec_activate)   action = DO_ACTIVE;
+    if (do_refresh)                             action = DO_REFRESH;
+    if (do_mode)                                action = DO_MODE;
+    // The speculated bank is used whenever the held burst takes no command,
+    // and the address matters only when a command is taken.
+    action_bank = (held_ready && held_any_go) ? held_bank : spec_bank;
+    action_row  = (held_ready && held_any_go) ? held_row : spec_row;
   end
 
   assign burst_ready = state == RUN && !held_valid;
@@ -248,17 +322,17 @@ module sdram_ctrl #(
                           state      <= INIT_WAIT;
                         end
         INIT_WAIT:      if (init_count == 15'd0) state <= INIT_PRECHARGE;
-        INIT_PRECHARGE: if (action == DO_PRECHARGE_ALL) begin
+        INIT_PRECHARGE: if (do_precharge_all) begin
                           init_count     <= 15'(T_RP);
                           refreshes_left <= 4'(INIT_REFRESHES);
                           state          <= INIT_REFRESH;
                         end
-        INIT_REFRESH:   if (action == DO_REFRESH) begin
+        INIT_REFRESH:   if (do_refresh) begin
                           init_count     <= 15'(T_RFC);
                           refreshes_left <= refreshes_left - 1'b1;
                           if (refreshes_left == 4'd1) state <= INIT_MODE;
                         end
-        INIT_MODE:      if (action == DO_MODE) begin
+        INIT_MODE:      if (do_mode) begin
                           state <= RUN;
                           ready <= 1'b1;
                         end
@@ -266,76 +340,83 @@ module sdram_ctrl #(
       endcase
 
       // COMMAND
-      if (spec_valid && spec_hit) spec_valid <= 1'b0;
+      if (spec_valid && spec_hit && !issued) spec_valid <= 1'b0;
       command_q <= COMMAND_NOP;
       bank_q    <= action_bank;
       address_q <= action_row;
-      case (action)
-        DO_ACCESS: begin
-          command_q   <= held_write ? COMMAND_WRITE : COMMAND_READ;
-          address_q   <= {4'b0000, held_column, 2'b00};
-          held_valid  <= 1'b0;
-          burst_wait  <= 3'(BURST - 1);
-          if (held_write) begin
-            write_count <= 3'(BURST);
-            precharge_wait[held_bank] <= later(precharge_wait[held_bank], 4'(BURST - 2 + T_WR));
-          end else begin
-            read_track[0] <= 1'b1;
-            turn_wait     <= 4'(READ_TO_WRITE - 1);
-            precharge_wait[held_bank] <= later(precharge_wait[held_bank], 4'(BURST - 1));
-          end
-          if (held_column[6:3] == 4'b1111) begin
-            spec_valid <= 1'b1;
-            spec_bank  <= held_bank + 1'b1;
-            spec_row   <= (held_bank == 2'd3) ? held_row + 1'b1 : held_row;
+      if (do_access) begin
+        command_q   <= held_write ? COMMAND_WRITE : COMMAND_READ;
+        address_q   <= {4'b0000, held_column, 2'b00};
+        held_valid  <= 1'b0;
+        burst_wait  <= 3'(BURST - 1);
+        if (held_write) write_count <= 3'(BURST);
+        else begin
+          read_track[0] <= 1'b1;
+          turn_wait     <= 4'(READ_TO_WRITE - 1);
+        end
+        for (int b = 0; b < 4; b++) begin
+          if (held_select[b]) begin
+            precharge_wait[b] <= held_write ? later(precharge_wait[b], 4'(BURST - 2 + T_WR))
+                                            : later(precharge_wait[b], 4'(BURST - 1));
           end
         end
-
-        DO_PRECHARGE: begin
-          command_q <= COMMAND_PRECHARGE;
-          address_q <= 13'd0;
-          bank_open[action_bank] <= 1'b0;
-          activate_wait[action_bank] <= later(activate_wait[action_bank], 4'(T_RP - 1));
+        if (held_column[6:3] == 4'b1111) begin
+          spec_valid <= 1'b1;
+          spec_bank  <= held_bank + 1'b1;
+          spec_row   <= (held_bank == 2'd3) ? held_row + 1'b1 : held_row;
         end
+      end
 
-        DO_PRECHARGE_ALL: begin
-          command_q <= COMMAND_PRECHARGE;
-          address_q <= 13'b0_0100_0000_0000;
-          bank_open <= '0;
-          for (int b = 0; b < 4; b++) activate_wait[b] <= later(activate_wait[b], 4'(T_RP - 1));
+      if (do_held_precharge || do_spec_precharge) begin
+        command_q <= COMMAND_PRECHARGE;
+        address_q <= 13'd0;
+        for (int b = 0; b < 4; b++) begin
+          if ((do_held_precharge && held_select[b]) || (do_spec_precharge && spec_select[b])) begin
+            bank_open[b]     <= 1'b0;
+            activate_wait[b] <= later(activate_wait[b], 4'(T_RP - 1));
+          end
         end
+      end
 
-        DO_ACTIVE: begin
-          command_q <= COMMAND_ACTIVE;
-          bank_open[action_bank]      <= 1'b1;
-          bank_row[action_bank]       <= action_row;
-          access_wait[action_bank]    <= 4'(T_RCD - 1);
-          precharge_wait[action_bank] <= 4'(T_RAS - 1);
-          activate_wait[action_bank]  <= 4'(T_RC - 1);
-          rrd_wait                    <= 2'(T_RRD - 1);
-          if (spec_valid && action_bank == spec_bank && action_row == spec_row) spec_valid <= 1'b0;
+      if (do_precharge_all) begin
+        command_q <= COMMAND_PRECHARGE;
+        address_q <= 13'b0_0100_0000_0000;
+        bank_open <= '0;
+        for (int b = 0; b < 4; b++) activate_wait[b] <= later(activate_wait[b], 4'(T_RP - 1));
+      end
+
+      if (do_held_activate || do_spec_activate) begin
+        command_q <= COMMAND_ACTIVE;
+        rrd_wait  <= 2'(T_RRD - 1);
+        for (int b = 0; b < 4; b++) begin
+          if ((do_held_activate && held_select[b]) || (do_spec_activate && spec_select[b])) begin
+            bank_open[b]      <= 1'b1;
+            bank_row[b]       <= action_row;
+            access_wait[b]    <= 4'(T_RCD - 1);
+            precharge_wait[b] <= 4'(T_RAS - 1);
+            activate_wait[b]  <= 4'(T_RC - 1);
+          end
         end
+        if (do_spec_activate || (spec_valid && held_bank == spec_bank && held_row == spec_row)) spec_valid <= 1'b0;
+      end
 
-        DO_REFRESH: begin
-          command_q       <= COMMAND_REFRESH;
-          refresh_pending <= 1'b0;
-          for (int b = 0; b < 4; b++) activate_wait[b] <= 4'(T_RFC - 1);
-        end
+      if (do_refresh) begin
+        command_q       <= COMMAND_REFRESH;
+        refresh_pending <= 1'b0;
+        for (int b = 0; b < 4; b++) activate_wait[b] <= 4'(T_RFC - 1);
+      end
 
-        DO_MODE: begin
-          command_q <= COMMAND_MODE;
-          bank_q    <= 2'b00;
-          address_q <= MODE_REGISTER;
-          for (int b = 0; b < 4; b++) activate_wait[b] <= 4'(T_MRD - 1);
-        end
-
-        default: ;
-      endcase
+      if (do_mode) begin
+        command_q <= COMMAND_MODE;
+        bank_q    <= 2'b00;
+        address_q <= MODE_REGISTER;
+        for (int b = 0; b < 4; b++) activate_wait[b] <= 4'(T_MRD - 1);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (action == DO_MODE) powered <= 1'b1;
+    if (do_mode) powered <= 1'b1;
   end
 
   assign write_next = write_count != 3'd0;

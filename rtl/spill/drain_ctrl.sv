@@ -107,8 +107,8 @@ module drain_ctrl
   // A, S and H take the value of W in the first cycle after a reset of
   // sdram_clk, which empties the log without reusing a record_sequence.
   // The frame sequence number is likewise set only at configuration.
-  typedef enum logic [2:0] {
-    LOAD, IDLE, ACK_COMPARE, ACK_APPLY, HEADER, REQUEST, RECEIVE, COMMIT
+  typedef enum logic [3:0] {
+    LOAD, IDLE, ACK_COMPARE, ACK_WRAP, ACK_APPLY, HEADER, REQUEST, RECEIVE, COMMIT
   } state_t;
 
   state_t      state;
@@ -121,7 +121,9 @@ module drain_ctrl
   logic [31:0] frame_sequence = '0;
   /* verilator lint_on PROCASSINIT */
 
+  logic [19:0] waiting_now;
   logic [19:0] waiting;             // W - S
+  logic        waiting_full;        // W - S at least a frame, with waiting
   logic [19:0] send_offset;         // S - A
   logic [19:0] span;                // H - A
   logic [4:0]  frame_size;
@@ -131,47 +133,60 @@ module drain_ctrl
   logic        full_frame;
   logic [1:0]  settle;
 
-  // Registered once a cycle. A frame starts only after settle has run out
-  // since the last change of S, so these copies are never older than what
-  // they bound, and W only grows meanwhile.
-  assign size_now = (waiting >= 20'(FRAME_RECORDS)) ? 5'(FRAME_RECORDS) : waiting[4:0];
+  // Registered once a cycle, any_waiting, full_frame and the frame size
+  // all from the same copy of W - S. A frame starts only after settle has
+  // run out since the last change of S, so these copies are never older
+  // than what they bound, and W only grows meanwhile.
+  assign waiting_now = log_write[19:0] - send[19:0];
+  assign size_now = waiting_full ? 5'(FRAME_RECORDS) : waiting[4:0];
 
   always_ff @(posedge sdram_clk) begin
-    waiting     <= log_write[19:0] - send[19:0];
-    send_offset <= send[19:0] - acked[19:0];
-    span        <= high[19:0] - acked[19:0];
-    any_waiting <= waiting != 20'd0;
-    full_frame  <= waiting >= 20'(FRAME_RECORDS);
-    frame_size  <= size_now;
-    frame_words <= 9'(HEADER_WORDS) + {size_now, 4'b0000} + {2'b00, size_now, 2'b00};
+    waiting      <= waiting_now;
+    waiting_full <= waiting_now >= 20'(FRAME_RECORDS);
+    send_offset  <= send[19:0] - acked[19:0];
+    span         <= high[19:0] - acked[19:0];
+    any_waiting  <= waiting != 20'd0;
+    full_frame   <= waiting_full;
+    frame_size   <= size_now;
+    frame_words  <= 9'(HEADER_WORDS) + {size_now, 4'b0000} + {2'b00, size_now, 2'b00};
   end
 
   // TIMERS
-  logic [31:0] idle_count;
-  logic [31:0] timeout_count;
+  // Each timer is loaded with its setting less one and counts down past
+  // zero, so the sign bit says that the time is up.
+  logic [32:0] idle_count;
+  logic [32:0] timeout_count;
   logic        acked_moved;
+  logic        at_high;
+  logic        room_ok;
   logic        timeout_due;
   logic        take_ack;
   logic        resend;
   logic        start_frame;
   logic        ack_pending;
 
-  assign timeout_due = timeout_count == 32'd0 && acked != high;
-  assign take_ack    = state == IDLE && !fifo_held && ack_pending;
-  assign resend      = state == IDLE && !fifo_held && !ack_pending && timeout_due;
+  assign timeout_due = timeout_count[32] && !at_high;
+  assign take_ack    = state == IDLE && !fifo_held && ack_pending && settle == 2'd0;
+  assign resend      = state == IDLE && !fifo_held && !take_ack && timeout_due;
   assign start_frame = state == IDLE && !fifo_held && !ack_pending && !timeout_due && settle == 2'd0
-                    && (full_frame || (any_waiting && idle_count == 32'd0)) && fifo_room >= {1'b0, frame_words};
+                    && (full_frame || (any_waiting && idle_count[32])) && room_ok;
 
+  // A flag a cycle old only delays a reload or a decision by that cycle.
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
-      idle_count    <= '0;
+      idle_count    <= '1;
       timeout_count <= '0;
+      at_high       <= 1'b1;
+      room_ok       <= 1'b0;
     end else begin
-      if (record_written)           idle_count <= drain_idle;
-      else if (idle_count != 32'd0) idle_count <= idle_count - 1'b1;
+      at_high <= acked == high;
+      room_ok <= fifo_room >= {1'b0, frame_words};
 
-      if (acked_moved || acked == high || resend) timeout_count <= drain_timeout;
-      else if (timeout_count != 32'd0)            timeout_count <= timeout_count - 1'b1;
+      if (record_written)          idle_count <= {1'b0, drain_idle} - 1'b1;
+      else if (!idle_count[32])    idle_count <= idle_count - 1'b1;
+
+      if (acked_moved || at_high || resend) timeout_count <= {1'b0, drain_timeout} - 1'b1;
+      else if (!timeout_count[32])          timeout_count <= timeout_count - 1'b1;
     end
   end
 
@@ -185,10 +200,13 @@ module drain_ctrl
   logic        ack_raise;
   logic [20:0] slot_sum;
   logic [19:0] slot_after;
+  logic [19:0] slot_wrapped;
 
-  assign ack_send_offset = send[19:0] - acked[19:0];
-  assign ack_span = high[19:0] - acked[19:0];
-  assign slot_after = (slot_sum >= 21'(CAPACITY)) ? 20'(slot_sum - 21'(CAPACITY)) : slot_sum[19:0];
+  // S and H have not moved for settle cycles when an acknowledgement is
+  // taken, so their registered offsets from A are current.
+  assign ack_send_offset = send_offset;
+  assign ack_span = span;
+  assign slot_wrapped = (slot_sum >= 21'(CAPACITY)) ? 20'(slot_sum - 21'(CAPACITY)) : slot_sum[19:0];
 
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
@@ -203,6 +221,8 @@ module drain_ctrl
   end
 
   // FRAME STATE
+  // S, its slot and the growth of H after the frame are worked out while
+  // the frame is read, when none of their inputs moves.
   logic [31:0] frame_first;
   logic [4:0]  frame_records;
   logic [1:0]  header_index;
@@ -211,10 +231,16 @@ module drain_ctrl
   logic [31:0] send_after;
   logic [19:0] send_slot_sum;
   logic [19:0] send_slot_after;
+  logic [19:0] send_reach;            // S - A after the frame
+  logic        high_grows;
 
-  assign send_after = send + 32'(frame_records);
-  assign send_slot_sum = send_slot + 20'(frame_records);
-  assign send_slot_after = (send_slot_sum >= 20'(CAPACITY)) ? send_slot_sum - 20'(CAPACITY) : send_slot_sum;
+  always_ff @(posedge sdram_clk) begin
+    send_after      <= send + 32'(frame_records);
+    send_slot_sum   <= send_slot + 20'(frame_records);
+    send_slot_after <= (send_slot_sum >= 20'(CAPACITY)) ? send_slot_sum - 20'(CAPACITY) : send_slot_sum;
+    send_reach      <= send_offset + 20'(frame_records);
+    high_grows      <= send_reach > span;
+  end
 
   always_comb begin
     case (header_index)
@@ -249,6 +275,7 @@ module drain_ctrl
       ack_accept    <= 1'b0;
       ack_raise     <= 1'b0;
       slot_sum      <= '0;
+      slot_after    <= '0;
       frame_first   <= '0;
       frame_records <= '0;
       header_index  <= '0;
@@ -295,6 +322,11 @@ module drain_ctrl
           ack_accept <= ack_distance != 32'd0 && ack_distance[31:20] == 12'd0 && ack_distance[19:0] <= ack_span;
           ack_raise  <= ack_distance[19:0] > ack_send_offset;
           slot_sum   <= {1'b0, acked_slot} + {1'b0, ack_distance[19:0]};
+          state      <= ACK_WRAP;
+        end
+
+        ACK_WRAP: begin
+          slot_after <= slot_wrapped;
           state      <= ACK_APPLY;
         end
 
@@ -350,7 +382,7 @@ module drain_ctrl
         default: begin
           send      <= send_after;
           send_slot <= send_slot_after;
-          if (20'(send_offset + 20'(frame_records)) > span) high <= send_after;
+          if (high_grows) high <= send_after;
           settle    <= 2'd3;
           state     <= IDLE;
         end
@@ -366,32 +398,42 @@ module drain_ctrl
 
   // END RECORDS
   // Each link has at most one END record in the log. A rotating check finds
-  // the one that A has passed: the 21-bit difference is exact because the
-  // log never holds more than 2^20 records.
+  // the one that A has passed, one link a cycle, from a registered copy of
+  // its END record: the 21-bit difference is exact because the log never
+  // holds more than 2^20 records.
   logic [3:0]       end_pending;
   logic [3:0][20:0] end_record;
   logic [1:0]       end_check;
+  logic [1:0]       check_link;
+  logic             check_pending;      // the copy is of an END still waiting
+  logic [20:0]      check_record;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [20:0]      end_distance;       // only its sign is used
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign end_distance = end_record[end_check] - acked[20:0];
+  assign end_distance = check_record - acked[20:0];
 
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
-      end_pending <= '0;
-      end_record  <= '0;
-      end_check   <= '0;
-      end_written <= '0;
-      end_acked   <= '0;
+      end_pending  <= '0;
+      end_record   <= '0;
+      end_check    <= '0;
+      check_link   <= '0;
+      check_pending <= 1'b0;
+      check_record <= '0;
+      end_written  <= '0;
+      end_acked    <= '0;
     end else begin
-      end_written <= '0;
-      end_acked   <= '0;
-      end_check   <= end_check + 1'b1;
+      end_written  <= '0;
+      end_acked    <= '0;
+      end_check     <= end_check + 1'b1;
+      check_link    <= end_check;
+      check_pending <= end_pending[end_check];
+      check_record  <= end_record[end_check];
 
-      if (end_pending[end_check] && end_distance[20]) begin
-        end_pending[end_check] <= 1'b0;
-        end_acked[end_check]   <= 1'b1;
+      if (check_pending && end_pending[check_link] && end_distance[20]) begin
+        end_pending[check_link] <= 1'b0;
+        end_acked[check_link]   <= 1'b1;
       end
 
       if (record_written && written_reason == REASON_END) begin

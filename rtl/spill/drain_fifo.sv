@@ -22,7 +22,6 @@ module drain_fifo (
   // Bits [35:32] of the first two words of a frame carry its record count
   // (bits [3:0] in the first, bit 4 in the second), so the reader knows the
   // length before the first byte goes out.
-  logic [35:0] memory [512];
 
   function automatic logic [9:0] to_gray(input logic [9:0] value);
     return value ^ (value >> 1);
@@ -69,9 +68,6 @@ module drain_fifo (
 
   assign used = write_pointer - from_gray(free_gray_seen);
 
-  always_ff @(posedge write_clk) begin
-    if (write_valid && !write_held) memory[write_pointer[8:0]] <= write_data;
-  end
 
   always_ff @(posedge write_clk or posedge write_side_reset) begin
     if (write_side_reset) begin
@@ -90,7 +86,9 @@ module drain_fifo (
   end
 
   // READ SIDE
-  typedef enum logic [2:0] {READ_IDLE, READ_FIRST, READ_SECOND, READ_LENGTH, READ_SEND, READ_GAP} read_t;
+  typedef enum logic [2:0] {
+    READ_IDLE, READ_FIRST, READ_SECOND, READ_THIRD, READ_LENGTH, READ_SEND, READ_GAP
+  } read_t;
 
   logic        read_side_reset;
   read_t       state;
@@ -100,7 +98,7 @@ module drain_fifo (
   logic [9:0]  read_pointer;
   logic [9:0]  free_pointer;
   logic        fetch;
-  logic        fetch_pending;
+  logic [1:0]  fetch_pending;
   logic [35:0] fetched;
   logic [31:0] current;
   logic [31:0] following;
@@ -126,14 +124,19 @@ module drain_fifo (
     case (state)
       READ_IDLE:   fetch = frames_waiting;
       READ_FIRST:  fetch = 1'b1;
-      READ_SEND:   fetch = !following_valid && !fetch_pending && fetch_left;
+      READ_SEND:   fetch = !following_valid && fetch_pending == 2'b00 && fetch_left;
       default:     fetch = 1'b0;
     endcase
   end
 
-  always_ff @(posedge read_clk) begin
-    if (fetch) fetched <= memory[read_pointer[8:0]];
-  end
+  // A word fetched at one edge is in fetched two edges later, because the
+  // block RAM output is registered.
+  dual_clock_ram memory (
+    .write_clk(write_clk), .write_enable(write_valid && !write_held), .write_address(write_pointer[8:0]),
+    .write_data(write_data),
+    .read_clk(read_clk), .read_enable(fetch), .read_address(read_pointer[8:0]), .read_output_enable(1'b1),
+    .read_data(fetched)
+  );
 
   assign drain_tx_valid = state == READ_SEND;
   assign drain_tx_data  = current[8 * byte_index +: 8];
@@ -148,7 +151,7 @@ module drain_fifo (
       read_pointer    <= '0;
       free_pointer    <= '0;
       free_gray       <= '0;
-      fetch_pending   <= 1'b0;
+      fetch_pending   <= '0;
       current         <= '0;
       following       <= '0;
       following_valid <= 1'b0;
@@ -165,20 +168,21 @@ module drain_fifo (
       frames_waiting <= frame_gray_seen != taken_gray;
 
       if (fetch) read_pointer <= read_pointer + 1'b1;
-      fetch_pending <= fetch && state == READ_SEND;
+      fetch_pending <= {fetch_pending[0], fetch && state == READ_SEND};
 
       case (state)
         READ_IDLE: if (fetch) state <= READ_FIRST;
 
-        READ_FIRST: begin
+        READ_FIRST: state <= READ_SECOND;
+
+        READ_SECOND: begin
           current    <= fetched[31:0];
           count[3:0] <= fetched[35:32];
-          state      <= READ_SECOND;
+          state      <= READ_THIRD;
         end
 
-        // The block RAM output is slow, so the length is worked out from
-        // registered copies one cycle later.
-        READ_SECOND: begin
+        // The length is worked out from registered copies a cycle later.
+        READ_THIRD: begin
           following       <= fetched[31:0];
           following_valid <= 1'b1;
           count[4]        <= fetched[32];
@@ -201,7 +205,7 @@ module drain_fifo (
             words_to_fetch <= words_to_fetch - 1'b1;
             fetch_left     <= words_to_fetch != 9'd1;
           end
-          if (fetch_pending) begin
+          if (fetch_pending[1]) begin
             following       <= fetched[31:0];
             following_valid <= 1'b1;
           end

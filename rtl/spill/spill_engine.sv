@@ -98,6 +98,7 @@ module spill_engine
   logic [3:0]       lane_take;
   logic [3:0]       lane_enable;
   logic [8:0]       lane_address;
+  logic [3:0]       lane_output_enable;
   logic [3:0][35:0] lane_data;
   logic [3:0]       lane_release;
 
@@ -109,7 +110,8 @@ module spill_engine
       .read_clk(sdram_clk), .read_reset(sdram_reset), .read_link_reset(link_sdram_reset[lane]),
       .read_cleared(lane_cleared[lane]), .read_available(lane_available[lane]), .read_slot(lane_slot[lane]),
       .read_take(lane_take[lane]), .read_enable(lane_enable[lane]), .read_address(lane_address),
-      .read_data(lane_data[lane]), .read_release(lane_release[lane])
+      .read_output_enable(lane_output_enable[lane]), .read_data(lane_data[lane]),
+      .read_release(lane_release[lane])
     );
   end
 
@@ -123,12 +125,14 @@ module spill_engine
   /* verilator lint_on PROCASSINIT */
   logic        commit;
   logic        commit_counted;
+  logic        commit_taken;           // commit a cycle ago
+  logic        commit_kept;            // and the record counted
 
   assign log_write = write_sequence;
   assign log_write_slot = write_slot;
 
   always_ff @(posedge sdram_clk) begin
-    if (commit && commit_counted) begin
+    if (commit_kept) begin
       write_sequence <= write_sequence + 1'b1;
       write_slot     <= (write_slot == 20'(CAPACITY - 1)) ? '0 : write_slot + 1'b1;
       write_address  <= (write_address == LOG_WORDS - 24'(RECORD_WORDS)) ? '0 : write_address + 24'(RECORD_WORDS);
@@ -136,29 +140,30 @@ module spill_engine
   end
 
   // ROOM IN THE LOG
-  // The record being assembled counts until it is committed. The room is
-  // compared a cycle ahead against each possible number of records not yet
-  // in W, and a commit in the last cycle is added back.
+  // The record being assembled counts until it is committed. The occupancy
+  // is registered and then compared against each possible number of
+  // records not yet in W, and a commit in the last two cycles is added
+  // back. Commits are at least five bursts apart, so there is at most one.
   logic [19:0] occupied;
   logic        in_flight;
-  logic        committed_last;
+  logic [1:0]  committed_last;         // commit_kept one and two cycles ago
   logic [2:0]  room_below;             // occupied below the capacity less 0, 1 or 2
   logic        log_room;
 
-  assign occupied = log_write[19:0] - log_acked[19:0];
-
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
+      occupied       <= '0;
       room_below     <= '0;
-      committed_last <= 1'b0;
+      committed_last <= '0;
     end else begin
+      occupied       <= log_write[19:0] - log_acked[19:0];
       room_below     <= {occupied < 20'(CAPACITY - 2), occupied < 20'(CAPACITY - 1), occupied < 20'(CAPACITY)};
-      committed_last <= commit && commit_counted;
+      committed_last <= {committed_last[0], commit_kept};
     end
   end
 
   always_comb begin
-    case (2'(committed_last) + 2'(in_flight))
+    case (2'(|committed_last) + 2'(in_flight))
       2'd0:    log_room = room_below[0];
       2'd1:    log_room = room_below[1];
       default: log_room = room_below[2];
@@ -168,9 +173,11 @@ module spill_engine
   // RECORD SELECTION
   // The loader takes the next record, round-robin over the lanes, as soon
   // as the window is no longer needed by the record being assembled, and
-  // fetches its first two words. Every decision is made from registers a
+  // fetches its first three words. Every decision is made from registers a
   // cycle ahead, because the block RAM enable and address are late inputs.
-  typedef enum logic [1:0] {LOAD_IDLE, LOAD_TAKE, LOAD_FIRST, LOAD_READY} load_t;
+  // The FIFO output register holds the next word for the window and the
+  // RAM the word after it, so each window shift moves both on by one.
+  typedef enum logic [2:0] {LOAD_IDLE, LOAD_TAKE, LOAD_FIRST, LOAD_SECOND, LOAD_READY} load_t;
 
   load_t       load_state;
   logic [1:0]  last_lane;
@@ -178,9 +185,12 @@ module spill_engine
   logic        choice;
   logic [1:0]  chosen_next;
   logic        choice_next;
+  logic [3:0]  available_copy;
   logic        window_free;
   logic        select;
   logic [1:0]  window_lane;
+  logic [3:0]  window_select;         // window_lane, one-hot
+  logic        load_ready;            // load_state is LOAD_READY
   logic [4:0]  window_slot;
   logic [3:0]  fetch_word;
   logic        fetch_more;
@@ -193,22 +203,26 @@ module spill_engine
     choice_next = 1'b0;
     chosen_next = last_lane;
     for (int offset = 1; offset <= 4; offset++) begin
-      if (!choice_next && lane_available[2'(last_lane + offset)]) begin
+      if (!choice_next && available_copy[2'(last_lane + offset)]) begin
         choice_next = 1'b1;
         chosen_next = 2'(last_lane + offset);
       end
     end
   end
 
-  // The choice may be a cycle old when it is taken. Only a link reset can
-  // withdraw a record meanwhile, and that record is then marked dropped.
+  // The choice is made from a registered copy of the FIFO states and may be
+  // two cycles old when it is taken, which is still after the previous
+  // take has been counted. Only a link reset can withdraw a record
+  // meanwhile, and that record is then marked dropped.
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
-      choice      <= 1'b0;
-      chosen_lane <= '0;
+      available_copy <= '0;
+      choice         <= 1'b0;
+      chosen_lane    <= '0;
     end else begin
-      choice      <= choice_next;
-      chosen_lane <= chosen_next;
+      available_copy <= lane_available;
+      choice         <= choice_next;
+      chosen_lane    <= chosen_next;
     end
   end
 
@@ -219,42 +233,51 @@ module spill_engine
   logic [1:0]  cur_lane;
   logic        cur_dropped;
   logic        cur_committed;
-  logic [4:0]  cur_k;                 // next record word to build, 20 when all are built
-  logic        cur_more;              // cur_k below 20
+  logic [4:0]  cur_k;                 // next record word to build
   logic        cur_shifts;            // building word cur_k moves the window
   logic [31:0] cur_sequence;
   logic [1:0]  reason;
   logic [4:0]  flags;
-  logic        out_valid;
-  logic [31:0] out_word;
-  logic        out_last;
-  logic        step;
-  logic        finish;
+  logic             picked;         // a word in the first builder step
+  logic [2:0]       picked_group_index; // k[4:2]
+  logic [3:0][31:0] picked_group;   // body[4g + k[1:0]] for each group g
+  logic [31:0]      picked_stamp;   // the stamp fields of the word, or zero
+  logic             staged;         // a built word on its way into the queue
+  logic [31:0]      staged_word;
+  logic [2:0]       queued;         // words waiting for the controller, at most four
+  logic [3:0][31:0] queue;          // word 0 is the next to be taken
+  logic [2:0]       queue_slot;     // where the staged word goes
+  logic [2:0]       room;           // four less the words in the steps and the queue
+  logic        advance;
   logic        promote_ready;
   logic        promote;
   logic        build;
   logic        shift;
-  logic [31:0] built;
-  logic [31:0] built_first;
   logic [4:0]  next_k;
 
-  assign in_flight = cur_valid && !cur_committed;
+  assign in_flight = !cur_committed;
   assign window_free = !cur_valid || cur_k >= 5'd16;
   assign select = load_state == LOAD_IDLE && window_free && choice && log_room;
 
-  // Only step depends on the controller in this cycle, so it comes last.
-  assign promote_ready = load_state == LOAD_READY && (!cur_valid || (out_valid && out_last));
-  assign step    = !out_valid || write_next;
-  assign finish  = step && out_valid && out_last;
-  assign promote = step && promote_ready;
-  assign build   = step && (promote_ready || (cur_valid && cur_more));
-  assign shift   = step && (promote_ready || (cur_valid && cur_more && cur_shifts));
-  assign next_k  = promote_ready ? 5'd1 : cur_k + 1'b1;
+  // A word is built in two registered steps and then waits in a queue of
+  // four for the controller. The builder moves only while at most three
+  // words are in the steps or waiting, counted in room, so its decisions,
+  // the window shifts and the block RAM reads among them never wait on
+  // write_next in the same cycle, and it still keeps up with bursts taken
+  // back to back. A record is promoted only once the one before it is
+  // committed, because the commit reads the record state. Between records
+  // cur_k rests at 0, the word that a promotion builds.
+  assign advance = room != 3'd0;
+  assign promote_ready = load_ready && !cur_valid && cur_committed;
+  assign promote = advance && promote_ready;
+  assign build   = advance && (promote_ready || cur_valid);
+  assign shift   = advance && (promote_ready || (cur_valid && cur_shifts));
+  assign next_k  = (cur_k == 5'd19) ? 5'd0 : cur_k + 1'b1;
+  assign queue_slot = queued - 3'(write_next);
 
   // WORD BUILDER
   logic [71:0]       window;
   logic [15:0][31:0] body;
-  logic [31:0]       last_body_word;
 
   assign window = {window_high, window_low};
 
@@ -269,39 +292,50 @@ module spill_engine
     end
   end
 
-  assign last_body_word = body[15] | {2'b00, reason, 2'b00, cur_lane, 2'b00,
-                                      window_high[flag_bit(5)], flags, 16'h0000};
-  assign built_first = body[0];
+  // The first step picks one word of each group of four by k[1:0] and the
+  // stamps, the second the group by k[3:2].
+  logic [3:0][31:0] group_pick;
+  logic [31:0]      stamp;
 
   always_comb begin
+    for (int g = 0; g < 4; g++) group_pick[g] = body[{2'(g), cur_k[1:0]}];
     case (cur_k)
-      5'd15:   built = last_body_word;
-      5'd16:   built = {16'h0000, scan_id[cur_lane]};
-      5'd17:   built = cur_sequence;
-      5'd18,
-      5'd19:   built = '0;
-      default: built = body[cur_k[3:0]];
+      5'd15:   stamp = {2'b00, reason, 2'b00, cur_lane, 2'b00, window_high[flag_bit(5)], flags, 16'h0000};
+      5'd16:   stamp = {16'h0000, scan_id[cur_lane]};
+      5'd17:   stamp = cur_sequence;
+      default: stamp = '0;
     endcase
   end
 
   // FIFO READS
-  assign fetch_more = fetch_word <= 4'd13;
 
   always_comb begin
-    lane_take    = '0;
-    lane_enable  = '0;
-    lane_address = {window_slot, fetch_word};
+    lane_take          = '0;
+    lane_enable        = '0;
+    lane_output_enable = '0;
+    lane_address       = {window_slot, fetch_word};
     case (load_state)
+      // The chosen record stays available until taken unless its lane is
+      // cleared, so the take needs no fresh look at the FIFO pointers.
       LOAD_TAKE: begin
-        lane_take[window_lane]   = lane_available[window_lane];
+        lane_take[window_lane]   = !lane_cleared[window_lane];
         lane_enable[window_lane] = 1'b1;
         lane_address             = {lane_slot[window_lane], 4'd0};
       end
       LOAD_FIRST: begin
-        lane_enable[window_lane] = 1'b1;
-        lane_address             = {window_slot, 4'd1};
+        lane_enable[window_lane]        = 1'b1;
+        lane_output_enable[window_lane] = 1'b1;
+        lane_address                    = {window_slot, 4'd1};
       end
-      default: lane_enable[window_lane] = shift && fetch_more;
+      LOAD_SECOND: begin
+        lane_enable[window_lane]        = 1'b1;
+        lane_output_enable[window_lane] = 1'b1;
+        lane_address                    = {window_slot, 4'd2};
+      end
+      default: begin
+        lane_enable        = window_select & {4{shift && fetch_more}};
+        lane_output_enable = window_select & {4{shift}};
+      end
     endcase
   end
 
@@ -310,6 +344,9 @@ module spill_engine
       load_state   <= LOAD_IDLE;
       last_lane    <= 2'd3;
       window_lane  <= '0;
+      window_select <= 4'b0001;
+      load_ready   <= 1'b0;
+      fetch_more   <= 1'b0;
       window_slot  <= '0;
       fetch_word   <= '0;
       next_dropped <= 1'b0;
@@ -322,6 +359,7 @@ module spill_engine
             load_state   <= LOAD_TAKE;
             last_lane    <= chosen_lane;
             window_lane  <= chosen_lane;
+            window_select <= 4'b0001 << chosen_lane;
             next_dropped <= 1'b0;
           end
         end
@@ -330,21 +368,31 @@ module spill_engine
           if (!lane_available[window_lane]) next_dropped <= 1'b1;
           load_state  <= LOAD_FIRST;
         end
-        LOAD_FIRST: begin
-          fetch_word <= 4'd2;
+        LOAD_FIRST: load_state <= LOAD_SECOND;
+        LOAD_SECOND: begin
+          fetch_word <= 4'd3;
+          fetch_more <= 1'b1;
           load_state <= LOAD_READY;
+          load_ready <= 1'b1;
         end
-        default: if (promote) load_state <= LOAD_IDLE;
+        default: if (promote) begin
+          load_state <= LOAD_IDLE;
+          load_ready <= 1'b0;
+        end
       endcase
 
-      if (load_state != LOAD_FIRST && shift && fetch_more) fetch_word <= fetch_word + 1'b1;
+      // fetch_more says that fetch_word is at most 13, a record's last FIFO word.
+      if ((load_state == LOAD_IDLE || load_state == LOAD_READY) && shift && fetch_more) begin
+        fetch_word <= fetch_word + 1'b1;
+        fetch_more <= fetch_word <= 4'd12;
+      end
     end
   end
 
   // The window registers carry no reset because their contents matter only
   // under the record state, which has one.
   always_ff @(posedge sdram_clk) begin
-    if (load_state == LOAD_FIRST) begin
+    if (load_state == LOAD_SECOND) begin
       window_high <= fetched;
     end else if (shift) begin
       window_low  <= window_high;
@@ -357,19 +405,24 @@ module spill_engine
       cur_valid     <= 1'b0;
       cur_lane      <= '0;
       cur_dropped   <= 1'b0;
-      cur_committed <= 1'b0;
+      cur_committed <= 1'b1;
       cur_k         <= '0;
-      cur_more      <= 1'b0;
       cur_shifts    <= 1'b0;
       cur_sequence  <= '0;
       reason        <= '0;
       flags         <= '0;
-      out_valid     <= 1'b0;
-      out_word      <= '0;
-      out_last      <= 1'b0;
+      room          <= 3'd4;
+      picked        <= 1'b0;
+      picked_group_index <= '0;
+      picked_group  <= '0;
+      picked_stamp  <= '0;
+      staged        <= 1'b0;
+      staged_word   <= '0;
+      queued        <= '0;
+      queue         <= '0;
     end else begin
-      if (cur_valid && !cur_committed && lane_cleared[cur_lane]) cur_dropped <= 1'b1;
-      if (commit) cur_committed <= 1'b1;
+      if (!cur_committed && lane_cleared[cur_lane]) cur_dropped <= 1'b1;
+      if (commit_taken) cur_committed <= 1'b1;
 
       if (promote) begin
         cur_valid     <= 1'b1;
@@ -377,19 +430,28 @@ module spill_engine
         cur_dropped   <= next_dropped || lane_cleared[window_lane];
         cur_committed <= 1'b0;
         cur_sequence  <= write_sequence;
-      end else if (finish) begin
+      end else if (build && cur_k == 5'd19) begin
         cur_valid <= 1'b0;
       end
 
-      if (step) begin
-        out_valid <= build;
-        out_word  <= promote_ready ? built_first : built;
-        out_last  <= !promote_ready && cur_k == 5'd19;
+      // BUILDER STEPS AND OUTPUT QUEUE
+      room   <= room - 3'(build) + 3'(write_next);
+      picked <= build;
+      if (build) begin
+        picked_group_index <= cur_k[4:2];
+        picked_group <= group_pick;
+        picked_stamp <= stamp;
+      end
+      staged <= picked;
+      if (picked) staged_word <= (picked_group_index[2] ? '0 : picked_group[picked_group_index[1:0]]) | picked_stamp;
+      queued <= queued + 3'(staged) - 3'(write_next);
+      for (int i = 0; i < 4; i++) begin
+        if (staged && queue_slot == 3'(i)) queue[i] <= staged_word;
+        else if (write_next && i < 3)      queue[i] <= queue[i + 1];
       end
 
       if (build) begin
         cur_k      <= next_k;
-        cur_more   <= next_k < 5'd20;
         cur_shifts <= next_k < 5'd16 && SHIFT_AFTER[next_k[3:0]];
         if (promote_ready) reason[0] <= window_high[0];
         if (!promote_ready && cur_k == 5'd1) reason[1] <= window_high[65 - 36];
@@ -400,7 +462,7 @@ module spill_engine
     end
   end
 
-  assign write_data = out_word;
+  assign write_data = queue[0];
 
   // BURST ARBITER
   // Writes go in runs of up to 16 records and a read run takes one drain
@@ -419,7 +481,7 @@ module spill_engine
   logic        start_record;
 
   assign accepted = burst_valid && burst_ready;
-  assign stage_record = load_state == LOAD_FIRST;
+  assign stage_record = promote;
   assign start_record = accepted && burst_write && write_burst == 3'd0;
   assign commit = accepted && burst_write && write_burst == 3'd4;
   assign commit_counted = !(cur_dropped || lane_cleared[cur_lane]);
@@ -486,21 +548,27 @@ module spill_engine
   // A record counts once its last burst is with the controller: all its
   // FIFO words have been read by then, so a later link reset cannot change
   // it. A record whose lane was cleared before that point is dropped, and
-  // the next record takes the same slot.
+  // the next record takes the same slot. The outcome is registered and
+  // acted on a cycle later, which takes the link resets off the paths into
+  // W.
   always_comb begin
     lane_release = '0;
-    if (commit && commit_counted) lane_release[cur_lane] = 1'b1;
+    if (commit_kept) lane_release[cur_lane] = 1'b1;
   end
 
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
     if (sdram_reset) begin
+      commit_taken     <= 1'b0;
+      commit_kept      <= 1'b0;
       record_written   <= 1'b0;
       written_link     <= '0;
       written_reason   <= '0;
       written_sequence <= '0;
     end else begin
-      record_written <= commit && commit_counted;
-      if (commit) begin
+      commit_taken   <= commit;
+      commit_kept    <= commit && commit_counted;
+      record_written <= commit_kept;
+      if (commit_taken) begin
         written_link     <= cur_lane;
         written_reason   <= reason;
         written_sequence <= write_sequence;

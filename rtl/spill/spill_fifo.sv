@@ -19,6 +19,7 @@ module spill_fifo (
   input  logic        read_take,
   input  logic        read_enable,
   input  logic [8:0]  read_address,       // slot and word
+  input  logic        read_output_enable, // moves the word read into read_data
   output logic [35:0] read_data,
   input  logic        read_release        // frees the oldest record taken
 );
@@ -26,7 +27,6 @@ module spill_fifo (
   // A slot holds one record in 16 words, of which 14 are used. The pointers
   // count records, five bits and a wrap bit, so the reader sees a record only
   // once all its words are written.
-  logic [35:0] memory [512];
 
   function automatic logic [5:0] to_gray(input logic [5:0] value);
     return value ^ (value >> 1);
@@ -63,9 +63,12 @@ module spill_fifo (
   assign write_ready = !write_held && !write_link_reset && (word_index != 4'd0 || discard || !full);
   assign accept = write_valid && write_ready;
 
-  always_ff @(posedge write_clk) begin
-    if (accept && !discard) memory[{write_pointer[4:0], word_index}] <= write_word;
-  end
+  dual_clock_ram memory (
+    .write_clk(write_clk), .write_enable(accept && !discard), .write_address({write_pointer[4:0], word_index}),
+    .write_data(write_word),
+    .read_clk(read_clk), .read_enable(read_enable), .read_address(read_address),
+    .read_output_enable(read_output_enable), .read_data(read_data)
+  );
 
   always_ff @(posedge write_clk or posedge write_side_reset) begin
     if (write_side_reset) begin
@@ -129,11 +132,6 @@ module spill_fifo (
         release_gray    <= to_gray(release_pointer + 1'b1);
       end
     end
-  end
-
-  // The output keeps its word until the next read, whatever the resets do.
-  always_ff @(posedge read_clk) begin
-    if (read_enable) read_data <= memory[read_address];
   end
 
 endmodule

@@ -1,101 +1,127 @@
 # Ethernet port out of context
 
 We synthesized and placed the Ethernet host port and register bus (`eth_port` and everything under
-it) on its own, with `eth_rx_clk` and `eth_tx_clk` constrained to 167 MHz and `ctrl_clk` to 67 MHz,
-a third above their 125 MHz and 50 MHz clocks. The harness was a throwaway file in the build
-folder. It put pad buffers with their balls from the frozen pinout on the RGMII data and control
-pins, so that the IDDRX1F and ODDRX1F sit in the I/O logic, and left every other port, RXC
-included, as a port. In the logs `eth_rx_clk` appears as `pin_rxc`, the harness port that drives
-it.
+it) on its own, with `eth_rx_clk` and `eth_tx_clk` constrained to 166.7 MHz and `ctrl_clk` to
+66.7 MHz, a third above their 125 MHz and 50 MHz clocks. The harness is a throwaway file in the
+build folder. It puts pad buffers with their balls from the frozen pinout on the RGMII data and
+control pins, so that the IDDRX1F and ODDRX1F sit in the I/O logic, and leaves every other port,
+RXC included, as a port. In the logs `eth_rx_clk` appears as `pin_rxc`, the harness port that
+drives it.
 
-Tools: Yosys 0.69+post with `read_slang`, nextpnr-ecp5 0.11.1.
+Tools: Yosys 0.69+post with `read_slang`, nextpnr-ecp5 0.11.1. The settings are those of the
+project's out-of-context target (`-nowidelut`, `--placer static`), seeds 1 to 3 run side by side.
+`files.f` lists `rtl/common`, `rtl/spill`, `rtl/sdram` and `rtl/eth`, because the FIFO block RAM
+wrapper is `rtl/common/dual_clock_ram.sv`.
 
 ```
-yosys -p "read_slang cells_bb.v <common cells> <rtl/eth files> eth_port_ooc.sv --top eth_port_ooc;
-          synth_ecp5 -top eth_port_ooc -json eth_port_ooc.json"
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json eth_port_ooc.json \
-    --pre-pack clocks.py --seed N --report report_N.json
+yosys -p "read_verilog -lib +/ecp5/cells_sim.v; read_slang <yosys datdir>/ecp5/cells_bb.v \
+    -F files.f eth_port_ooc.sv --top eth_port_ooc; \
+    synth_ecp5 -top eth_port_ooc -nowidelut -json eth_port_ooc.json; tee -o utilization.txt stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+    --pre-pack clocks.py --seed N --json eth_port_ooc.json --report report_N.json -l pnr_N.log
 ```
+
+`clocks.py` calls `ctx.addClock` for `pin_rxc`, `eth_tx_clk` and `eth_tx_clk_90` at
+125 x 4/3 MHz and for `ctrl_clk` at 50 x 4/3 MHz.
 
 ## Results
 
-Final RTL, seeds 1 to 4 at the 167 and 67 MHz targets, Fmax after routing:
+Fmax after routing. "Before" is the RTL of commit 755a098, "after" the RTL of this change, both
+with the settings above.
 
-| Seed | `eth_rx_clk` | `eth_tx_clk` | `ctrl_clk` |
+| Clock (aim) | Seed | Before | After |
 |---|---|---|---|
-| 1 | 151.3 MHz | 148.4 MHz | 96.6 MHz |
-| 2 | 157.1 MHz | 144.1 MHz | 95.3 MHz |
-| 3 | 157.2 MHz | 142.2 MHz | 95.5 MHz |
-| 4 | 157.5 MHz | 147.6 MHz | 97.6 MHz |
+| `eth_tx_clk` (166.7 MHz) | 1 | 150.11 MHz | 170.07 MHz |
+| | 2 | 149.97 MHz | 149.52 MHz |
+| | 3 | 157.75 MHz | 178.54 MHz |
+| `eth_rx_clk` (166.7 MHz) | 1 | 145.58 MHz | 163.40 MHz |
+| | 2 | 146.11 MHz | 158.15 MHz |
+| | 3 | 144.09 MHz | 152.63 MHz |
+| `ctrl_clk` (66.7 MHz) | 1 | 115.01 MHz | 115.83 MHz |
+| | 2 | 112.82 MHz | 111.63 MHz |
+| | 3 | 114.60 MHz | 114.72 MHz |
 
-Seed 1 constrained to the real clocks (125, 125 and 50 MHz) routes with no setup or hold
-violation:
-
-```
-Info: Max frequency for clock 'eth_tx_clk': 148.35 MHz (PASS at 125.00 MHz)
-Info: Max frequency for clock   'ctrl_clk': 96.61 MHz (PASS at 50.00 MHz)
-Info: Max frequency for clock    'pin_rxc': 151.29 MHz (PASS at 125.00 MHz)
-```
-
-Resources, the same on every seed:
-
-```
-Info:     Total LUT4s:      2728/83640     3%
-Info:         logic LUTs:   2316/83640     2%
-Info:         carry LUTs:    412/83640     0%
-Info:      Total DFFs:      3222/83640     3%
-Info: 	              DP16KD:       3/    208     1%
-Info: 	            SIOLOGIC:      11/    141     7%
-```
-
-| Figure | Budget | First run | Final |
+| Resource (nextpnr, seed 1) | Budget | Before | After |
 |---|---|---|---|
-| LUTs (logic and carry) | 3,000 | 3,062 | 2,728 |
+| LUT4 | 3,000 | 2,796 (412 carry) | 2,899 (404 carry) |
+| TRELLIS_COMB | | 2,958 | 3,059 |
+| Flip-flops | | 3,369 | 3,363 |
 | DP16KD | 6 | 3 | 3 |
-| Flip-flops | | 3,018 | 3,222 |
-| `eth_rx_clk`, seed 1 | 167 MHz aimed | 101.9 MHz, 11 hold violations | 151.3 MHz |
-| `eth_tx_clk`, seed 1 | 167 MHz aimed | 111.9 MHz | 148.4 MHz |
-| `ctrl_clk`, seed 1 | 67 MHz aimed | 95.2 MHz | 96.6 MHz |
 
-The three block RAMs are the request FIFO, the reply FIFO and the register server's scratch RAM
-(request operations and the stored reply).
+`eth_tx_clk` now meets the aim on seeds 1 and 3 and misses it on seed 2 by 0.69 ns.
+`eth_rx_clk` gained 8 to 18 MHz and still misses the aim on every seed, by 0.12 to 0.55 ns. Every
+seed meets 125 MHz on both clocks.
 
 ## Cause and fix
 
-The first run missed both 125 MHz clocks. Most of the logic and most of the delay came from four
-places.
+Before the change the worst `eth_tx_clk` path on seeds 2 and 3 ran from the reply FIFO's block
+RAM to its read register, 5.05 ns of clock-to-output and 1.3 ns of routing (6.34 ns). On seed 1
+it ran from the transmit arbiter's choice to the clock enable of the frame fields, five LUT levels
+and 5.16 ns of routing (6.66 ns). The worst `eth_rx_clk` path was the UDP length check, a 16-bit
+subtraction of the IPv4 total length and a compare behind it, into the length flag (6.87 ns).
 
-- The header builder used case statements over the byte index, which synthesis turned into wide
-  one-hot selects (about 1,100 LUTs). It now reads a layout table (field and byte for each header
-  position) two bytes ahead, picks every field's byte one ahead and selects the field last, and
-  the IPv4 checksum is summed one word a cycle with the end-around carry as carry in.
-- The FIFO write side worked out the room from a freshly decoded read pointer in the same cycle
-  as the store and the pointer increment. The room is now a register that lags by one write, so a
-  store needs two free words, and the last RAM word is never used.
-- The block RAM clock-to-output time is 5.05 ns without its output register. Both FIFOs now pass
-  the read data through one fabric register, and the reply words are fetched one ahead on a
-  registered request, so the FIFO read never waits on the MAC's ready.
-- The receive parser compared 11-bit byte positions with carry chains and cleared one flag from
-  every header check. It now decodes a 6-bit position while the headers pass, counts the payload
-  and datagram down, and keeps one flag per group of checks.
+- Both frame FIFOs now read through the block RAM's own output register (REGMODE OUTREG,
+  0.84 ns clock-to-output). The RAM is the DP16KD wrapper `dual_clock_ram`, instantiated in
+  synthesis and modelled behaviourally in simulation. A word arrives two edges after its fetch and
+  goes into one of two holding registers. A fetch is made only while fewer than two words are in
+  flight or held, and a pop moves only the read index, so the reader's ready reaches neither the
+  RAM enable nor the data registers. The FIFO now gives at most a word every two cycles. The
+  transmitter takes a word every four bytes, and the register server loads at most 69 words a
+  request on `ctrl_clk`, so only that load gets slower.
+- The transmit arbiter picks the next frame in IDLE and loads its fields a cycle later, in a new
+  START state, while the settings are held still. Each frame starts a cycle later.
+- Each transmitted byte waits in a queue of two in front of the MAC, and the transmit side moves
+  on from the registered queue count, so the MAC's ready no longer reaches the header builder's
+  loads. The MAC's `in_ready` is a register, its padding decision reads a flag set at the 59th
+  byte, and its end of padding compares the count with 59 instead of adding one first.
+- The receive parser works out the expected UDP length (total length less 20) while the header
+  passes and compares it with the UDP length as its second byte arrives. The IPv4 total length is
+  range-checked a byte later. The wide field registers that shift bytes in (source MAC, ARP sender
+  MAC and IP, ARP target, source and destination IP, acknowledgement record) and the header sum
+  load on byte ranges looked up a cycle ahead in constant tables, so no adder or magnitude compare
+  sits in front of them.
 
-The hold violations of the first run came from RXC entering through a pad buffer in
-out-of-context mode, which gave 1.44 ns of skew between neighbouring slices. Putting a DCCA on it
-made the router stop on an assertion (`it->second.pip != PipId()`, router1.cc:445), so RXC is a
-port of the harness like the other clocks.
+After the change the worst `eth_tx_clk` path on seed 2 still ends at the clock enable of the
+header builder's field byte registers (6.69 ns, 5.0 ns of it routing), and on seeds 1 and 3 it is
+5.9 and 5.6 ns. The worst `eth_rx_clk` paths are 6.1 to 6.6 ns with 4.2 to 4.8 ns of routing. On
+seed 3 it runs from the MAC's output byte through the parser's byte checks into its header flags.
+Both are fan-out and placement more than logic depth, and the seeds spread by up to 29 MHz.
+
+## Testbench
+
+The top-level smoke set ran on the final RTL, built with `make TB_BUILD=<folder>/tb TB_JOBS=4
+tb-build` and run with `python3 tests/tb/run_case.py --binary <folder>/tb/obj/Vtb_top --out
+<folder>/tb/runs --smoke --jobs 4`: 53 of 54 cases passed, and the one miss is the known
+`murphi_drain_mutation_free_at_send`. The same set on the RTL of 755a098 for these units (51
+cases then) passed 50 with the same known miss. The other units of the tree were being changed at
+the time, so the two runs do not share them exactly.
+
+In `reset_eth_rx` two of the three requests that follow the reset frame were lost and sent
+again, against one before, and the case took 757.7 us of simulated time against 663.7 us. The
+likely cause, not traced, is that the register server now loads a request more slowly, so the
+reset starts a little later and its window covers one more request. The case passes.
+
+## Earlier pass
+
+The first pass, with the default placer and wide LUTs on seeds 1 to 4, took the port from 111.9
+and 101.9 MHz to 142 to 148 MHz on `eth_tx_clk` and 151 to 158 MHz on `eth_rx_clk`, and from
+3,062 to 2,728 LUTs. It rewrote the header builder as a layout table, made the FIFO room a
+registered count, put a fabric register behind each FIFO's block RAM and decoded the receive byte
+positions from a 6-bit count. RXC through a pad buffer gave 11 hold violations from 1.44 ns of
+skew, and a DCCA on it stopped the router on an assertion (`router1.cc:445`), so RXC stays a port
+of the harness.
 
 ## What failed and what was not checked
 
-- The 167 MHz aim is missed on `eth_tx_clk` (142 to 148 MHz) and on `eth_rx_clk` (151 to
-  158 MHz). On every seed the worst `eth_tx_clk` path is the reply FIFO's block RAM to its read
-  register, 4.85 to 5.05 ns of clock-to-output and 1.7 to 2.0 ns of routing. Only the block RAM's
-  own output register (REGMODE OUTREG, 0.84 ns in a small test) would shorten it, and Yosys does
-  not infer it. We did not instantiate the primitive, because the clock of the x36 output
-  register could not be confirmed without a simulation model. The worst `eth_rx_clk` paths are
-  five to six LUT levels of parser and request-check control logic. Both clocks meet 125 MHz on
-  every seed, the tightest with 0.97 ns of slack (`eth_tx_clk`, seed 3).
+- The 166.7 MHz aim is missed on `eth_tx_clk` on seed 2 (149.5 MHz) and on `eth_rx_clk` on every
+  seed (152.6 to 163.4 MHz).
+- The DP16KD in its 36-bit mode is driven with both output clock enables and both REGMODE
+  parameters set to OUTREG. Which enable gates the lower 18 bits is not documented, and nextpnr
+  times OCEA against the write clock, so it reports a crossing path into that pin. The instance
+  and the behavioural model were not compared in simulation, because no DP16KD model is installed.
+  Its pins follow the mapping Yosys itself writes for the same memory.
+- nextpnr printed no hold result for these runs, and hold was not checked.
 - RXC did not go through its PCLK ball or a global buffer, so the receive capture timing at the
   pins and the RGMII budget in the specification were not checked.
-- The routed delay bounds of the crossings (the Gray pointers of two FIFOs, three handshake buses
-  and eight reset bridges) were not checked. The harness has no other units, so none of this is
-  full-chip timing.
+- The routed delay bounds of the crossings (two FIFOs, three handshake buses and eight reset
+  bridges) were not checked. The harness has no other units, so none of this is full-chip timing.
