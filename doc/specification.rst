@@ -215,41 +215,51 @@ has one candidate in each bank at the hashed index. In direct mode its only cand
        read-modify-write loop.
    * - S1 READ
      - Admission (below), then both banks are read at their candidate index.
-   * - S2 MATCH
-     - RAM data arrives. The key half (valid and key) of each candidate is forwarded by bank and
-       index, youngest first, from S3, S4, S5, else the RAM. A hit is a valid candidate with an
-       equal key. Otherwise the update fills an invalid candidate, bank 0 first, or else evicts
+   * - S2 FETCH
+     - The RAM data pass through the output register of each DP16KD (``REGMODE`` ``OUTREG``).
+       The update compares its indices and key with those of the four updates ahead of it.
+   * - S3 MATCH
+     - RAM data arrive. The key half (valid and key) of each candidate is forwarded by bank and
+       index, youngest first, from S4, S5, S6, S7, else the RAM. A hit is a valid candidate with
+       an equal key. Otherwise the update fills an invalid candidate, bank 0 first, or else evicts
        the candidate in the bank named by the lane's replacement bit, which then toggles. The
        target bank and index and the new key half are settled here. The target's value half is
-       pre-selected from S4, S5 or the RAM with the same priority.
-   * - S3 ALU
-     - The value half is taken from S4 if S4 targets the same bank and index, else from the S2
+       pre-selected from S5, S6, S7 or the RAM with the same priority.
+   * - S4 ALU
+     - The value half is taken from S5 if S5 targets the same bank and index, else from the S3
        pre-selection. The six operators are applied. If the exact result of any SUM or COUNT slot
        would leave [-2^71, 2^71 - 1], the old entry becomes a victim with reason ``OVERFLOW`` and
        the entry restarts from this row alone. A miss that evicts makes the old entry a victim with
        reason ``EVICT``. An update makes at most one victim.
-   * - S4 WRITE
+   * - S5 WRITE
      - The new entry is written into the target bank at its index, and the victim, if any, is
        pushed into the victim buffer.
-   * - S5
-     - Write-behind register, used only for forwarding.
+   * - S6, S7
+     - Write-behind registers, used only for forwarding.
 
-S5 is needed because a DP16KD read in the same cycle as a write to the same address on the other
-port returns the old data. The update in S2 read its RAM data at the edge where the update now in
-S5 wrote, so that write is taken from S5. Forwarding matches on bank and index and never on key,
-so an entry that is being evicted is hidden from younger updates by its new occupant.
+The output register is there for timing. Without it a DP16KD's data arrive about 5 ns after the
+clock, and the key compare, forwarding and target choice that follow them do not fit in a cycle at
+a third above ``core_clk``. With it they arrive 0.8 ns after the clock, one cycle later.
+
+S6 and S7 are needed because a DP16KD read in the same cycle as a write to the same address on the
+other port returns the old data. The update in S3 read its RAM data at the edge that ended its S1,
+where the update now in S7 wrote, and the update now in S6 wrote one edge later. Both writes are
+therefore taken from the write-behind registers. The RTL selects the value half from the raw RAM
+data at the head of S4 rather than in S3, so it keeps a third copy (S8) for what S3 would have
+taken from S7. Forwarding matches on bank and index and never on key, so an entry that is being
+evicted is hidden from younger updates by its new occupant.
 
 The key half is settled one stage before the value half, so the tightest loop is one update's ALU
 result feeding the next update's ALU through a 2:1 select (ALU, register, select, ALU).
 Back-to-back updates to one group are forwarded and never stall.
 
 **Victim buffer.** The lane holds up to 8 victims of 504 bits. An update is admitted only when the
-free entries number at least the updates in S1 to S4 plus one. Otherwise S1 holds a bubble and the
+free entries number at least the updates in S1 to S5 plus one. Otherwise S1 holds a bubble and the
 input waits. Each update in flight makes at most one victim, so the pipeline never stalls halfway.
 The depth follows from that rule:
 
-* At most 4 updates are in S1 to S4, so an empty buffer needs 5 free entries to admit at full rate.
-* The other 3 entries let a burst of up to 3 stored victims pass without a bubble.
+* At most 5 updates are in S1 to S5, so an empty buffer needs 6 free entries to admit at full rate.
+* The other 2 entries let a burst of up to 2 stored victims pass without a bubble.
 * The buffer drains into the eviction FIFO at one 36-bit word a cycle, 14 cycles a record, which is
   5.36 M records/s. That is ten times a lane's share of the spill rate (0.547 M/s, below), so the
   buffer holds the lane only when the eviction FIFO is full, that is when the spill path is the
@@ -1384,37 +1394,40 @@ the fixes:
   record other than the one at its position.
 
 **Lane pipeline** (model/murphi/lane.m). One rule is one ``core_clk`` cycle. The model has every
-stage register, both banks of two entries, three keys, the replacement bit, the victim buffer and
-its admission rule, the flush walk, the ``END`` record, the clear and the abort, with exactly the
-forwarding stated above. The candidate mapping is chosen at start, seeded or direct. One SUM slot
-of 2 bits stands for a 72-bit slot scaled by 2^70, so overflow eviction happens as at full width.
-The victim buffer holds 2 or 5 records instead of 8, because 5 is the smallest that admits at full
-rate and 2 is needed for the admission rule to refuse within four updates. A scan has at most four
-updates. A DP16KD read in the same cycle as a write to that address returns the old data in the
-model, and a variant in which it returns unknown data also passes, so the lane does not depend on
-that behaviour. The model checks ownership (a key valid at most once, with the pending writes laid
-over the RAM), data (table value, victims and drained records add up to every key's contributions,
-and to zero remainder once ``END`` drains), order (records of one key drain in update order), that
-a hit finds the key's previous update, that a victim push never finds the buffer full, and that a
-scan can always finish. It ran clean with 2.0 M states. It leaves out the hash, the COUNT, MIN and
-MAX slots, marks and flags, the record format, the eviction FIFO's pace, the flush walk's own RAM
-timing, and aborts after the first scan.
+stage register from S1 to S7, both banks of two entries, three keys, the replacement bit, the
+victim buffer and its admission rule, the flush walk, the ``END`` record, the clear and the abort,
+with exactly the forwarding stated above. The candidate mapping is chosen at start, seeded or
+direct. One SUM slot of 2 bits stands for a 72-bit slot scaled by 2^70, so overflow eviction
+happens as at full width. The victim buffer holds 1, 2 or 6 records instead of 8, because 6 is the
+smallest that admits at full rate and the smaller two make the admission rule refuse within a
+scan. A scan has at most three updates. With four, the model grows to 6.1 M states, and on 4
+threads its liveness proof still had 5.4 M states open after four and a half minutes, so the scan
+was cut to three updates. A DP16KD
+read in the same cycle as a write to that address returns the old data in the model, and a variant
+in which it returns unknown data also passes, so the lane does not depend on that behaviour. The
+model checks ownership (a key valid at most once, with the pending writes laid over the RAM), data
+(table value, victims and drained records add up to every key's contributions, and to zero
+remainder once ``END`` drains), order (records of one key drain in update order), that a hit finds
+the key's previous update, that a victim push never finds the buffer full, and that a scan can
+always finish. It ran clean with 1.09 M states. It leaves out the hash, the COUNT, MIN and MAX
+slots, marks and flags, the record format, the eviction FIFO's pace, the flush walk's own RAM
+timing, aborts after the first scan, and any state with four updates in flight at once.
 
 Writing the lane model settled these rules, which the RTL follows:
 
 * Admission is decided for the update entering S1 at the next edge. It counts the updates in S1 to
-  S4 and the free victim-buffer entries at the start of the cycle, with no credit for a record
+  S5 and the free victim-buffer entries at the start of the cycle, with no credit for a record
   drained in the same cycle.
-* The replacement bit toggles in S2 when an eviction is decided. A fill, a hit or an overflow leaves
+* The replacement bit toggles in S3 when an eviction is decided. A fill, a hit or an overflow leaves
   it alone.
 * In direct mode both banks are read at ``key[9:1]``, only bank ``key[0]`` is a candidate, and a
   miss on a valid entry evicts it.
-* The flush starts once S1 to S4 are empty, whatever S5 holds, and walks the indices upwards, bank
-  0 before bank 1, one record a cycle while the victim buffer has room. ``END`` follows.
+* The flush starts once S1 to S5 are empty, whatever S6 and S7 hold, and walks the indices upwards,
+  bank 0 before bank 1, one record a cycle while the victim buffer has room. ``END`` follows.
 * No update is admitted in a cycle in which the clear still writes. An abort empties the pipeline
   and the victim buffer at once and starts the clear.
 
-Nine of ten planted faults in copies of the lane model fail a check, among them dropping the S5
-write-behind, forwarding on key, dropping the S4-to-S3 select and admission without its margin.
-The tenth, filling bank 0 before comparing bank 1, behaves as the design because no entry turns
-invalid during a scan.
+Eleven of twelve planted faults in copies of the lane model fail a check, among them dropping the
+S6 and S7 write-behind, dropping S7 alone, forwarding on key, dropping the S5-to-S4 select,
+admission without its margin and admission that does not count S5. The twelfth, filling bank 0
+before comparing bank 1, behaves as the design because no entry turns invalid during a scan.

@@ -2,15 +2,15 @@
 -- Three keys on two entries a bank make candidate pairs collide under every
 -- mapping. The SUM slot is 2-bit signed, and a model value v stands for
 -- v * 2^70, so overflow falls where it does at 72 bits. The victim buffer holds
--- 5 records (the least that admits at full rate under the unchanged admission
--- rule) or 2 (so that a few updates fill it), chosen at start in place of 8.
+-- 6 records (the least that admits at full rate under the admission rule), 2
+-- or 1 (so that three updates fill it), chosen at start in place of 8.
 -- Left out: the hash stages, the COUNT, MIN and MAX slots, the overflow flags
 -- and the drain's pace of one record in 14 cycles (any cycle may drain one).
 const
   ENTRIES: 2;                  -- per bank
-  UPDATES: 4;                  -- per scan
+  UPDATES: 3;                  -- per scan
   ABORT_UPDATES: 2;            -- in the first scan, the only one that may abort
-  VICTIMS: 5;                  -- largest victim buffer
+  VICTIMS: 6;                  -- largest victim buffer
   SLOT_MIN: -2;
   SLOT_MAX: 1;
 
@@ -22,7 +22,7 @@ type
   Sequence: 0..UPDATES;        -- per-key update number, ghost
   Total: -4 * UPDATES..4 * UPDATES;
   Depth: 0..VICTIMS;
-  Capacity: 2..VICTIMS;
+  Capacity: 1..VICTIMS;
   Slot: 0..VICTIMS - 1;
   Reason: enum { EVICT, OVERFLOW, FLUSH, END_OF_SCAN };
   Action: enum { HIT, FILL, REPLACE };
@@ -56,6 +56,7 @@ type
     sequence: Sequence;
   end;
 
+  -- S2 FETCH and S3 MATCH
   Match: record
     full: boolean;
     key: Key;
@@ -72,7 +73,7 @@ type
     bank: Bank;
     action: Action;
     old_key: Key;                            -- REPLACE only
-    pre_value: Value;                        -- value half pre-selected in S2
+    pre_value: Value;                        -- value half pre-selected in S3
     pre_last: Sequence;
   end;
 
@@ -99,9 +100,11 @@ var
 
   s1: Read;
   s2: Match;
-  s3: Alu;
-  s4: Write;
-  s5: Behind;
+  s3: Match;
+  s4: Alu;
+  s5: Write;
+  s6: Behind;
+  s7: Behind;
 
   buffer: array [Slot] of Victim;
   fill: Depth;
@@ -115,7 +118,7 @@ var
 
   -- GHOST
   admitted: array [Key] of Sequence;
-  outstanding: array [Key] of Total;         -- folded in S3 minus drained
+  outstanding: array [Key] of Total;         -- folded in S4 minus drained
   drained_last: array [Key] of Sequence;
 
 -- FUNCTIONS
@@ -132,14 +135,15 @@ begin
   return count;
 end;
 
-function in_flight(): 0..4;
-var count: 0..4;
+function in_flight(): 0..5;
+var count: 0..5;
 begin
   count := 0;
   if s1.full then count := count + 1; end;
   if s2.full then count := count + 1; end;
   if s3.full then count := count + 1; end;
   if s4.full then count := count + 1; end;
+  if s5.full then count := count + 1; end;
   return count;
 end;
 
@@ -156,7 +160,7 @@ end;
 
 function pipeline_empty(): boolean;
 begin
-  return !s1.full & !s2.full & !s3.full & !s4.full;
+  return !s1.full & !s2.full & !s3.full & !s4.full & !s5.full;
 end;
 
 procedure empty_pipeline();
@@ -166,6 +170,8 @@ begin
   undefine s3; s3.full := false;
   undefine s4; s4.full := false;
   undefine s5; s5.full := false;
+  undefine s6; s6.full := false;
+  undefine s7; s7.full := false;
 end;
 
 procedure invalidate(b: Bank; i: Index);
@@ -215,9 +221,10 @@ var
   old: Entry;
   sum: Total;
   next2: Match;
-  next3: Alu;
-  next4: Write;
-  next5: Behind;
+  next3: Match;
+  next4: Alu;
+  next5: Write;
+  next6: Behind;
   head: Victim;
   start_fill: Depth;
   flush_ready: boolean;
@@ -238,138 +245,146 @@ begin
     end;
   end;
 
-  -- S2 key half forwarding
-  undefine next3;
-  next3.full := s2.full;
-  if s2.full then
+  -- S2 fetch through the RAM output register
+  next3 := s2;
+
+  -- S3 key half forwarding
+  undefine next4;
+  next4.full := s3.full;
+  if s3.full then
     for b: Bank do
-      if s3.full & same_place(s3.key, s3.bank, s2.key, b) then
+      if s4.full & same_place(s4.key, s4.bank, s3.key, b) then
         half[b].valid := true;
-        half[b].key := s3.key;
-      elsif s4.full & same_place(s4.entry.key, s4.bank, s2.key, b) then
-        half[b].valid := true;
-        half[b].key := s4.entry.key;
-      elsif s5.full & same_place(s5.entry.key, s5.bank, s2.key, b) then
+        half[b].key := s4.key;
+      elsif s5.full & same_place(s5.entry.key, s5.bank, s3.key, b) then
         half[b].valid := true;
         half[b].key := s5.entry.key;
+      elsif s6.full & same_place(s6.entry.key, s6.bank, s3.key, b) then
+        half[b].valid := true;
+        half[b].key := s6.entry.key;
+      elsif s7.full & same_place(s7.entry.key, s7.bank, s3.key, b) then
+        half[b].valid := true;
+        half[b].key := s7.entry.key;
       else
-        half[b].valid := s2.data[b].valid;
-        if s2.data[b].valid then
-          half[b].key := s2.data[b].key;
+        half[b].valid := s3.data[b].valid;
+        if s3.data[b].valid then
+          half[b].key := s3.data[b].key;
         else
           undefine half[b].key;
         end;
       end;
     end;
 
-    -- S2 hit, fill or replace
-    next3.key := s2.key;
-    next3.value := s2.value;
-    next3.sequence := s2.sequence;
+    -- S3 hit, fill or replace
+    next4.key := s3.key;
+    next4.value := s3.value;
+    next4.sequence := s3.sequence;
     if direct then
-      target := home[s2.key];
-      if half[target].valid & half[target].key = s2.key then
-        next3.action := HIT;
+      target := home[s3.key];
+      if half[target].valid & half[target].key = s3.key then
+        next4.action := HIT;
       elsif !half[target].valid then
-        next3.action := FILL;
+        next4.action := FILL;
       else
-        next3.action := REPLACE;
-        next3.old_key := half[target].key;
+        next4.action := REPLACE;
+        next4.old_key := half[target].key;
       end;
-    elsif half[0].valid & half[0].key = s2.key then
-      assert !(half[1].valid & half[1].key = s2.key) "key resident in both banks";
+    elsif half[0].valid & half[0].key = s3.key then
+      assert !(half[1].valid & half[1].key = s3.key) "key resident in both banks";
       target := 0;
-      next3.action := HIT;
-    elsif half[1].valid & half[1].key = s2.key then
+      next4.action := HIT;
+    elsif half[1].valid & half[1].key = s3.key then
       target := 1;
-      next3.action := HIT;
+      next4.action := HIT;
     elsif !half[0].valid then
       target := 0;
-      next3.action := FILL;
+      next4.action := FILL;
     elsif !half[1].valid then
       target := 1;
-      next3.action := FILL;
+      next4.action := FILL;
     else
       target := replace_bit;
-      next3.action := REPLACE;
-      next3.old_key := half[target].key;
+      next4.action := REPLACE;
+      next4.old_key := half[target].key;
       replace_bit := 1 - replace_bit;
     end;
-    next3.bank := target;
+    next4.bank := target;
 
-    -- S2 value half pre-selection
-    if next3.action != FILL then
-      if s4.full & same_place(s4.entry.key, s4.bank, s2.key, target) then
-        pre := s4.entry;
-      elsif s5.full & same_place(s5.entry.key, s5.bank, s2.key, target) then
+    -- S3 value half pre-selection
+    if next4.action != FILL then
+      if s5.full & same_place(s5.entry.key, s5.bank, s3.key, target) then
         pre := s5.entry;
+      elsif s6.full & same_place(s6.entry.key, s6.bank, s3.key, target) then
+        pre := s6.entry;
+      elsif s7.full & same_place(s7.entry.key, s7.bank, s3.key, target) then
+        pre := s7.entry;
       else
-        pre := s2.data[target];
+        pre := s3.data[target];
       end;
       if !isundefined(pre.value) then
-        next3.pre_value := pre.value;
-        next3.pre_last := pre.last;
+        next4.pre_value := pre.value;
+        next4.pre_last := pre.last;
       end;
     end;
   end;
 
-  -- S3 value half select
-  undefine next4;
-  next4.full := s3.full;
-  if s3.full then
+  -- S4 value half select
+  undefine next5;
+  next5.full := s4.full;
+  if s4.full then
     undefine old;
-    if s3.action != FILL then
-      if s4.full & same_place(s4.entry.key, s4.bank, s3.key, s3.bank) then
-        old.value := s4.entry.value;
-        old.last := s4.entry.last;
+    if s4.action != FILL then
+      if s5.full & same_place(s5.entry.key, s5.bank, s4.key, s4.bank) then
+        old.value := s5.entry.value;
+        old.last := s5.entry.last;
       else
-        if !isundefined(s3.pre_value) then
-          old.value := s3.pre_value;
-          old.last := s3.pre_last;
+        if !isundefined(s4.pre_value) then
+          old.value := s4.pre_value;
+          old.last := s4.pre_last;
         end;
       end;
       assert !isundefined(old.value) "value half of the target not found";
     end;
 
-    -- S3 operators
-    next4.bank := s3.bank;
-    next4.entry.valid := true;
-    next4.entry.key := s3.key;
-    next4.entry.last := s3.sequence;
-    next4.spill := false;
-    switch s3.action
+    -- S4 operators
+    next5.bank := s4.bank;
+    next5.entry.valid := true;
+    next5.entry.key := s4.key;
+    next5.entry.last := s4.sequence;
+    next5.spill := false;
+    switch s4.action
     case HIT:
-      assert old.last + 1 = s3.sequence "lost update";
-      sum := old.value + s3.value;
+      assert old.last + 1 = s4.sequence "lost update";
+      sum := old.value + s4.value;
       if sum < SLOT_MIN | sum > SLOT_MAX then
-        next4.spill := true;
-        next4.victim.reason := OVERFLOW;
-        next4.victim.key := s3.key;
-        next4.victim.value := old.value;
-        next4.victim.last := old.last;
-        next4.entry.value := s3.value;
+        next5.spill := true;
+        next5.victim.reason := OVERFLOW;
+        next5.victim.key := s4.key;
+        next5.victim.value := old.value;
+        next5.victim.last := old.last;
+        next5.entry.value := s4.value;
       else
-        next4.entry.value := sum;
+        next5.entry.value := sum;
       end;
     case FILL:
-      next4.entry.value := s3.value;
+      next5.entry.value := s4.value;
     case REPLACE:
-      next4.spill := true;
-      next4.victim.reason := EVICT;
-      next4.victim.key := s3.old_key;
-      next4.victim.value := old.value;
-      next4.victim.last := old.last;
-      next4.entry.value := s3.value;
+      next5.spill := true;
+      next5.victim.reason := EVICT;
+      next5.victim.key := s4.old_key;
+      next5.victim.value := old.value;
+      next5.victim.last := old.last;
+      next5.entry.value := s4.value;
     end;
-    outstanding[s3.key] := outstanding[s3.key] + s3.value;
+    outstanding[s4.key] := outstanding[s4.key] + s4.value;
   end;
 
-  -- S5 write-behind copy
-  undefine next5;
-  next5.full := s4.full;
-  if s4.full then
-    next5.bank := s4.bank;
-    next5.entry := s4.entry;
+  -- S6 and S7 write-behind copies
+  undefine next6;
+  next6.full := s5.full;
+  if s5.full then
+    next6.bank := s5.bank;
+    next6.entry := s5.entry;
   end;
 
   -- drain, records present at the start of the cycle only
@@ -396,22 +411,24 @@ begin
     end;
   end;
 
-  -- S4 write and push, no credit for this cycle's drain
-  if s4.full then
-    ram[s4.bank][candidate[s4.entry.key][s4.bank]] := s4.entry;
-    if s4.spill then
+  -- S5 write and push, no credit for this cycle's drain
+  if s5.full then
+    ram[s5.bank][candidate[s5.entry.key][s5.bank]] := s5.entry;
+    if s5.spill then
       assert start_fill < capacity "victim buffer overrun";
-      buffer[fill] := s4.victim;
+      buffer[fill] := s5.victim;
       fill := fill + 1;
     end;
   end;
 
   undefine s1;
   s1.full := false;
+  s7 := s6;
   s2 := next2;
   s3 := next3;
   s4 := next4;
   s5 := next5;
+  s6 := next6;
 
   -- CLEAR, FLUSH AND END
   switch phase
@@ -520,7 +537,7 @@ end;
 
 ruleset c: Capacity do
   rule "mapped"
-    phase = MAPPING & (c = 2 | c = VICTIMS) & forall k: Key do forall b: Bank do !isundefined(candidate[k][b]) endforall endforall
+    phase = MAPPING & (c = 1 | c = 2 | c = VICTIMS) & forall k: Key do forall b: Bank do !isundefined(candidate[k][b]) endforall endforall
   ==>
   begin
     capacity := c;
@@ -589,10 +606,10 @@ begin
   count := 0;
   for b: Bank do
     for i: Index do
-      if s3.full & s3.bank = b & candidate[s3.key][b] = i then
-        if s3.key = k then count := count + 1; end;
-      elsif s4.full & s4.bank = b & candidate[s4.entry.key][b] = i then
-        if s4.entry.key = k then count := count + 1; end;
+      if s4.full & s4.bank = b & candidate[s4.key][b] = i then
+        if s4.key = k then count := count + 1; end;
+      elsif s5.full & s5.bank = b & candidate[s5.entry.key][b] = i then
+        if s5.entry.key = k then count := count + 1; end;
       elsif ram[b][i].valid then
         if ram[b][i].key = k then count := count + 1; end;
       end;
@@ -607,16 +624,16 @@ begin
   sum := 0;
   for b: Bank do
     for i: Index do
-      if s4.full & s4.bank = b & candidate[s4.entry.key][b] = i then
-        if s4.entry.key = k then sum := sum + s4.entry.value; end;
+      if s5.full & s5.bank = b & candidate[s5.entry.key][b] = i then
+        if s5.entry.key = k then sum := sum + s5.entry.value; end;
       elsif ram[b][i].valid then
         if ram[b][i].key = k then sum := sum + ram[b][i].value; end;
       end;
     end;
   end;
-  if s4.full then
-    if s4.spill then
-      if s4.victim.key = k then sum := sum + s4.victim.value; end;
+  if s5.full then
+    if s5.spill then
+      if s5.victim.key = k then sum := sum + s5.victim.value; end;
     end;
   end;
   for j: Slot do
@@ -643,25 +660,28 @@ liveness "scan completes"
 
 -- REACHED CASES
 cover "overflow eviction"
-  s4.full & s4.spill & s4.victim.reason = OVERFLOW;
+  s5.full & s5.spill & s5.victim.reason = OVERFLOW;
 
 cover "replacement eviction"
-  s4.full & s4.spill & s4.victim.reason = EVICT;
+  s5.full & s5.spill & s5.victim.reason = EVICT;
 
 cover "direct mode replacement eviction"
-  phase != MAPPING & direct & s4.full & s4.spill & s4.victim.reason = EVICT;
+  phase != MAPPING & direct & s5.full & s5.spill & s5.victim.reason = EVICT;
 
-cover "key half from S3"
-  s2.full & s3.full & same_place(s3.key, s3.bank, s2.key, s3.bank);
+cover "key half from S4"
+  s3.full & s4.full & same_place(s4.key, s4.bank, s3.key, s4.bank);
 
-cover "key half from S5"
-  s2.full & s5.full & same_place(s5.entry.key, s5.bank, s2.key, s5.bank);
+cover "key half from S7 alone"
+  s3.full & s7.full & same_place(s7.entry.key, s7.bank, s3.key, s7.bank)
+  & !(s4.full & same_place(s4.key, s4.bank, s3.key, s7.bank))
+  & !(s5.full & same_place(s5.entry.key, s5.bank, s3.key, s7.bank))
+  & !(s6.full & same_place(s6.entry.key, s6.bank, s3.key, s7.bank));
 
-cover "value half from S4 at S3"
-  s3.full & s3.action != FILL & s4.full & same_place(s4.entry.key, s4.bank, s3.key, s3.bank);
+cover "value half from S5 at S4"
+  s4.full & s4.action != FILL & s5.full & same_place(s5.entry.key, s5.bank, s4.key, s4.bank);
 
 cover "eviction in flight meets its key"
-  s3.full & s3.action = REPLACE & s2.full & s2.key = s3.old_key;
+  s4.full & s4.action = REPLACE & s3.full & s3.key = s4.old_key;
 
 cover "three back-to-back updates of one key"
   s1.full & s2.full & s3.full & s1.key = s2.key & s2.key = s3.key;

@@ -117,67 +117,81 @@ module lane
   logic                   s2_valid;
   kind_t                  s2_kind;
   logic [63:0]            s2_key;
-  logic [1:0][63:0]       s2_key_bank;       // copies for each bank's key compare
   logic                   s2_home;
   logic [1:0][8:0]        s2_index;
   logic [SLOTS-1:0][71:0] s2_contribution;
   logic [SLOTS-1:0]       s2_mark;
-  logic [1:0]             s2_near3;          // same index as the update now in S3, bank still to check
-  logic [1:0]             s2_near4;          // same place as the update now in S4
-  logic [1:0]             s2_near5;          // same place as the update now in S5
-  logic                   s2_valid3;         // key half forwarded from each of them
-  logic                   s2_hit3;
-  logic [1:0]             s2_valid45;
-  logic [1:0]             s2_hit45;
 
   logic                   s3_valid;
   kind_t                  s3_kind;
-  logic                   s3_seeded;
   logic [63:0]            s3_key;
+  logic [1:0][63:0]       s3_key_bank;       // copies for each bank's key compare
   logic                   s3_home;
-  logic                   s3_bank;
-  logic [1:0][8:0]        s3_index_bank;
-  logic [8:0]             s3_index;
+  logic [1:0][8:0]        s3_index;
   logic [SLOTS-1:0][71:0] s3_contribution;
   logic [SLOTS-1:0]       s3_mark;
-  logic [1:0]             s3_forced_hit;     // forwarded and hit
-  logic [1:0]             s3_table_open;     // valid in the RAM and not forwarded
-  logic [1:0][1:0]        s3_half_equal;     // key compare halves
-  logic [1:0]             s3_hit_bank;
-  logic [1:0]             s3_valid_bank;     // candidate valid, after forwarding
-  logic                   s3_hit;
-  logic                   s3_evict;
-  logic                   s3_spill;          // eviction, flush or END
-  logic [1:0]             s3_reason;
-  logic [1:0][503:1]      s3_table;
+  logic [1:0]             s3_near4;          // same index as the update now in S4, bank still to check
+  logic [1:0]             s3_near5;          // same place as the update now in S5
+  logic [1:0]             s3_near6;          // same place as the copy now in S6
+  logic [1:0]             s3_near7;          // same place as the copy now in S7
+  logic                   s3_valid4;         // key half forwarded from S4
+  logic                   s3_hit4;
+  logic [1:0]             s3_valid_behind;   // key half forwarded from S5, S6 or S7, youngest first
+  logic [1:0]             s3_hit_behind;
 
   logic                   s4_valid;
-  logic                   s4_writes;
-  logic                   s4_entry_valid;
-  logic                   s4_bank;
-  logic [8:0]             s4_index;
+  kind_t                  s4_kind;
+  logic                   s4_seeded;
   logic [63:0]            s4_key;
-  logic [SLOTS-1:0][71:0] s4_result;
-  logic [SLOTS-1:0]       s4_own_new;        // slot takes its fresh value whatever the others do
-  logic [SLOTS-1:0]       s4_restart;        // some slot overflowed, one copy a slot
-  logic [SLOTS-1:0][71:0] s4_fresh;
+  logic                   s4_home;
+  logic                   s4_bank;
+  logic [1:0][8:0]        s4_index_bank;
+  logic [8:0]             s4_index;
+  logic [SLOTS-1:0][71:0] s4_contribution;
   logic [SLOTS-1:0]       s4_mark;
-  logic [SLOTS-1:0]       s4_old_flag;       // old flag of a hit
-  logic                   s4_spill;
-  logic [1:0]             s4_reason;
+  logic [1:0]             s4_forced_hit;     // forwarded and hit
+  logic [1:0]             s4_table_open;     // valid in the RAM and not forwarded
+  logic [1:0][1:0]        s4_half_equal;     // key compare halves
+  logic [1:0]             s4_hit_bank;
+  logic [1:0]             s4_valid_bank;     // candidate valid, after forwarding
   logic                   s4_hit;
-  logic [SLOTS-1:0]       s4_overflow;
-  logic [63:0]            s4_victim_key;
-  slot_t [SLOTS-1:0]      s4_victim_slots;
-  slot_t [SLOTS-1:0]      s4_slots;
-  logic [503:0]           s4_entry;
-  logic                   s4_overflowed;
-  logic                   s4_push;
-  logic [1:0]             s4_record_reason;
+  logic                   s4_evict;
+  logic                   s4_spill;          // eviction, flush or END
+  logic [1:0]             s4_reason;
+  logic [1:0][503:1]      s4_table;
 
-  logic [503:1]           s5_entry;          // write-behind
+  logic                   s5_valid;
+  logic                   s5_writes;
+  logic                   s5_entry_valid;
+  logic                   s5_bank;
+  logic [8:0]             s5_index;
+  logic [63:0]            s5_key;
+  logic [SLOTS-1:0][71:0] s5_result;
+  logic [SLOTS-1:0]       s5_own_new;        // slot takes its fresh value whatever the others do
+  logic [SLOTS-1:0]       s5_restart;        // some slot overflowed, one copy a slot
+  logic [SLOTS-1:0][71:0] s5_fresh;
+  logic [SLOTS-1:0]       s5_mark;
+  logic [SLOTS-1:0]       s5_old_flag;       // old flag of a hit
+  logic                   s5_spill;
+  logic [1:0]             s5_reason;
+  logic                   s5_hit;
+  logic [SLOTS-1:0]       s5_overflow;
+  logic [63:0]            s5_victim_key;
+  slot_t [SLOTS-1:0]      s5_victim_slots;
+  slot_t [SLOTS-1:0]      s5_slots;
+  logic [503:0]           s5_entry;
+  logic                   s5_overflowed;
+  logic                   s5_push;
+  logic [1:0]             s5_record_reason;
+
+  logic                   s6_writes;         // write-behind
+  logic                   s6_entry_valid;
+  logic                   s6_bank;
+  logic [8:0]             s6_index;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [503:1]           s6_entry;          // second write-behind, for the S3 selection; spare unused
+  logic [503:1]           s6_entry;          // spare unused
+  logic [503:1]           s7_entry;          // for the S4 selection only
+  logic [503:1]           s8_entry;
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [1:0][503:0]      table_entry;
@@ -270,9 +284,9 @@ module lane
   );
 
   // ADMISSION
-  // Every update, flush step and END in S1 to S4 may still push one victim,
+  // Every update, flush step and END in S1 to S5 may still push one victim,
   // so one more enters only while the buffer has room for all of them.
-  assign in_flight = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid) + 3'(s4_valid);
+  assign in_flight = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid) + 3'(s4_valid) + 3'(s5_valid);
   assign room      = 4'(VICTIMS) - victim_count >= 4'(in_flight) + 4'd1;
   assign admit     = phase == PHASE_SCANNING && h3_valid && !h3_end && room;
   assign take_end  = phase == PHASE_SCANNING && h3_valid && h3_end;
@@ -290,28 +304,34 @@ module lane
     s1_mark         <= h3_mark;
   end
 
-  // S1 to S2: forwarding places and key equality against the three older
-  // updates, which sit in S2, S3 and S4 now and in S3, S4 and S5 next cycle.
-  // Only the bank of the update now in S2 is still open.
-  logic       s2_writes;
+  // S2 FETCH
+  // The RAM data are in the block RAMs' output registers at the end of S2.
+  // Meanwhile the update compares its places and key with the four older
+  // ones, which sit in S3 to S6 now and in S4 to S7 next cycle. Only the
+  // bank of the update now in S3 is still open.
   logic       s3_writes;
-  logic [1:0] near3;
+  logic       s4_writes;
   logic [1:0] near4;
   logic [1:0] near5;
-  logic       same3;
+  logic [1:0] near6;
+  logic [1:0] near7;
   logic       same4;
   logic       same5;
+  logic       same6;
+  logic       same7;
 
-  assign s2_writes = s2_valid && s2_kind != KIND_END;
   assign s3_writes = s3_valid && s3_kind != KIND_END;
-  assign same3     = s1_key == s2_key;
-  assign same4     = s1_key == s3_key;
-  assign same5     = s1_key == s4_key;
+  assign s4_writes = s4_valid && s4_kind != KIND_END;
+  assign same4     = s2_key == s3_key;
+  assign same5     = s2_key == s4_key;
+  assign same6     = s2_key == s5_key;
+  assign same7     = s2_key == s6_entry[64:1];
 
   for (genvar b = 0; b < 2; b++) begin : place
-    assign near3[b] = s2_writes && s1_index[b] == s2_index[b];
-    assign near4[b] = s3_writes && s3_bank == 1'(b) && s1_index[b] == s3_index;
-    assign near5[b] = s4_valid && s4_writes && s4_bank == 1'(b) && s1_index[b] == s4_index;
+    assign near4[b] = s3_writes && s2_index[b] == s3_index[b];
+    assign near5[b] = s4_writes && s4_bank == 1'(b) && s2_index[b] == s4_index;
+    assign near6[b] = s5_valid && s5_writes && s5_bank == 1'(b) && s2_index[b] == s5_index;
+    assign near7[b] = s6_writes && s6_bank == 1'(b) && s2_index[b] == s6_index;
   end
 
   always_ff @(posedge clk) begin
@@ -322,14 +342,26 @@ module lane
     s2_index        <= s1_index;
     s2_contribution <= s1_contribution;
     s2_mark         <= s1_mark;
-    s2_near3        <= near3;
-    s2_near4        <= near4;
-    s2_near5        <= near5;
-    s2_valid3       <= s2_kind == KIND_UPDATE;
-    s2_hit3         <= s2_kind == KIND_UPDATE && same3;
+  end
+
+  always_ff @(posedge clk) begin
+    s3_valid        <= s2_valid && !kill;
+    s3_kind         <= s2_kind;
+    s3_key          <= s2_key;
+    s3_home         <= s2_home;
+    s3_index        <= s2_index;
+    s3_contribution <= s2_contribution;
+    s3_mark         <= s2_mark;
+    s3_near4        <= near4;
+    s3_near5        <= near5;
+    s3_near6        <= near6;
+    s3_near7        <= near7;
+    s3_valid4       <= s3_kind == KIND_UPDATE;
+    s3_hit4         <= s3_kind == KIND_UPDATE && same4;
     for (int b = 0; b < 2; b++) begin
-      s2_valid45[b] <= near4[b] ? s3_kind == KIND_UPDATE : s4_entry_valid;
-      s2_hit45[b]   <= near4[b] ? s3_kind == KIND_UPDATE && same4 : s4_entry_valid && same5;
+      s3_valid_behind[b] <= near5[b] ? s4_kind == KIND_UPDATE : near6[b] ? s5_entry_valid : s6_entry_valid;
+      s3_hit_behind[b]   <= near5[b] ? s4_kind == KIND_UPDATE && same5
+                          : near6[b] ? s5_entry_valid && same6 : s6_entry_valid && same7;
     end
   end
 
@@ -337,17 +369,17 @@ module lane
   // bank's key RAMs.
   for (genvar b = 0; b < 2; b++) begin : key_copy
     (* keep *)
-    always_ff @(posedge clk) s2_key_bank[b] <= s1_key;
+    always_ff @(posedge clk) s3_key_bank[b] <= s2_key;
   end
 
-  // S2 MATCH
+  // S3 MATCH
   // After the RAM data arrive, only the key compare and the target bank are
   // formed, because the target is all the next update needs. The rest of the
-  // decision is taken in S3 from registered bits. The compare is a tree of
+  // decision is taken in S4 from registered bits. The compare is a tree of
   // 2-bit compares, groups of four and halves, then one LUT gives each bank's
   // hit and one the target, with the forwarded terms folded in beforehand.
   // The kept nets hold that shape, as the mapper otherwise chains the LUTs.
-  logic [1:0] from3;
+  logic [1:0] from4;
   logic [1:0] forwarded;
   logic [1:0] forward_valid;
   logic [1:0] forward_hit;
@@ -363,14 +395,14 @@ module lane
   (* keep *) logic fallback;                 // target when neither bank hits
   (* keep *) logic target;
 
-  assign seeded = s2_kind == KIND_UPDATE && !key_direct;
+  assign seeded = s3_kind == KIND_UPDATE && !key_direct;
 
   for (genvar b = 0; b < 2; b++) begin : candidate
     (* keep *) logic [31:0] pair_equal;
     (* keep *) logic [7:0]  group_equal;
 
     for (genvar i = 0; i < 32; i++) begin : pair
-      assign pair_equal[i] = table_entry[b][2*i+2:2*i+1] == s2_key_bank[b][2*i+1:2*i];
+      assign pair_equal[i] = table_entry[b][2*i+2:2*i+1] == s3_key_bank[b][2*i+1:2*i];
     end
     for (genvar j = 0; j < 8; j++) begin : group
       assign group_equal[j] = &pair_equal[4*j+3:4*j];
@@ -379,10 +411,10 @@ module lane
       assign half_equal[b][k] = &group_equal[4*k+3:4*k];
     end
 
-    assign from3[b]           = s2_near3[b] && s3_bank == 1'(b);
-    assign forwarded[b]       = from3[b] || s2_near4[b] || s2_near5[b];
-    assign forward_valid[b]   = from3[b] ? s2_valid3 : s2_valid45[b];
-    assign forward_hit[b]     = from3[b] ? s2_hit3 : s2_hit45[b];
+    assign from4[b]           = s3_near4[b] && s4_bank == 1'(b);
+    assign forwarded[b]       = from4[b] || s3_near5[b] || s3_near6[b] || s3_near7[b];
+    assign forward_valid[b]   = from4[b] ? s3_valid4 : s3_valid_behind[b];
+    assign forward_hit[b]     = from4[b] ? s3_hit4 : s3_hit_behind[b];
 
     assign table_valid[b]     = table_entry[b][0];
     assign candidate_valid[b] = forwarded[b] ? forward_valid[b] : table_valid[b];
@@ -396,86 +428,100 @@ module lane
   // Seeded: hit in bank 0, hit in bank 1, fill bank 0, fill bank 1, else
   // the bank named by the replacement bit. Direct mode, flush steps and END
   // use their one named bank.
-  assign fallback = seeded ? candidate_valid[0] && (!candidate_valid[1] || replace_bank) : s2_home;
+  assign fallback = seeded ? candidate_valid[0] && (!candidate_valid[1] || replace_bank) : s3_home;
   assign target   = !seeded_hit[0] && (seeded_hit[1] || fallback);
 
   always_ff @(posedge clk) begin
-    s3_valid        <= s2_valid && !kill;
-    s3_kind         <= s2_kind;
-    s3_seeded       <= seeded;
-    s3_key          <= s2_key;
-    s3_home         <= s2_home;
-    s3_bank         <= target;
-    s3_index_bank   <= s2_index;
-    s3_contribution <= s2_contribution;
-    s3_mark         <= s2_mark;
-    s3_forced_hit   <= forced_hit;
-    s3_table_open   <= table_open;
-    s3_half_equal   <= half_equal;
-    s3_valid_bank   <= candidate_valid;
-    s3_table        <= {table_entry[1][503:1], table_entry[0][503:1]};
+    s4_valid        <= s3_valid && !kill;
+    s4_kind         <= s3_kind;
+    s4_seeded       <= seeded;
+    s4_key          <= s3_key;
+    s4_home         <= s3_home;
+    s4_bank         <= target;
+    s4_index_bank   <= s3_index;
+    s4_contribution <= s3_contribution;
+    s4_mark         <= s3_mark;
+    s4_forced_hit   <= forced_hit;
+    s4_table_open   <= table_open;
+    s4_half_equal   <= half_equal;
+    s4_valid_bank   <= candidate_valid;
+    s4_table        <= {table_entry[1][503:1], table_entry[0][503:1]};
   end
 
-  // The old entry is selected at the head of S3 from the raw table data and
-  // the write-behind copies, so S2 ends at the registers of the selection.
-  // Each slot and the key keep their own copy of the target bank and of the
-  // source of the old entry in each bank, which bounds each select's fanout
-  // to one slot.
-  logic [PARTS-1:0]      part_bank;
-  logic [PARTS-1:0][1:0] part_take4;         // ALU result now in S4
-  logic [PARTS-1:0][1:0] part_take5;         // S5 copy
-  logic [PARTS-1:0][1:0] part_take6;         // S6 copy
-  logic [PARTS-1:0][1:0] part_table;         // RAM data
+  // The old entry is selected at the head of S4 from the raw table data and
+  // the write-behind copies, so S3 ends at the registers of the selection.
+  // Each slot and the key keep their own copy of the source of the old
+  // entry, already resolved for the target bank, which bounds each select's
+  // fanout to one slot and keeps the bank out of the S4 select.
+  logic [1:0] source5;                       // ALU result now in S4, next in S5
+  logic [1:0] source6;                       // copy in S6 next
+  logic [1:0] source7;                       // copy in S7 next
+  logic [1:0] source8;                       // copy in S8 next
+  logic [1:0] source_table;                  // RAM data
+
+  for (genvar b = 0; b < 2; b++) begin : source
+    assign source5[b]      = s3_kind != KIND_END && from4[b];
+    assign source6[b]      = s3_kind != KIND_END && !from4[b] && s3_near5[b];
+    assign source7[b]      = s3_kind != KIND_END && !from4[b] && !s3_near5[b] && s3_near6[b];
+    assign source8[b]      = s3_kind != KIND_END && !from4[b] && !s3_near5[b] && !s3_near6[b] && s3_near7[b];
+    assign source_table[b] = s3_kind != KIND_END && !forwarded[b];
+  end
+
+  logic [PARTS-1:0]      part_take5;
+  logic [PARTS-1:0]      part_take6;
+  logic [PARTS-1:0]      part_take7;
+  logic [PARTS-1:0]      part_take8;
+  logic [PARTS-1:0][1:0] part_table;         // one bit a bank, at most one set
 
   for (genvar p = 0; p < PARTS; p++) begin : part_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      part_bank[p] <= target;
-      for (int b = 0; b < 2; b++) begin
-        part_take4[p][b] <= s2_kind != KIND_END && from3[b];
-        part_take5[p][b] <= s2_kind != KIND_END && !from3[b] && s2_near4[b];
-        part_take6[p][b] <= s2_kind != KIND_END && !from3[b] && !s2_near4[b] && s2_near5[b];
-        part_table[p][b] <= s2_kind != KIND_END && !forwarded[b];
-      end
+      part_take5[p]    <= source5[target];
+      part_take6[p]    <= source6[target];
+      part_take7[p]    <= source7[target];
+      part_take8[p]    <= source8[target];
+      part_table[p][0] <= !target && source_table[0];
+      part_table[p][1] <= target && source_table[1];
     end
   end
 
   // REPLACEMENT BIT
-  // The bit toggles on a seeded eviction, which is known from the S3
-  // registers, so the update in S2 sees the register corrected by the one
-  // in S3.
+  // The bit toggles on a seeded eviction, which is known from the S4
+  // registers, so the update in S3 sees the register corrected by the one
+  // in S4.
   logic replace_bank_q;
 
-  assign replace_bank = replace_bank_q ^ (s3_valid && s3_seeded && s3_evict);
+  assign replace_bank = replace_bank_q ^ (s4_valid && s4_seeded && s4_evict);
 
   always_ff @(posedge clk) begin
     if (kill) replace_bank_q <= 1'b0;
     else      replace_bank_q <= replace_bank;
   end
 
-  // S3 DECISION
+  // S4 DECISION
   logic home_hit;
   logic home_valid;
 
   for (genvar b = 0; b < 2; b++) begin : bank_hit
-    assign s3_hit_bank[b] = s3_forced_hit[b] || s3_table_open[b] && &s3_half_equal[b];
+    assign s4_hit_bank[b] = s4_forced_hit[b] || s4_table_open[b] && &s4_half_equal[b];
   end
 
-  assign home_hit   = s3_hit_bank[s3_home];
-  assign home_valid = s3_valid_bank[s3_home];
-  assign s3_hit     = s3_kind == KIND_UPDATE && (s3_seeded ? |s3_hit_bank : home_hit);
-  assign s3_evict   = s3_kind == KIND_UPDATE && !s3_hit
-                      && (s3_seeded ? &s3_valid_bank : home_valid);
-  assign s3_spill   = s3_kind == KIND_END || s3_kind == KIND_FLUSH && home_valid || s3_evict;
-  assign s3_reason  = s3_kind == KIND_END ? REASON_END : s3_kind == KIND_FLUSH ? REASON_FLUSH : REASON_EVICT;
-  assign s3_index   = s3_index_bank[s3_bank];
+  assign home_hit   = s4_hit_bank[s4_home];
+  assign home_valid = s4_valid_bank[s4_home];
+  assign s4_hit     = s4_kind == KIND_UPDATE && (s4_seeded ? |s4_hit_bank : home_hit);
+  assign s4_evict   = s4_kind == KIND_UPDATE && !s4_hit
+                      && (s4_seeded ? &s4_valid_bank : home_valid);
+  assign s4_spill   = s4_kind == KIND_END || s4_kind == KIND_FLUSH && home_valid || s4_evict;
+  assign s4_reason  = s4_kind == KIND_END ? REASON_END : s4_kind == KIND_FLUSH ? REASON_FLUSH : REASON_EVICT;
+  assign s4_index   = s4_index_bank[s4_bank];
 
-  // S3 ALU
-  // Old entry from the S4 result when S4 targets the same place (the loop
-  // that sets the lane's clock), else from S5, S6 or the RAM data.
+  // S4 ALU
+  // Old entry from the S5 result when S5 targets the same place (the loop
+  // that sets the lane's clock), else from S6, S7, S8 or the RAM data.
   logic [PARTS-1:0][72:0] part_old;
   logic [PARTS-1:0][72:0] part_behind;
   logic [PARTS-1:0][72:0] part_behind2;
+  logic [PARTS-1:0][72:0] part_behind3;
   logic [PARTS-1:0][72:0] part_written;
   logic [PARTS-1:0][1:0][72:0] part_table_data;
   logic [SLOTS-1:0][71:0] result;
@@ -485,44 +531,47 @@ module lane
   logic                   restart;
 
   for (genvar p = 0; p < PARTS; p++) begin : part_select
-    (* keep *) logic take4;
-    (* keep *) logic take5;
-    (* keep *) logic take6;
-    (* keep *) logic [1:0] take_table;
+    logic       take5;
+    logic       take6;
+    logic       take7;
+    logic       take8;
+    logic [1:0] take_table;
 
-    assign take4 = part_take4[p][part_bank[p]];
-    assign take5 = part_take5[p][part_bank[p]];
-    assign take6 = part_take6[p][part_bank[p]];
-    for (genvar b = 0; b < 2; b++) begin : table_pick
-      assign take_table[b] = part_bank[p] == 1'(b) && part_table[p][b];
-    end
+    assign take5      = part_take5[p];
+    assign take6      = part_take6[p];
+    assign take7      = part_take7[p];
+    assign take8      = part_take8[p];
+    assign take_table = part_table[p];
 
-    assign part_old[p] = take4 ? part_written[p]
+    assign part_old[p] = take5 ? part_written[p]
                        : (part_table_data[p][0] & {73{take_table[0]}}) | (part_table_data[p][1] & {73{take_table[1]}})
-                       | (part_behind[p] & {73{take5}}) | (part_behind2[p] & {73{take6}});
+                       | (part_behind[p] & {73{take6}}) | (part_behind2[p] & {73{take7}})
+                       | (part_behind3[p] & {73{take8}});
   end
 
   // Part 6 is the key, zero-extended to a slot's width.
   for (genvar t = 0; t < SLOTS; t++) begin : slot_parts
-    assign part_written[t]       = s4_slots[t];
-    assign part_behind[t]        = s5_entry[66+73*t +: 73];
-    assign part_behind2[t]       = s6_entry[66+73*t +: 73];
-    assign part_table_data[t][0] = s3_table[0][66+73*t +: 73];
-    assign part_table_data[t][1] = s3_table[1][66+73*t +: 73];
+    assign part_written[t]       = s5_slots[t];
+    assign part_behind[t]        = s6_entry[66+73*t +: 73];
+    assign part_behind2[t]       = s7_entry[66+73*t +: 73];
+    assign part_behind3[t]       = s8_entry[66+73*t +: 73];
+    assign part_table_data[t][0] = s4_table[0][66+73*t +: 73];
+    assign part_table_data[t][1] = s4_table[1][66+73*t +: 73];
   end
 
-  assign part_written[SLOTS]       = {9'd0, s4_key};
-  assign part_behind[SLOTS]        = {9'd0, s5_entry[64:1]};
-  assign part_behind2[SLOTS]       = {9'd0, s6_entry[64:1]};
-  assign part_table_data[SLOTS][0] = {9'd0, s3_table[0][64:1]};
-  assign part_table_data[SLOTS][1] = {9'd0, s3_table[1][64:1]};
+  assign part_written[SLOTS]       = {9'd0, s5_key};
+  assign part_behind[SLOTS]        = {9'd0, s6_entry[64:1]};
+  assign part_behind2[SLOTS]       = {9'd0, s7_entry[64:1]};
+  assign part_behind3[SLOTS]       = {9'd0, s8_entry[64:1]};
+  assign part_table_data[SLOTS][0] = {9'd0, s4_table[0][64:1]};
+  assign part_table_data[SLOTS][1] = {9'd0, s4_table[1][64:1]};
 
-  assign pass = slot_keeps & ~s3_mark;
+  assign pass = slot_keeps & ~s4_mark;
 
   for (genvar t = 0; t < SLOTS; t++) begin : slot
     lane_alu alu (
       .old_value   (part_old[t][71:0]),
-      .contribution(s3_contribution[t]),
+      .contribution(s4_contribution[t]),
       .pass        (pass[t]),
       .extreme     (slot_extreme[t]),
       .carry       (slot_extreme[t] || slot_count[t]),
@@ -535,7 +584,7 @@ module lane
 
   // A SUM or COUNT leaving the range writes the old entry out with reason
   // OVERFLOW and starts the entry again from this update. The overflow bits
-  // are gathered at the end of S3 into one register a slot, and S4 gathers
+  // are gathered at the end of S4 into one register a slot, and S5 gathers
   // them again from its own registers for the record. The hit term is left
   // out of the first gather because a miss takes the fresh value anyway.
   (* keep *) logic [SLOTS-1:0] slot_overflow;
@@ -546,66 +595,72 @@ module lane
   assign restart       = overflow_low || |slot_overflow[5:4];
 
   always_ff @(posedge clk) begin
-    s4_valid        <= s3_valid && !kill;
-    s4_writes       <= s3_kind != KIND_END;
-    s4_entry_valid  <= s3_kind == KIND_UPDATE;
-    s4_bank         <= s3_bank;
-    s4_index        <= s3_index;
-    s4_key          <= s3_key;
-    s4_result       <= result;
-    s4_mark         <= s3_mark;
-    s4_spill        <= s3_spill;
-    s4_reason       <= s3_reason;
-    s4_hit          <= s3_hit;
-    s4_overflow     <= slot_overflow;
-    s4_victim_key   <= part_old[SLOTS][63:0];
+    s5_valid        <= s4_valid && !kill;
+    s5_writes       <= s4_kind != KIND_END;
+    s5_entry_valid  <= s4_kind == KIND_UPDATE;
+    s5_bank         <= s4_bank;
+    s5_index        <= s4_index;
+    s5_key          <= s4_key;
+    s5_result       <= result;
+    s5_mark         <= s4_mark;
+    s5_spill        <= s4_spill;
+    s5_reason       <= s4_reason;
+    s5_hit          <= s4_hit;
+    s5_overflow     <= slot_overflow;
+    s5_victim_key   <= part_old[SLOTS][63:0];
   end
 
   for (genvar t = 0; t < SLOTS; t++) begin : slot_result
     always_ff @(posedge clk) begin
-      s4_own_new[t]      <= !s3_hit || slot_unused[t] || slot_extreme[t] && take_new[t];
-      s4_old_flag[t]     <= part_old[t][72] && s3_hit;
-      s4_victim_slots[t] <= part_old[t];
+      s5_own_new[t]      <= !s4_hit || slot_unused[t] || slot_extreme[t] && take_new[t];
+      s5_old_flag[t]     <= part_old[t][72] && s4_hit;
+      s5_victim_slots[t] <= part_old[t];
     end
   end
 
   for (genvar t = 0; t < SLOTS; t++) begin : restart_copy
     (* keep *)
-    always_ff @(posedge clk) s4_restart[t] <= restart;
+    always_ff @(posedge clk) s5_restart[t] <= restart;
   end
 
   // The fresh value of a slot is its contribution, zero when marked or
   // unused, and one for COUNT. Zeroing uses the register's synchronous reset.
   always_ff @(posedge clk) begin
     for (int t = 0; t < SLOTS; t++) begin
-      if (!pass[t]) s4_fresh[t] <= {71'd0, slot_count[t]};
-      else          s4_fresh[t] <= s3_contribution[t];
+      if (!pass[t]) s5_fresh[t] <= {71'd0, slot_count[t]};
+      else          s5_fresh[t] <= s4_contribution[t];
     end
   end
 
-  // S4 WRITE
+  // S5 WRITE
   for (genvar t = 0; t < SLOTS; t++) begin : final_slot
     logic take;
 
-    assign take        = s4_own_new[t] || s4_restart[t];
-    assign s4_slots[t] = {s4_mark[t] || s4_old_flag[t] && !s4_restart[t], take ? s4_fresh[t] : s4_result[t]};
+    assign take        = s5_own_new[t] || s5_restart[t];
+    assign s5_slots[t] = {s5_mark[t] || s5_old_flag[t] && !s5_restart[t], take ? s5_fresh[t] : s5_result[t]};
   end
 
-  assign s4_entry         = {s4_slots, 1'b0, s4_key, s4_entry_valid};
-  assign s4_overflowed    = s4_hit && |s4_overflow;
-  assign s4_push          = s4_valid && (s4_spill || s4_overflowed);
-  assign s4_record_reason = s4_overflowed ? REASON_OVERFLOW : s4_reason;
+  assign s5_entry         = {s5_slots, 1'b0, s5_key, s5_entry_valid};
+  assign s5_overflowed    = s5_hit && |s5_overflow;
+  assign s5_push          = s5_valid && (s5_spill || s5_overflowed);
+  assign s5_record_reason = s5_overflowed ? REASON_OVERFLOW : s5_reason;
 
+  // WRITE-BEHIND S6 TO S8
   always_ff @(posedge clk) begin
-    s5_entry <= s4_entry[503:1];
-    s6_entry <= s5_entry;
+    s6_writes      <= s5_valid && s5_writes && !kill;
+    s6_entry_valid <= s5_entry_valid;
+    s6_bank        <= s5_bank;
+    s6_index       <= s5_index;
+    s6_entry       <= s5_entry[503:1];
+    s7_entry       <= s6_entry;
+    s8_entry       <= s7_entry;
   end
 
   // TABLE
-  assign table_write[0]    = phase == PHASE_CLEARING || s4_valid && s4_writes && !s4_bank;
-  assign table_write[1]    = phase == PHASE_CLEARING || s4_valid && s4_writes && s4_bank;
-  assign table_write_index = phase == PHASE_CLEARING ? cursor : s4_index;
-  assign table_write_entry = {s4_entry[503:1], s4_entry[0] && phase != PHASE_CLEARING};
+  assign table_write[0]    = phase == PHASE_CLEARING || s5_valid && s5_writes && !s5_bank;
+  assign table_write[1]    = phase == PHASE_CLEARING || s5_valid && s5_writes && s5_bank;
+  assign table_write_index = phase == PHASE_CLEARING ? cursor : s5_index;
+  assign table_write_entry = {s5_entry[503:1], s5_entry[0] && phase != PHASE_CLEARING};
 
   lane_table banks (
     .clk         (clk),
@@ -622,8 +677,8 @@ module lane
   lane_victims victims (
     .clk        (clk),
     .reset      (reset),
-    .push       (s4_push),
-    .push_record({s4_victim_slots, s4_record_reason[1], s4_victim_key, s4_record_reason[0]}),
+    .push       (s5_push),
+    .push_record({s5_victim_slots, s5_record_reason[1], s5_victim_key, s5_record_reason[0]}),
     .count      (victim_count),
     .rec_valid  (rec_valid),
     .rec_ready  (rec_ready),

@@ -1,4 +1,5 @@
-# Lane-level runs: lane-bench builds the bench, lane-sweep runs the sweep cases through it.
+# Lane-level runs: lane-bench builds the bench, lane-sweep runs the sweep cases through it, and
+# lane-random runs random update streams through it against the model.
 
 PYTHON      ?= python3
 BUILD       ?= build
@@ -7,7 +8,7 @@ LANE_BUILD  := $(BUILD)/lane
 LANE_BINARY := $(LANE_BUILD)/bench/Vlane_bench
 LANE_RTL    := rtl/common/desc_pkg.sv $(wildcard rtl/lane/*.sv)
 
-.PHONY: lane-bench lane-sweep
+.PHONY: lane-bench lane-sweep lane-random
 
 lane-bench: $(LANE_BINARY)
 
@@ -19,3 +20,6 @@ $(LANE_BINARY): $(LANE_RTL) $(LANE_DIR)/lane_bench.sv $(LANE_DIR)/lane.mk
 
 lane-sweep: $(LANE_BINARY)
 	$(PYTHON) $(LANE_DIR)/sweep.py --binary $(LANE_BINARY) --out $(LANE_BUILD)/sweep
+
+lane-random: $(LANE_BINARY)
+	$(PYTHON) $(LANE_DIR)/random_streams.py --binary $(LANE_BINARY) --out $(LANE_BUILD)/random --seeds 240 --jobs 4
