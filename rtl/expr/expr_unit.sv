@@ -32,9 +32,10 @@ module expr_unit
   // outputs. A column waits for its stage or slot, and a product for its
   // slot, in a lane of its own.
   //
-  // A lane is a 16-entry distributed RAM written on every advance at the
-  // shared write pointer and read its delay behind it, so all lanes stall
-  // with the pipeline and need no valid bits. A slot lane's delay follows the
+  // Every lane is written on each advance at the shared write pointer and
+  // read its delay behind it, so all lanes stall with the pipeline and need
+  // no valid bits. The stage lanes are 16-entry distributed RAMs, and the key
+  // and slot lanes are block RAMs. A slot lane's delay follows the
   // descriptor, which must not change while a row is in flight.
   localparam int LAST_STEP = 2*STAGES + 1;
 
@@ -267,25 +268,186 @@ module expr_unit
     assign product_mark[s] = finished_mark || !(&top_ones || &top_zeros);
   end
 
-  // KEY
-  logic [63:0] key_lane [16];
-  logic [3:0]  key_read;
+  // BLOCK RAM LANES
+  // The key and the six slot values wait in fourteen 512 x 36 block RAMs
+  // written at the shared pointer. A RAM takes its read address in step
+  // READ_STEP and delivers the data through its output register in
+  // LAST_STEP. Both read registers are enabled by advance, so a stalled row
+  // keeps its address and data, and the address taken is always that of the
+  // step that advances.
+  localparam int READ_STEP = LAST_STEP - 2;
+  localparam int BLOCKS    = 2 + 2*SLOTS;
 
-  always_ff @(posedge clk) begin
-    if (advance) key_lane[write_pointer] <= in_key;
-    key_read <= write_next - 4'(LAST_STEP);
+  logic [BLOCKS-1:0][35:0] block_write;
+  logic [BLOCKS-1:0][3:0]  block_read;          // registered, as the lanes' read pointers
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [BLOCKS-1:0][35:0] block_data;          // the key's top eight bits are spare
+  /* verilator lint_on UNUSEDSIGNAL */
+
+`ifdef SYNTHESIS
+  logic [8:0] write_address;
+
+  assign write_address = {5'd0, write_pointer};
+
+  for (genvar b = 0; b < BLOCKS; b++) begin : block
+    logic [8:0] read_address;
+
+    assign read_address = {5'd0, block_read[b]};
+
+    PDPW16KD #(
+      .DATA_WIDTH_W(36),
+      .DATA_WIDTH_R(36),
+      .REGMODE     ("OUTREG"),
+      .RESETMODE   ("SYNC"),
+      .GSR         ("DISABLED")
+    ) ram (
+      .CLKW(clk),
+      .CEW (advance),
+      .CSW0(1'b0), .CSW1(1'b0), .CSW2(1'b0),
+      .BE0 (1'b1), .BE1(1'b1), .BE2(1'b1), .BE3(1'b1),
+      .ADW0 (write_address[0]),
+      .ADW1 (write_address[1]),
+      .ADW2 (write_address[2]),
+      .ADW3 (write_address[3]),
+      .ADW4 (write_address[4]),
+      .ADW5 (write_address[5]),
+      .ADW6 (write_address[6]),
+      .ADW7 (write_address[7]),
+      .ADW8 (write_address[8]),
+      .DI0  (block_write[b][0]),
+      .DI1  (block_write[b][1]),
+      .DI2  (block_write[b][2]),
+      .DI3  (block_write[b][3]),
+      .DI4  (block_write[b][4]),
+      .DI5  (block_write[b][5]),
+      .DI6  (block_write[b][6]),
+      .DI7  (block_write[b][7]),
+      .DI8  (block_write[b][8]),
+      .DI9  (block_write[b][9]),
+      .DI10 (block_write[b][10]),
+      .DI11 (block_write[b][11]),
+      .DI12 (block_write[b][12]),
+      .DI13 (block_write[b][13]),
+      .DI14 (block_write[b][14]),
+      .DI15 (block_write[b][15]),
+      .DI16 (block_write[b][16]),
+      .DI17 (block_write[b][17]),
+      .DI18 (block_write[b][18]),
+      .DI19 (block_write[b][19]),
+      .DI20 (block_write[b][20]),
+      .DI21 (block_write[b][21]),
+      .DI22 (block_write[b][22]),
+      .DI23 (block_write[b][23]),
+      .DI24 (block_write[b][24]),
+      .DI25 (block_write[b][25]),
+      .DI26 (block_write[b][26]),
+      .DI27 (block_write[b][27]),
+      .DI28 (block_write[b][28]),
+      .DI29 (block_write[b][29]),
+      .DI30 (block_write[b][30]),
+      .DI31 (block_write[b][31]),
+      .DI32 (block_write[b][32]),
+      .DI33 (block_write[b][33]),
+      .DI34 (block_write[b][34]),
+      .DI35 (block_write[b][35]),
+      .CLKR(clk),
+      .CER (advance),
+      .OCER(advance),
+      .RST (1'b0),
+      .CSR0(1'b0), .CSR1(1'b0), .CSR2(1'b0),
+      .ADR0  (1'b0),
+      .ADR1  (1'b0),
+      .ADR2  (1'b0),
+      .ADR3  (1'b0),
+      .ADR4  (1'b0),
+      .ADR5  (read_address[0]),
+      .ADR6  (read_address[1]),
+      .ADR7  (read_address[2]),
+      .ADR8  (read_address[3]),
+      .ADR9  (read_address[4]),
+      .ADR10 (read_address[5]),
+      .ADR11 (read_address[6]),
+      .ADR12 (read_address[7]),
+      .ADR13 (read_address[8]),
+      .DO0  (block_data[b][0]),
+      .DO1  (block_data[b][1]),
+      .DO2  (block_data[b][2]),
+      .DO3  (block_data[b][3]),
+      .DO4  (block_data[b][4]),
+      .DO5  (block_data[b][5]),
+      .DO6  (block_data[b][6]),
+      .DO7  (block_data[b][7]),
+      .DO8  (block_data[b][8]),
+      .DO9  (block_data[b][9]),
+      .DO10 (block_data[b][10]),
+      .DO11 (block_data[b][11]),
+      .DO12 (block_data[b][12]),
+      .DO13 (block_data[b][13]),
+      .DO14 (block_data[b][14]),
+      .DO15 (block_data[b][15]),
+      .DO16 (block_data[b][16]),
+      .DO17 (block_data[b][17]),
+      .DO18 (block_data[b][18]),
+      .DO19 (block_data[b][19]),
+      .DO20 (block_data[b][20]),
+      .DO21 (block_data[b][21]),
+      .DO22 (block_data[b][22]),
+      .DO23 (block_data[b][23]),
+      .DO24 (block_data[b][24]),
+      .DO25 (block_data[b][25]),
+      .DO26 (block_data[b][26]),
+      .DO27 (block_data[b][27]),
+      .DO28 (block_data[b][28]),
+      .DO29 (block_data[b][29]),
+      .DO30 (block_data[b][30]),
+      .DO31 (block_data[b][31]),
+      .DO32 (block_data[b][32]),
+      .DO33 (block_data[b][33]),
+      .DO34 (block_data[b][34]),
+      .DO35 (block_data[b][35])
+    );
   end
+`else
+  for (genvar b = 0; b < BLOCKS; b++) begin : block
+    logic [35:0] store [16];
+    logic [35:0] latch;
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        store[write_pointer] <= block_write[b];
+        latch                <= store[block_read[b]];
+        block_data[b]        <= latch;
+      end
+    end
+  end
+`endif
+
+  // KEY
+  // Blocks 0 and 1, read READ_STEP steps behind the write.
+  logic [3:0] key_read;
+
+  assign block_write[0] = in_key[35:0];
+  assign block_write[1] = {8'd0, in_key[63:36]};
+
+  always_ff @(posedge clk) key_read <= write_next - 4'(READ_STEP);
+
+  assign block_read[0] = key_read;
+  assign block_read[1] = key_read;
 
   always_ff @(posedge clk) begin
-    if (advance) out_key <= key_lane[key_read];
+    if (advance) out_key <= {block_data[1][27:0], block_data[0]};
   end
 
   // SLOTS
   // Slot t's lane is written in step 0 with column ct, or in step 2t+3 with
-  // product p[t], and read in step 13. The last product is taken at the
-  // output instead. Its mark waits in flip-flops.
+  // product p[t]. A product finished in READ_STEP or later would be read in
+  // the cycle it is written, so p[4] waits in flip-flops, p[5] is taken at
+  // the output, and those two lanes hold columns only. Marks wait in
+  // flip-flops.
   for (genvar t = 0; t < SLOTS; t++) begin : slot
-    localparam int PRODUCT_DELAY = LAST_STEP - 2*t - 3;
+    localparam int PRODUCT_WAIT   = LAST_STEP - 2*t - 3;   // from finished[t] to the output load
+    localparam bit PRODUCT_IN_RAM = READ_STEP > 2*t + 3;
+    localparam int PRODUCT_READ   = PRODUCT_IN_RAM ? READ_STEP - 2*t - 3 : READ_STEP;
 
     slot_t config_slot;
     logic  picks;
@@ -303,41 +465,67 @@ module expr_unit
       source_product <= picks && config_slot.source == SOURCE_PRODUCT + 4'(t);
     end
 
-    logic [71:0] value;
-    logic        marked;
+    // lane in blocks 2t+2 and 2t+3
+    logic [71:0] lane_write;
+    logic [71:0] lane_value;
+    logic [3:0]  lane_read;
 
-    if (PRODUCT_DELAY == 0) begin : last
-      logic [64:0] lane [16];
-      logic [3:0]  lane_read;
-
-      always_ff @(posedge clk) begin
-        if (advance) lane[write_pointer] <= in_column[t][64:0];
-        lane_read <= write_next - 4'(LAST_STEP);
-      end
-
-      assign value  = source_product ? finished[t] : 72'($signed(lane[lane_read]));
-      assign marked = source_product && product_mark[t];
-    end else begin : waiting
-      logic [71:0]              lane [16];
-      logic [71:0]              lane_write;
-      logic [3:0]               lane_read;
-      logic [PRODUCT_DELAY-1:0] mark_carry;
-
+    if (PRODUCT_IN_RAM) begin : product_lane
       assign lane_write = source_product ? finished[t] : in_column[t];
+    end else begin : column_lane
+      assign lane_write = in_column[t];
+    end
+
+    always_ff @(posedge clk) lane_read <= write_next - (source_product ? 4'(PRODUCT_READ) : 4'(READ_STEP));
+
+    assign block_write[2*t+2] = lane_write[35:0];
+    assign block_write[2*t+3] = lane_write[71:36];
+    assign block_read[2*t+2]  = lane_read;
+    assign block_read[2*t+3]  = lane_read;
+    assign lane_value         = {block_data[2*t+3], block_data[2*t+2]};
+
+    // product and mark as they reach the output load
+    logic [71:0] product_value;
+    logic        product_marked;
+
+    if (PRODUCT_WAIT == 0) begin : last
+      assign product_value  = finished[t];
+      assign product_marked = product_mark[t];
+    end else begin : waiting
+      logic [PRODUCT_WAIT-1:0] mark_carry;
 
       always_ff @(posedge clk) begin
-        lane_read <= write_next - (source_product ? 4'(PRODUCT_DELAY) : 4'(LAST_STEP));
         if (advance) begin
-          lane[write_pointer] <= lane_write;
-          mark_carry[0]       <= product_mark[t];
-          for (int k = 1; k < PRODUCT_DELAY; k++)
+          mark_carry[0] <= product_mark[t];
+          for (int k = 1; k < PRODUCT_WAIT; k++)
             mark_carry[k] <= mark_carry[k-1];
         end
       end
 
-      assign value  = lane[lane_read];
-      assign marked = source_product && mark_carry[PRODUCT_DELAY-1];
+      assign product_marked = mark_carry[PRODUCT_WAIT-1];
+
+      if (PRODUCT_IN_RAM) begin : from_lane
+        assign product_value = lane_value;
+      end else begin : carried
+        logic [PRODUCT_WAIT-1:0][71:0] carry;
+
+        always_ff @(posedge clk) begin
+          if (advance) begin
+            carry[0] <= finished[t];
+            for (int k = 1; k < PRODUCT_WAIT; k++)
+              carry[k] <= carry[k-1];
+          end
+        end
+
+        assign product_value = carry[PRODUCT_WAIT-1];
+      end
     end
+
+    logic [71:0] value;
+    logic        marked;
+
+    assign value  = source_product ? product_value : lane_value;
+    assign marked = source_product && product_marked;
 
     // A marked contribution is zero. The zero and the COUNT one are loaded
     // as a reset of the output register, so the value needs no gate.
