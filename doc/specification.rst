@@ -195,11 +195,17 @@ value takes m stages is placed so that its chain ends at its own stage, and a co
 readers need in different places is described twice. A query that cannot be laid out this way
 in six stages and six columns is refused by the host library.
 
+The key and the six slot values wait for the output in 14 DP16KD per unit, read through their
+output registers, and the shorter stage operand lanes stay in distributed RAM. A TRELLIS_DPR16X4
+takes about six LUT positions, so the block RAMs save about 750 positions a unit. The four units
+then use 56 DP16KD that the budget table does not give them, and the chip uses 193 of 208 before
+the field upgrade's four.
+
 Aggregation lane
 ~~~~~~~~~~~~~~~~
 
-A lane runs on ``core_clk`` (75 MHz) and accepts one update a cycle: a row's key, six 72-bit
-contributions and six marks. Each of its two banks is 512 entries of 504 bits in 14 DP16KD
+A lane runs on ``core_clk`` (75 MHz) and accepts one update a cycle: a row's key, the key's
+candidate index in each bank, six 72-bit contributions and six marks. Each of its two banks is 512 entries of 504 bits in 14 DP16KD
 configured 512 by 36, with one read and one write port. The entry layout is valid [0], key [64:1],
 spare [65], and for slot t the value [66 + 73t +: 72] and flag [138 + 73t]. In seeded mode a key
 has one candidate in each bank at the hashed index. In direct mode its only candidate is bank
@@ -211,8 +217,9 @@ has one candidate in each bank at the hashed index. In direct mode its only cand
    * - Stage
      - Work
    * - H1 to H3
-     - Hash of all 64 key bits under each bank's seed, giving each bank's index. Not part of the
-       read-modify-write loop.
+     - Hash of all 64 key bits under each bank's seed, giving each bank's index. These stages run
+       in the expression unit, in its steps 1 to 3, so the index reaches the lane with the
+       update and the lane carries no update while it waits for a hash.
    * - S1 READ
      - Admission (below), then both banks are read at their candidate index.
    * - S2 FETCH
@@ -1247,9 +1254,9 @@ image falls back to the golden one without help from any logic.
    * - Each block RAM with contents
      - 2,318 B more
      - the same design with one DP16KD
-   * - Image, 146 block RAMs (with the field upgrade)
-     - 2,266,153 B
-     - 1,927,725 + 146 x 2,318
+   * - Image, 197 block RAMs (with the field upgrade)
+     - 2,384,371 B
+     - 1,927,725 + 197 x 2,318
    * - Image, every block RAM (208)
      - 2,409,869 B
      - 1,927,725 + 208 x 2,318

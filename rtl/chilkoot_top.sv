@@ -370,6 +370,7 @@ module chilkoot_top
     logic                    update_valid;
     logic                    update_ready;
     logic [63:0]             update_key;
+    logic [1:0][8:0]         update_index;
     logic [SLOTS-1:0][71:0]  update_contribution;
     logic [SLOTS-1:0]        update_mark;
     logic                    update_end;
@@ -435,6 +436,7 @@ module chilkoot_top
       .out_valid       (update_valid),
       .out_ready       (update_ready),
       .out_key         (update_key),
+      .out_index       (update_index),
       .out_contribution(update_contribution),
       .out_mark        (update_mark),
       .out_end         (update_end)
@@ -447,6 +449,7 @@ module chilkoot_top
       .in_valid       (update_valid),
       .in_ready       (update_ready),
       .in_key         (update_key),
+      .in_index       (update_index),
       .in_contribution(update_contribution),
       .in_mark        (update_mark),
       .in_end         (update_end),

@@ -21,6 +21,7 @@ module expr_unit
   output logic                     out_valid,
   input  logic                     out_ready,
   output logic [63:0]              out_key,
+  output logic [1:0][8:0]          out_index,       // seeded candidate of each bank for out_key
   output logic [SLOTS-1:0][71:0]   out_contribution,
   output logic [SLOTS-1:0]         out_mark,
   output logic                     out_end
@@ -436,6 +437,42 @@ module expr_unit
 
   always_ff @(posedge clk) begin
     if (advance) out_key <= {block_data[1][27:0], block_data[0]};
+  end
+
+  // HASH
+  // The lane's hash runs on the key beside the stages, in steps 1 to 3, under
+  // the unit's advance. Each bank's index leaves it in step 3 and waits in a
+  // 16-entry distributed RAM lane for the output load, which reads it ten
+  // steps behind the write like the stage lanes.
+  localparam int INDEX_STEP = 3;
+
+  logic [1:0][63:0] seed;
+  logic [63:0]      hash_key;
+  logic [1:0][8:0]  hash_index;
+  logic [17:0]      index_store [16];
+  logic [3:0]       index_read;
+
+  always_ff @(posedge clk) seed <= desc.seed;
+
+  always_ff @(posedge clk) begin
+    if (advance) hash_key <= in_key;
+  end
+
+  lane_hash hash (
+    .clk    (clk),
+    .advance(advance),
+    .seed   (seed),
+    .key    (hash_key),
+    .index  (hash_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (advance) index_store[write_pointer] <= hash_index;
+    index_read <= write_next - 4'(LAST_STEP - INDEX_STEP);
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) out_index <= index_store[index_read];
   end
 
   // SLOTS

@@ -1,4 +1,4 @@
-// Aggregation lane: hashes each update's key, folds it into a two-bank table and spills victims.
+// Aggregation lane: folds each update into a two-bank table at its candidate indices and spills victims.
 module lane
   import desc_pkg::*;
 (
@@ -14,6 +14,7 @@ module lane
   input  logic                    in_valid,
   output logic                    in_ready,
   input  logic [63:0]             in_key,
+  input  logic [1:0][8:0]         in_index,          // seeded candidate of each bank, used unless direct
   input  logic [SLOTS-1:0][71:0]  in_contribution,
   input  logic [SLOTS-1:0]        in_mark,
   input  logic                    in_end,            // end-of-scan marker, carries no update
@@ -55,7 +56,6 @@ module lane
 
   // CONFIGURATION
   logic             key_direct;
-  logic [1:0][63:0] seed;
   logic [SLOTS-1:0] slot_add;        // SUM or COUNT
   logic [SLOTS-1:0] slot_count;
   logic [SLOTS-1:0] slot_extreme;    // MIN or MAX
@@ -65,7 +65,6 @@ module lane
 
   always_ff @(posedge clk) begin
     key_direct <= desc.key_mode == KEY_DIRECT;
-    seed       <= desc.seed;
   end
 
   for (genvar t = 0; t < SLOTS; t++) begin : slot_config
@@ -87,17 +86,8 @@ module lane
   phase_t      phase;
   logic [8:0]  cursor;
   logic        cursor_bank;
-  logic        end_taken;
   logic        replace_bank;                 // as the update in S2 must see it
   logic        kill;
-
-  logic                   h1_valid, h2_valid, h3_valid;
-  logic                   h1_end, h2_end, h3_end;
-  logic [63:0]            h1_key, h2_key, h3_key;
-  logic [SLOTS-1:0][71:0] h1_contribution, h2_contribution, h3_contribution;
-  logic [SLOTS-1:0]       h1_mark, h2_mark, h3_mark;
-  logic [1:0][8:0]        hash_index;
-  logic                   h_advance;
 
   logic [3:0]  victim_count;
   logic [2:0]  in_flight;
@@ -201,8 +191,7 @@ module lane
 
   // PHASE
   // A clear runs after reset and at every clear_start, and drops whatever is
-  // in the hash stages and the pipeline. Records already in the victim
-  // buffer still go out.
+  // in the pipeline. Records already in the victim buffer still go out.
   assign kill = reset || clear_start;
 
   always_ff @(posedge clk) begin
@@ -210,10 +199,7 @@ module lane
       phase        <= PHASE_CLEARING;
       cursor       <= '0;
       cursor_bank  <= 1'b0;
-      end_taken    <= 1'b0;
     end else begin
-      if (in_valid && in_ready && in_end) end_taken <= 1'b1;
-
       case (phase)
         PHASE_CLEARING: begin
           cursor <= cursor + 9'd1;
@@ -242,66 +228,27 @@ module lane
 
   assign clear_done = phase != PHASE_CLEARING;
 
-  // HASH STAGES H1 TO H3
-  assign h_advance = !h3_valid || admit || take_end;
-  assign in_ready  = !kill && phase == PHASE_SCANNING && !end_taken && h_advance;
-
-  always_ff @(posedge clk) begin
-    if (kill) begin
-      h1_valid <= 1'b0;
-      h2_valid <= 1'b0;
-      h3_valid <= 1'b0;
-    end else if (h_advance) begin
-      h1_valid <= in_valid && in_ready;
-      h2_valid <= h1_valid;
-      h3_valid <= h2_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (h_advance) begin
-      h1_end          <= in_end;
-      h1_key          <= in_key;
-      h1_contribution <= in_contribution;
-      h1_mark         <= in_mark;
-      h2_end          <= h1_end;
-      h2_key          <= h1_key;
-      h2_contribution <= h1_contribution;
-      h2_mark         <= h1_mark;
-      h3_end          <= h2_end;
-      h3_key          <= h2_key;
-      h3_contribution <= h2_contribution;
-      h3_mark         <= h2_mark;
-    end
-  end
-
-  lane_hash hash (
-    .clk    (clk),
-    .advance(h_advance),
-    .seed   (seed),
-    .key    (h1_key),
-    .index  (hash_index)
-  );
-
   // ADMISSION
   // Every update, flush step and END in S1 to S5 may still push one victim,
-  // so one more enters only while the buffer has room for all of them.
+  // so one more enters only while the buffer has room for all of them. The
+  // end marker waits for room too, which keeps in_ready free of in_end.
   assign in_flight = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid) + 3'(s4_valid) + 3'(s5_valid);
   assign room      = 4'(VICTIMS) - victim_count >= 4'(in_flight) + 4'd1;
-  assign admit     = phase == PHASE_SCANNING && h3_valid && !h3_end && room;
-  assign take_end  = phase == PHASE_SCANNING && h3_valid && h3_end;
+  assign in_ready  = !kill && phase == PHASE_SCANNING && room;
+  assign admit     = in_valid && in_ready && !in_end;
+  assign take_end  = in_valid && in_ready && in_end;
   assign inject    = (phase == PHASE_FLUSHING || phase == PHASE_CLOSING) && room;
 
   // S1 READ
   always_ff @(posedge clk) begin
     s1_valid <= !kill && (admit || inject);
     s1_kind  <= kind_t'(phase == PHASE_CLOSING ? KIND_END : phase == PHASE_FLUSHING ? KIND_FLUSH : KIND_UPDATE);
-    s1_home  <= inject ? cursor_bank : h3_key[0];
+    s1_home  <= inject ? cursor_bank : in_key[0];
     for (int b = 0; b < 2; b++)
-      s1_index[b] <= inject ? cursor : key_direct ? h3_key[9:1] : hash_index[b];
-    s1_key          <= h3_key;
-    s1_contribution <= h3_contribution;
-    s1_mark         <= h3_mark;
+      s1_index[b] <= inject ? cursor : key_direct ? in_key[9:1] : in_index[b];
+    s1_key          <= in_key;
+    s1_contribution <= in_contribution;
+    s1_mark         <= in_mark;
   end
 
   // S2 FETCH

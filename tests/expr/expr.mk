@@ -3,7 +3,7 @@ BUILD        ?= build
 EXPR_DIR     := tests/expr
 EXPR_BUILD   ?= $(BUILD)/expr
 EXPR_BINARY  := $(EXPR_BUILD)/bench/Vexpr_bench
-EXPR_RTL     ?= rtl/common/desc_pkg.sv $(wildcard rtl/expr/*.sv)
+EXPR_RTL     ?= rtl/common/desc_pkg.sv $(wildcard rtl/expr/*.sv) rtl/lane/lane_hash.sv rtl/lane/lane_chain.sv
 EXPR_VECTORS := tests/cases/expr/vectors.txt
 EXPR_JOBS    ?= 4
 

@@ -14,6 +14,7 @@ module expr_bench;
   logic                     out_valid;
   logic                     out_ready;
   logic [63:0]              out_key;
+  logic [1:0][8:0]          out_index;
   logic [SLOTS-1:0][71:0]   out_contribution;
   logic [SLOTS-1:0]         out_mark;
   logic                     out_end;
@@ -32,6 +33,7 @@ module expr_bench;
     .out_valid       (out_valid),
     .out_ready       (out_ready),
     .out_key         (out_key),
+    .out_index       (out_index),
     .out_contribution(out_contribution),
     .out_mark        (out_mark),
     .out_end         (out_end)
@@ -41,6 +43,7 @@ module expr_bench;
 
   typedef struct {
     logic [63:0]            key;
+    logic [1:0][8:0]        index;
     logic                   is_end;
     logic [SLOTS-1:0][71:0] value;
     logic [SLOTS-1:0]       mark;
@@ -77,6 +80,7 @@ module expr_bench;
   // transfer while the unit is in reset.
   logic                   held_valid;
   logic [63:0]            held_key;
+  logic [1:0][8:0]        held_index;
   logic [SLOTS-1:0][71:0] held_value;
   logic [SLOTS-1:0]       held_mark;
   logic                   held_end;
@@ -87,7 +91,7 @@ module expr_bench;
     if (reset) begin
       if (in_ready || out_valid) fail($sformatf("in_ready %0d, out_valid %0d in reset", in_ready, out_valid));
     end else begin
-      if (held_valid && (!out_valid || out_key != held_key || out_contribution != held_value
+      if (held_valid && (!out_valid || out_key != held_key || out_index != held_index || out_contribution != held_value
                          || out_mark != held_mark || out_end != held_end))
         fail("a stalled output changed before it was taken");
 
@@ -107,6 +111,10 @@ module expr_bench;
           end else begin
             if (out_key != want.key)
               fail($sformatf("key %016h, expected %016h (vector line %0d)", out_key, want.key, want.line));
+            for (int b = 0; b < 2; b++)
+              if (out_index[b] != want.index[b])
+                fail($sformatf("bank %0d index %03h, expected %03h for key %016h (vector line %0d)", b,
+                               out_index[b], want.index[b], want.key, want.line));
             for (int t = 0; t < SLOTS; t++)
               if (out_contribution[t] != want.value[t] || out_mark[t] != want.mark[t])
                 fail($sformatf("slot %0d is %018h mark %0d, expected %018h mark %0d (vector line %0d)", t,
@@ -121,6 +129,7 @@ module expr_bench;
 
     held_valid <= !reset && out_valid && !out_ready;
     held_key   <= out_key;
+    held_index <= out_index;
     held_value <= out_contribution;
     held_mark  <= out_mark;
     held_end   <= out_end;
@@ -200,6 +209,7 @@ module expr_bench;
     logic [71:0] column_value [COLUMNS];
     logic [71:0] slot_value [SLOTS];
     logic [7:0]  marks;
+    logic [8:0]  index [2];
     logic [COLUMNS-1:0][71:0] columns;
     int          count;
     expected_t   item;
@@ -259,11 +269,11 @@ module expr_bench;
           full_rate = gap_percent == 0 && stall_percent == 0;
         end
         "row": begin
-          fields = $sscanf(line, "row %h %h %h %h %h %h %h %h %h %h %h %h %h %h", item.key,
+          fields = $sscanf(line, "row %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", item.key,
                            column_value[0], column_value[1], column_value[2], column_value[3], column_value[4],
                            column_value[5], slot_value[0], slot_value[1], slot_value[2], slot_value[3],
-                           slot_value[4], slot_value[5], marks);
-          if (fields != 14) begin
+                           slot_value[4], slot_value[5], marks, index[0], index[1]);
+          if (fields != 16) begin
             $display("ERROR: bad row line %0d", line_number);
             $fatal(1);
           end
@@ -271,6 +281,7 @@ module expr_bench;
           item.line   = line_number;
           for (int t = 0; t < SLOTS; t++) item.value[t] = slot_value[t];
           item.mark = marks[SLOTS-1:0];
+          for (int b = 0; b < 2; b++) item.index[b] = index[b];
           for (int j = 0; j < COLUMNS; j++) columns[j] = column_value[j];
           offer(item, columns);
         end
@@ -280,6 +291,7 @@ module expr_bench;
           item.key    = {$urandom, $urandom};
           item.value  = '0;
           item.mark   = '0;
+          item.index  = '0;
           for (int j = 0; j < COLUMNS; j++) columns[j] = {8'($urandom), $urandom, $urandom};
           offer(item, columns);
         end

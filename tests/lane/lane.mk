@@ -7,6 +7,7 @@ LANE_DIR    := tests/lane
 LANE_BUILD  := $(BUILD)/lane
 LANE_BINARY := $(LANE_BUILD)/bench/Vlane_bench
 LANE_RTL    := rtl/common/desc_pkg.sv $(wildcard rtl/lane/*.sv)
+LANE_JOBS   ?= 4
 
 .PHONY: lane-bench lane-sweep lane-random
 
@@ -19,7 +20,7 @@ $(LANE_BINARY): $(LANE_RTL) $(LANE_DIR)/lane_bench.sv $(LANE_DIR)/lane.mk
 	  $(LANE_RTL) $(LANE_DIR)/lane_bench.sv > $(LANE_BUILD)/bench.log 2>&1 || { tail -30 $(LANE_BUILD)/bench.log; exit 1; }
 
 lane-sweep: $(LANE_BINARY)
-	$(PYTHON) $(LANE_DIR)/sweep.py --binary $(LANE_BINARY) --out $(LANE_BUILD)/sweep
+	$(PYTHON) $(LANE_DIR)/sweep.py --binary $(LANE_BINARY) --out $(LANE_BUILD)/sweep --jobs $(LANE_JOBS)
 
 lane-random: $(LANE_BINARY)
-	$(PYTHON) $(LANE_DIR)/random_streams.py --binary $(LANE_BINARY) --out $(LANE_BUILD)/random --seeds 240 --jobs 4
+	$(PYTHON) $(LANE_DIR)/random_streams.py --binary $(LANE_BINARY) --out $(LANE_BUILD)/random --seeds 240 --jobs $(LANE_JOBS)

@@ -11,6 +11,7 @@ module lane_bench;
   logic                    in_valid;
   logic                    in_ready;
   logic [63:0]             in_key;
+  logic [1:0][8:0]         in_index;
   logic [SLOTS-1:0][71:0]  in_contribution;
   logic [SLOTS-1:0]        in_mark;
   logic                    in_end;
@@ -31,6 +32,7 @@ module lane_bench;
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_key         (in_key),
+    .in_index       (in_index),
     .in_contribution(in_contribution),
     .in_mark        (in_mark),
     .in_end         (in_end),
@@ -133,6 +135,7 @@ module lane_bench;
   logic [63:0]     key;
   logic [71:0]     value [SLOTS];
   logic [7:0]      marks;
+  logic [8:0]      index [2];
 
   task automatic step();
     @(posedge clk);
@@ -203,7 +206,7 @@ module lane_bench;
     updates = 0; stalls = 0; first_update = 0; last_update = 0; end_cycle = 0;
     desc_words = '0;
     reset = 1'b1; clear_start = 1'b0; in_valid = 1'b0; in_end = 1'b0;
-    in_key = '0; in_contribution = '0; in_mark = '0;
+    in_key = '0; in_index = '0; in_contribution = '0; in_mark = '0;
     repeat (4) step();
     reset = 1'b0;
 
@@ -243,13 +246,14 @@ module lane_bench;
           $fwrite(record_file, "reset %0d\n", cycle);
         end
         "update": begin
-          fields = $sscanf(line, "update %h %h %h %h %h %h %h %h", key, value[0], value[1], value[2],
-                           value[3], value[4], value[5], marks);
-          if (fields != 8) begin
+          fields = $sscanf(line, "update %h %h %h %h %h %h %h %h %h %h", key, value[0], value[1], value[2],
+                           value[3], value[4], value[5], marks, index[0], index[1]);
+          if (fields != 10) begin
             $display("ERROR: bad update line: %s", line);
             $finish;
           end
           in_key = key;
+          for (int b = 0; b < 2; b++) in_index[b] = index[b];
           for (int t = 0; t < SLOTS; t++) in_contribution[t] = value[t];
           in_mark = marks[SLOTS-1:0];
           offer(1'b0);

@@ -1,16 +1,20 @@
 import subprocess
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 from chilkoot.descriptor import Descriptor, MASK64
-from chilkoot.model import Lane, REASONS
+from chilkoot.model import Lane, REASONS, candidates
 
 MASK72 = (1 << 72) - 1
 ENTRY_WORDS = 14
 
 
 # COMMANDS
+# Each update carries the seeded index of both banks, as the expression unit
+# hands it over, in direct mode too, where the lane must take its index from
+# the key instead.
 def command_lines(words, events):
+    seeded = replace(Descriptor.decode(words), key_mode="hash")
     lines = ["desc " + " ".join(f"{word:08x}" for word in words)]
     for event in events:
         kind = event[0]
@@ -18,7 +22,8 @@ def command_lines(words, events):
             _, key, contributions = event
             values = " ".join(f"{value & MASK72:018x}" for value, _ in contributions)
             marks = sum(1 << t for t, (_, marked) in enumerate(contributions) if marked)
-            lines.append(f"update {key:016x} {values} {marks:02x}")
+            index = " ".join(f"{index:03x}" for _, index in candidates(seeded, key))
+            lines.append(f"update {key:016x} {values} {marks:02x} {index}")
         elif kind in ("idle", "reset"):
             lines.append(f"{kind} {event[1]}")
         else:

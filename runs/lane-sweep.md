@@ -81,3 +81,13 @@ current one, dropping S7 from the forwarding failed 16 of the 28 links, in group
 groups_800, groups_1000 and dense_1024, and the sweep exited with status 1. The hot-group cases
 passed with that fault, because a hot group is updated every cycle and S7's place is then always
 held by a younger stage.
+
+## After the hash moved into the expression unit
+
+The lane now takes each update's candidate indices with the update, and the bench drives them from
+the model's hash. The sweep on that RTL gave the same records on all 28 links and the same
+rates, except `hot_above` at 0.774 updates a cycle against 0.775, and flush cycles a few fewer
+(groups_1000: 116,808 against 116,951), because updates no longer wait three cycles for their
+hash. `make lane-random` gave 240 of 240 streams equal to the model. In 18 of them a reset
+in mid-scan now leaves one to three more records of the cut scan, because the updates that waited
+in the lane's hash stages used to be dropped by the reset.
