@@ -90,8 +90,14 @@ module lane
   logic        kill;
 
   logic [3:0]  victim_count;
+  logic [3:0]  victim_count_next;
   logic [2:0]  in_flight;
+  logic [2:0]  in_flight_next;
+  logic        enter;                        // S1 takes an update, flush step or END
   logic        room;
+  logic        room_next;
+  logic        scanning_next;
+  logic        open;                         // scanning with room, registered
   logic        admit;
   logic        take_end;
   logic        inject;
@@ -232,16 +238,46 @@ module lane
   // Every update, flush step and END in S1 to S5 may still push one victim,
   // so one more enters only while the buffer has room for all of them. The
   // end marker waits for room too, which keeps in_ready free of in_end.
-  assign in_flight = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid) + 3'(s4_valid) + 3'(s5_valid);
-  assign room      = 4'(VICTIMS) - victim_count >= 4'(in_flight) + 4'd1;
-  assign in_ready  = !kill && phase == PHASE_SCANNING && room;
-  assign admit     = in_valid && in_ready && !in_end;
-  assign take_end  = in_valid && in_ready && in_end;
-  assign inject    = (phase == PHASE_FLUSHING || phase == PHASE_CLOSING) && room;
+  // Room and the scanning phase are registered from the state that the next
+  // edge makes, because in_ready drives the expression unit's advance and
+  // thousands of enables behind it.
+  assign in_flight      = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid) + 3'(s4_valid) + 3'(s5_valid);
+  assign in_ready       = !kill && open;
+  assign admit          = in_valid && in_ready && !in_end;
+  assign take_end       = in_valid && in_ready && in_end;
+  assign inject         = (phase == PHASE_FLUSHING || phase == PHASE_CLOSING) && room;
+  assign enter          = admit || inject;
+
+  assign in_flight_next = kill ? 3'd0 : 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid) + 3'(s4_valid) + 3'(enter);
+  assign room_next      = 4'(VICTIMS) - victim_count_next >= 4'(in_flight_next) + 4'd1;
+  assign scanning_next  = !kill && (phase == PHASE_CLEARING ? &cursor : phase == PHASE_SCANNING && !take_end);
+
+  always_ff @(posedge clk) begin
+    room <= room_next;
+    open <= room_next && scanning_next;
+  end
+
+`ifndef SYNTHESIS
+  // Registered admission against the pipeline state, every cycle after the
+  // first reset
+  logic room_now;
+  logic checking;
+
+  initial checking = 1'b0;
+
+  assign room_now = 4'(VICTIMS) - victim_count >= 4'(in_flight) + 4'd1;
+
+  always @(posedge clk) begin
+    if (reset) checking <= 1'b1;
+    if (checking && !reset && (room != room_now || open != (room_now && phase == PHASE_SCANNING)))
+      $error("lane admission register %0d %0d, pipeline state gives %0d %0d", room, open,
+             room_now, room_now && phase == PHASE_SCANNING);
+  end
+`endif
 
   // S1 READ
   always_ff @(posedge clk) begin
-    s1_valid <= !kill && (admit || inject);
+    s1_valid <= !kill && enter;
     s1_kind  <= kind_t'(phase == PHASE_CLOSING ? KIND_END : phase == PHASE_FLUSHING ? KIND_FLUSH : KIND_UPDATE);
     s1_home  <= inject ? cursor_bank : in_key[0];
     for (int b = 0; b < 2; b++)
@@ -627,6 +663,7 @@ module lane
     .push       (s5_push),
     .push_record({s5_victim_slots, s5_record_reason[1], s5_victim_key, s5_record_reason[0]}),
     .count      (victim_count),
+    .count_next (victim_count_next),
     .rec_valid  (rec_valid),
     .rec_ready  (rec_ready),
     .rec_word   (rec_word),

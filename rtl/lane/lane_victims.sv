@@ -5,6 +5,7 @@ module lane_victims (
   input  logic         push,
   input  logic [503:0] push_record,
   output logic [3:0]   count,            // records held, 0 to 8
+  output logic [3:0]   count_next,       // records held after this edge
   output logic         rec_valid,
   input  logic         rec_ready,
   output logic [35:0]  rec_word,
@@ -52,22 +53,21 @@ module lane_victims (
   end
 
   // SERIALIZER
-  assign load = count != 0 && (!holding || rec_ready);
-  assign pop  = load && word == 4'(WORDS - 1);
+  assign load       = count != 0 && (!holding || rec_ready);
+  assign pop        = load && word == 4'(WORDS - 1);
+  assign count_next = reset ? 4'd0 : count + 4'(push) - 4'(pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_slot <= '0;
       read_slot  <= '0;
       word       <= '0;
-      count      <= '0;
       holding    <= 1'b0;
       rec_last   <= 1'b0;
       rec_end    <= 1'b0;
       reason     <= '0;
     end else begin
       if (push) write_slot <= write_slot + 3'd1;
-      count <= count + 4'(push) - 4'(pop);
 
       if (load) begin
         holding   <= 1'b1;
@@ -84,6 +84,7 @@ module lane_victims (
   end
 
   always_ff @(posedge clk) begin
+    count <= count_next;
     if (load) rec_word <= next_word;
   end
 
