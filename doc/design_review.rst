@@ -271,3 +271,18 @@ checking with ``make model``. The top-level results below are from the smoke run
      - model tests of the chain rules and the layout; top-level ``descriptor_refused``;
        ``make ooc UNIT=expr_unit``; whole-chip synthesis and place and route
      - in progress
+   * - DR-27
+     - The whole chip after DR-26: 70,313 TRELLIS_COMB (84 %) and 65,809 flip-flops, and
+       nextpnr's analytic placer stops with "Unable to find legal placement for all cells". With
+       the hash moved into the expression unit (60,149 flip-flops) it places, but the placer
+       estimates ``core_clk`` at 35.5 MHz and the router still has 306,000 of 348,535 arcs to
+       route after ten minutes. The four parsers take 18,361 LUT positions, over twice their
+       budget, most of it in ten 64-bit byte rotators a parser (192 LUT4 each), because any field
+       may start at any byte.
+     - serious
+     - A column or predicate field of 4 or 8 bytes starts at a multiple of 4 and one of 2 bytes at
+       a multiple of 2, and START refuses any other. Rows are already a multiple of 4 bytes, and
+       Query 1's layout obeys the rule. Key fields keep any byte offset.
+     - model tests of the rule; top-level ``descriptor_refused``; ``make ooc UNIT=row_parser``;
+       whole-chip synthesis and place and route
+     - in progress

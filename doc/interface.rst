@@ -258,7 +258,8 @@ Six value columns c0 to c5 and four predicate fields f0 to f3 share one 16-bit f
 ``offset`` [7:0], ``width`` [9:8] (0: 1 byte, 1: 2 bytes, 2: 4 bytes, 3: 8 bytes), ``signed``
 [10], and for predicate fields ``compare`` [14:12]. Column cj is in ``DESC[7 + j/2]`` bits
 [16(j mod 2)+15 : 16(j mod 2)], and field fk is in ``DESC[10 + k/2]`` likewise. A field must lie
-inside the row. An unsigned 8-byte column is limited to 2^63 - 1 by the host library, so every
+inside the row, and a field of 4 or 8 bytes must start at a multiple of 4 and one of 2 bytes at a
+multiple of 2. Key fields have no such rule. An unsigned 8-byte column is limited to 2^63 - 1 by the host library, so every
 column value fits a signed 64-bit operand.
 
 Predicate
@@ -351,7 +352,7 @@ Validation at START
 
 START is refused with ``STATUS.error`` = ``DESCRIPTOR`` when: ``row_width`` is out of range or not
 a multiple of 4, the key bytes add up to more than 8, a used field does not lie inside the row, a
-compare code is 6 or 7, an enabled stage has an ``a_source`` other than its own column or the
+column or predicate field is not aligned as above, a compare code is 6 or 7, an enabled stage has an ``a_source`` other than its own column or the
 product of the stage before it, names that product while the stage before it is disabled, or has a
 ``b_column`` above 5, a SUM, MIN or MAX slot has a ``source`` other than its own column or its own
 stage's product, or names that product while the stage is disabled, or an operator code is above

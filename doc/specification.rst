@@ -177,8 +177,19 @@ far faster than the ready round trip, so this check never fires on a board that 
 Parser, filter and expression
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The parser reads a released page 8 bytes a core cycle and emits at most one row a cycle. The
-expression unit has six multiply stages, each a 72-bit by 18-bit signed product on four
+The parser reads a released page 8 bytes a core cycle and emits at most one row a cycle. A
+column or predicate field of 4 or 8 bytes starts at a multiple of 4, and one of 2 bytes at a
+multiple of 2. Rows are a multiple of 4 bytes wide, so such a field starts at byte lane 0 or 4 of
+the row's view of a page word (lanes 0, 2, 4 or 6 for 2 bytes). The parser then builds each field
+from two 4-byte halves: bytes 0 to 3 come from one of three places (either half of the word, or
+the upper half of the previous word for a row that starts mid-word), bytes 4 to 7 from one of
+two, and only bytes 0 and 1 move inside their half. A field at any byte offset needed a full 8-way
+byte rotation, 192 LUT4, for each of the ten fields of a parser, and the parser fell from 5,865 to
+4,655 TRELLIS_COMB out of context. We added the rule when the
+chip with the stage chain still did not place (see the design review, DR-27). Key fields keep any
+byte offset, because keys are often codes packed side by side, such as Query 1's two flag bytes.
+
+The expression unit has six multiply stages, each a 72-bit by 18-bit signed product on four
 MULT18X18D, so the four units use 96 multipliers. A rescale by 10^5 needs the factor 100,000, which
 fits the 18-bit port (at most 131,071), so one stage covers five decades. Query 1 needs two stages
 because the second slot starts from the first slot's product. Factor and product ranges and the

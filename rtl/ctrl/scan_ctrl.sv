@@ -88,6 +88,11 @@ module scan_ctrl
     return last > {1'b0, width};
   endfunction
 
+  // The parser moves only a field's lowest two bytes within a half word.
+  function automatic logic field_misaligned(input logic [1:0] offset, input logic [1:0] size);
+    return size == WIDTH_2 ? offset[0] : size != WIDTH_1 && offset != 2'b00;
+  endfunction
+
   // A source is the reader's own column, or the one product that the chain
   // hands it while that stage is enabled.
   function automatic logic source_bad(input logic [3:0] source, input logic [3:0] column,
@@ -128,12 +133,14 @@ module scan_ctrl
   end
 
   for (genvar j = 0; j < COLUMNS; j++) begin : column_check
-    assign column_bad[j] = field_outside(desc.column[j].offset, desc.column[j].width, desc.row_width);
+    assign column_bad[j] = field_outside(desc.column[j].offset, desc.column[j].width, desc.row_width)
+                           || field_misaligned(desc.column[j].offset[1:0], desc.column[j].width);
   end
 
   for (genvar k = 0; k < PREDICATES; k++) begin : predicate_check
     assign predicate_bad[k] = field_outside(desc.predicate[k].field.offset, desc.predicate[k].field.width,
                                             desc.row_width)
+                              || field_misaligned(desc.predicate[k].field.offset[1:0], desc.predicate[k].field.width)
                               || desc.predicate[k].compare > COMPARE_GE;
   end
 

@@ -31,9 +31,14 @@ module row_parser
   // A row starts at a word boundary (lower start) or, after a row whose width
   // is an odd number of half words, in the upper half of a word (upper start).
   // Beat b of a row holds row bytes 8b to 8b+7 in a view of the word stream
-  // aligned to the row, so a field byte is always at lane offset mod 8 of beat
-  // offset / 8. An upper-start row of width 8K+4 has only K beats: its last 4
-  // bytes (the tail) come from the upper half of the word of beat K-1.
+  // aligned to the row. An upper-start row of width 8K+4 has only K beats: its
+  // last 4 bytes (the tail) come from the upper half of the word of beat K-1.
+  //
+  // A column or predicate field of 4 or 8 bytes starts at a multiple of 4 and
+  // one of 2 bytes at a multiple of 2, so its bytes 0 to 3 lie in one half word
+  // and its bytes 4 to 7 in the next. Each half is taken whole from the low
+  // half, the high half or the previous high half of the word stream, and only
+  // bytes 0 and 1 are then moved within the half.
 
   // CONFIGURATION
   logic [8:0]              row_width;
@@ -44,12 +49,10 @@ module row_parser
   logic [FIELDS-1:0][7:0]  field_offset;
   logic [FIELDS-1:0][1:0]  field_width;
   logic [FIELDS-1:0]       field_signed;
-  logic [FIELDS-1:0][5:0]  beat_low;                  // beat of the bytes before the word boundary
+  logic [FIELDS-1:0][5:0]  beat_low;                  // beat of the field's first byte
   logic [FIELDS-1:0][5:0]  beat_high;
   logic [FIELDS-1:0][5:0]  beat_low_upper;
-  logic [FIELDS-1:0][5:0]  beat_high_upper;
-  logic [FIELDS-1:0][7:0]  byte_high;                 // field byte lies past the word boundary
-  logic [FIELDS-1:0][3:0]  lane_tail;                 // view lane reads the tail on an upper-start row
+  logic [FIELDS-1:0]       field_tail;                // first half lies in the tail on an upper-start row
   logic [FIELDS-1:0][7:0]  byte_beyond;               // field byte lies past the field's width
 
   logic [7:0][2:0]         key_lane;                  // view lane of each key byte
@@ -87,33 +90,22 @@ module row_parser
   end
 
   for (genvar f = 0; f < FIELDS; f++) begin : field_place
-    logic [2:0] lane_offset;
     logic [5:0] low;
     logic       beyond_low;
-    logic       beyond_high;
 
-    assign lane_offset = field_offset[f][2:0];
-    assign low         = {1'b0, field_offset[f][7:3]};
-    assign beyond_low  = low > {1'b0, last_upper};
-    assign beyond_high = low >= {1'b0, last_upper};
+    assign low        = {1'b0, field_offset[f][7:3]};
+    assign beyond_low = low > {1'b0, last_upper};
 
     always_ff @(posedge clk) begin
-      beat_low[f]        <= low;
-      beat_high[f]       <= low + 6'd1;
-      beat_low_upper[f]  <= beyond_low ? {1'b0, last_upper} : low;
-      beat_high_upper[f] <= beyond_high ? {1'b0, last_upper} : low + 6'd1;
+      beat_low[f]       <= low;
+      beat_high[f]      <= low + 6'd1;
+      beat_low_upper[f] <= beyond_low ? {1'b0, last_upper} : low;
+      field_tail[f]     <= row_width[2] && beyond_low;
     end
 
     for (genvar j = 0; j < 8; j++) begin : byte_place
-      always_ff @(posedge clk) begin
-        byte_high[f][j]   <= 4'(lane_offset) + 4'(j) >= 4'd8;
-        byte_beyond[f][j] <= 4'(j) >= 4'd1 << field_width[f];
-      end
-    end
-
-    for (genvar lane = 0; lane < 4; lane++) begin : lane_place
       always_ff @(posedge clk)
-        lane_tail[f][lane] <= row_width[2] && (3'(lane) >= lane_offset ? beyond_low : beyond_high);
+        byte_beyond[f][j] <= 4'(j) >= 4'd1 << field_width[f];
     end
   end
 
@@ -304,32 +296,43 @@ module row_parser
   assign view       = {view_upper, view_lower};
   assign tail       = word[63:32];
 
-  function automatic logic [63:0] rotate_bytes(input logic [63:0] value, input logic [2:0] amount);
-    logic [63:0] result;
-    result = amount[2] ? {value[31:0], value[63:32]} : value;
-    result = amount[1] ? {result[15:0], result[63:16]} : result;
-    result = amount[0] ? {result[7:0], result[63:8]} : result;
-    return result;
-  endfunction
-
+  // On a lower-start row a field's first half is the low or high half of the
+  // word, and an 8-byte field at offset 4 mod 8 takes its second half from the
+  // low half of the next beat. On an upper-start row the first half is the
+  // previous high half, the low half, or the high half when it lies in the
+  // tail. The second half is then always in the same beat as the first.
   for (genvar f = 0; f < FIELDS; f++) begin : field_lane
-    logic [31:0] lower;
+    logic        half;                // offset bit 2
+    logic        hit_first;           // bytes 0 to 3 are in this beat
+    logic        hit_second;          // bytes 4 to 7 are in this beat
+    logic        first_high;
+    logic        first_previous;
+    logic        second_high;
+    logic [31:0] first;
+    logic [31:0] second;
     logic [63:0] aligned;
-    logic        hit_low;
-    logic        hit_high;
 
-    for (genvar lane = 0; lane < 4; lane++) begin : lower_lane
-      assign lower[8*lane +: 8] = upper && lane_tail[f][lane] ? tail[8*lane +: 8]
-                                                              : view_lower[8*lane +: 8];
-    end
-
-    assign aligned = rotate_bytes({view_upper, lower}, field_offset[f][2:0]);
+    assign half = field_offset[f][2];
 
     always_ff @(posedge clk) begin
       if (look) begin
-        hit_low  <= {1'b0, beat_look} == (upper_look ? beat_low_upper[f] : beat_low[f]);
-        hit_high <= {1'b0, beat_look} == (upper_look ? beat_high_upper[f] : beat_high[f]);
+        hit_first      <= {1'b0, beat_look} == (upper_look ? beat_low_upper[f] : beat_low[f]);
+        hit_second     <= {1'b0, beat_look} == (!upper_look && half ? beat_high[f] : beat_low[f]);
+        first_high     <= upper_look ? !half && field_tail[f] : half;
+        first_previous <= upper_look && !half && !field_tail[f];
+        second_high    <= half == upper_look;
       end
+    end
+
+    assign first  = first_high ? word[63:32] : first_previous ? previous_upper : word[31:0];
+    assign second = second_high ? word[63:32] : word[31:0];
+
+    // Bytes 2 and 3 and the upper half need no move, because a field that
+    // reaches them starts at lane 0 of its half.
+    always_comb begin
+      aligned       = {second, first};
+      aligned[7:0]  = first[8*field_offset[f][1:0] +: 8];
+      aligned[15:8] = field_offset[f][1] ? first[31:24] : first[15:8];
     end
 
     // Bytes past the field's width are held at zero, which the slice's own
@@ -338,7 +341,7 @@ module row_parser
       always_ff @(posedge clk) begin
         if (byte_beyond[f][j])
           field_capture[f][8*j +: 8] <= '0;
-        else if (step && row_real && (byte_high[f][j] ? hit_high : hit_low))
+        else if (step && row_real && (j >= 4 ? hit_second : hit_first))
           field_capture[f][8*j +: 8] <= aligned[8*j +: 8];
       end
     end

@@ -36,6 +36,10 @@ class Field:
             raise DescriptorError(f"{name} width {self.width} is not 1, 2, 4 or 8 bytes")
         if not isinstance(self.offset, int) or not 0 <= self.offset <= 255:
             raise DescriptorError(f"{name} offset {self.offset} is outside 0 to 255")
+        alignment = min(self.width, 4)
+        if self.offset % alignment:
+            raise DescriptorError(f"{name} is {self.width} bytes wide at byte {self.offset}, "
+                                  f"which is not a multiple of {alignment}")
         if self.offset + self.width > row_width:
             raise DescriptorError(f"{name} (bytes {self.offset} to {self.offset + self.width - 1}) "
                                   f"lies outside the {row_width}-byte row")

@@ -271,6 +271,21 @@ def exact_totals(words, rows):
             for key, (values, flags) in totals.items()}
 
 
+# FIELD ALIGNMENT FROM DESCRIPTOR WORDS
+def field_alignment(width):
+    return min(width, 4)
+
+
+def alignment_faults(words):
+    faults = []
+    for prefix, base, count in (("c", 7, 6), ("f", 10, 4)):
+        for n in range(count):
+            offset, width, _, _ = half_field(words[base + n // 2] >> (16 * (n % 2)) & 0xFFFF)
+            if offset % field_alignment(width):
+                faults.append(f"{prefix}{n} is {width} bytes wide at byte {offset}")
+    return faults
+
+
 # CHAIN RULES FROM DESCRIPTOR WORDS
 def chain_faults(words):
     faults = []

@@ -355,7 +355,7 @@ def check_compiled(descriptor, slots, columns, rows):
 def random_field(generator):
     width = generator.choice([1, 2, 4, 8])
     signed = width == 8 or generator.random() < 0.6
-    return Field(generator.randrange(4, ROW_WIDTH - width + 1), width, signed)
+    return Field(generator.randrange(4, ROW_WIDTH - width + 1, min(width, 4)), width, signed)
 
 
 def random_columns(generator, count):

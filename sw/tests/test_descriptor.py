@@ -175,7 +175,7 @@ def test_error_key_over_8_bytes():
 def test_error_field_outside_row():
     rejected(lambda: minimal(columns=[Field(12, 8, True)]))
     rejected(lambda: minimal(columns=[Field(16, 1)]))
-    rejected(lambda: minimal(predicates=[Predicate(Field(14, 4), "EQ", 0)], truth_table=0xAAAA))
+    rejected(lambda: minimal(predicates=[Predicate(Field(12, 8), "EQ", 0)], truth_table=0xAAAA))
     rejected(lambda: minimal(key_fields=[(13, 4)]))
     minimal(columns=[Field(15, 1)], key_fields=[(12, 4)]).validate()
 

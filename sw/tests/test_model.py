@@ -209,7 +209,7 @@ def random_descriptor(generator):
     width = generator.choice([16, 24, 32, 64])
     def field():
         size = generator.choice([1, 2, 4, 8])
-        return Field(generator.randrange(width - size + 1), size, generator.random() < 0.5)
+        return Field(generator.randrange(0, width - size + 1, min(size, 4)), size, generator.random() < 0.5)
 
     # Unsigned 8-byte columns are kept out, because values above 2^63 - 1 are refused.
     columns = [field() for _ in range(generator.randint(1, 6))]

@@ -16,6 +16,7 @@ from conftest import (
     VALUE_MAX,
     ReferenceLane,
     WordsEvaluator,
+    alignment_faults,
     chain_faults,
     exact_totals,
     read_field,
@@ -136,6 +137,12 @@ def test_case_descriptor_obeys_chain(name):
     words = load(name)["descriptor"]
     assert chain_faults(words) == []
     assert Descriptor.decode(words).encode() == words
+
+
+@pytest.mark.parametrize("name", ALL_CASES)
+def test_case_fields_aligned(name):
+    # START refuses a misaligned column or predicate field, so such a case would never run.
+    assert alignment_faults(load(name)["descriptor"]) == []
 
 
 @pytest.mark.parametrize("name", ALL_CASES)

@@ -221,7 +221,10 @@ def random_columns(rng):
             columns.append(columns[rng.randrange(j)])
             continue
         width = rng.choice((1, 2, 4, 8))
+        # Round down to the field's alignment instead of drawing again, which keeps the
+        # random stream, and so every other vector, as it was.
         offset = 8 * j + rng.randrange(0, 8 - width + 1)
+        offset -= offset % min(width, 4)
         columns.append(Field(offset, width, rng.random() < 0.5))
     return columns
 

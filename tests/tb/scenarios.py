@@ -549,8 +549,9 @@ def reset_link(seed):
 
 def descriptor_refused(seed):
     # Each refused descriptor is Query 1's with a single source moved off the
-    # chain, which the earlier any-source rules accepted. The host library must
-    # refuse it too, so a change of Query 1's layout cannot quietly make it legal.
+    # chain, or a single field moved off its alignment, both of which earlier rules
+    # accepted. The host library must refuse it too, so a change of Query 1's
+    # layout cannot quietly make it legal.
     name = "descriptor_refused"
     boards = new_boards(name, seed)
     query1 = load("query1/query1_hash.json")
@@ -560,18 +561,31 @@ def descriptor_refused(seed):
     stage_off_chain = list(legal)
     stage_off_chain[21 + 2 * 4] = 1 | (8 + 2) << 4
     stage_off_chain[22 + 2 * 4] = 10
-    refusals.append(("stage 4 takes p2", stage_off_chain))
+    refusals.append(("stage 4 takes p2", stage_off_chain, "can only"))
     slot_column = list(legal)
     slot_column[33] = slot_column[33] & ~(0xF << 14) | 3 << 14
-    refusals.append(("slot 1 takes c3", slot_column))
+    refusals.append(("slot 1 takes c3", slot_column, "can only"))
     slot_product = list(legal)
     slot_product[33] = slot_product[33] & ~(0xF << 24) | (8 + 3) << 24
-    refusals.append(("slot 2 takes p3", slot_product))
-    for what, words in refusals:
+    refusals.append(("slot 2 takes p3", slot_product, "can only"))
+
+    # Misaligned fields, each inside the row
+    wide_column = list(legal)
+    wide_column[7] = wide_column[7] & ~(0xFF << 16) | 22 << 16
+    refusals.append(("c1 (8 bytes) at byte 22", wide_column, "not a multiple"))
+    narrow_column = list(legal)
+    narrow_column[9] = narrow_column[9] & ~0xFF | 29
+    refusals.append(("c4 (2 bytes) at byte 29", narrow_column, "not a multiple"))
+    predicate_field = list(legal)
+    predicate_field[10] = predicate_field[10] & ~0xFF | 34
+    refusals.append(("f0 (4 bytes) at byte 34", predicate_field, "not a multiple"))
+    for what, words, reason in refusals:
         try:
             Descriptor.decode(words)
-        except DescriptorError:
-            continue
+        except DescriptorError as error:
+            if reason in str(error):
+                continue
+            raise ValueError(f"the descriptor with {what} is refused for another reason: {error}")
         raise ValueError(f"the descriptor with {what} is legal, so it cannot test a refusal")
 
     scan = Scan(0x2704, query1, "scan1")
@@ -580,7 +594,7 @@ def descriptor_refused(seed):
     script = Script()
     script.boot()
     checks = []
-    for index, (what, words) in enumerate(refusals):
+    for index, (what, words, _) in enumerate(refusals):
         refused = Scan(0x2701 + index, Workload("refused", words, query1.row_width, [[]] * LINKS),
                        f"refused{index + 1}")
         script.configure(refused)
@@ -597,8 +611,10 @@ def descriptor_refused(seed):
     script.start(scan)
     script.finish(scan)
     return Scenario(name, "START with a descriptor off the stage chain (stage 4 takes p2, then slot 1 takes c3, "
-                    "then slot 2 takes p3) is refused with STATUS.error DESCRIPTOR, every link stays IDLE and its "
-                    "ready low. Query 1 laid out on the chain then runs on all four links and matches the model.",
+                    "then slot 2 takes p3) or with a misaligned field (c1 of 8 bytes at byte 22, c4 of 2 bytes "
+                    "at byte 29, f0 of 4 bytes at byte 34) is refused with STATUS.error DESCRIPTOR, every link "
+                    "stays IDLE and its ready low. Query 1 laid out on the chain then runs on all four links and "
+                    "matches the model.",
                     boards, script, [scan], extra={"expect_registers": checks})
 
 
