@@ -55,8 +55,12 @@ build/syn/chilkoot.json: build/syn/inputs.sha256
 	grep -A40 '=== chilkoot_top ===' build/syn/utilization.txt | grep -E 'LUT4|CCU2C|TRELLIS_FF|DP16KD|MULT18X18D'
 
 # PLACE AND ROUTE
+# The static placer's strict legaliser does not finish on the whole chip, and the analytic placer
+# gives up on single cells unless its per-cell attempt limit is lifted. router2 is used because
+# router1 still had 302,601 of 348,535 arcs to route after 14 minutes on the chip.
 PNR         := build/pnr/seed$(SEED)
-PNR_FLAGS   := --85k --package CABGA554 --speed 7 --lpf $(LPF) --placer static --seed $(SEED) \
+PNR_FLAGS   := --85k --package CABGA554 --speed 7 --lpf $(LPF) --seed $(SEED) \
+               --placer heap --placer-heap-cell-placement-timeout 0 --router router2 \
                --pre-pack syn/eclk_unhook.py --pre-place syn/eclk_place.py
 
 pnr: $(PNR)/report.json
