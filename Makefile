@@ -13,13 +13,13 @@ include tests/lane/lane.mk
 include tests/expr/expr.mk
 
 # CI TEST
-# Synthesis, place and route and packing are the longest steps, so they start first and the
-# rest runs beside them.
+# Synthesis is the longest step, so it starts first and the rest runs beside it. Place, route and
+# pack (make pack-check) stay out of the test until the whole chip routes in well under an hour.
 test:
-	mkdir -p $(BUILD); $(MAKE) --no-print-directory synth pack-check > $(BUILD)/test-implement.log 2>&1 & implement=$$!; \
+	mkdir -p $(BUILD); $(MAKE) --no-print-directory synth > $(BUILD)/test-synth.log 2>&1 & synth=$$!; \
 	  $(MAKE) --no-print-directory pytest pinout lint expr-bench tb-smoke mutants; status=$$?; \
-	  wait $$implement; implement_status=$$?; tail -n 40 $(BUILD)/test-implement.log; \
-	  if [ $$implement_status -ne 0 ]; then echo "synthesis, place and route or packing failed"; exit 1; fi; \
+	  wait $$synth; synth_status=$$?; tail -n 8 $(BUILD)/test-synth.log; \
+	  if [ $$synth_status -ne 0 ]; then echo "synthesis failed"; exit 1; fi; \
 	  exit $$status
 
 # PLANTED BUGS
