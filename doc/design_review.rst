@@ -270,7 +270,8 @@ checking with ``make model``. The top-level results below are from the smoke run
        twice where two readers need it. Query 1 and every earlier case still compile.
      - model tests of the chain rules and the layout; top-level ``descriptor_refused``;
        ``make ooc UNIT=expr_unit``; whole-chip synthesis and place and route
-     - in progress
+     - model tests and ``descriptor_refused`` pass at b43a1f2; the unit falls from 9,439 to
+       3,850 TRELLIS_COMB out of context; the chip places but does not route yet (runs/pnr-fit.md)
    * - DR-27
      - The whole chip after DR-26: 70,313 TRELLIS_COMB (84 %) and 65,809 flip-flops, and
        nextpnr's analytic placer stops with "Unable to find legal placement for all cells". With
@@ -285,4 +286,6 @@ checking with ``make model``. The top-level results below are from the smoke run
        Query 1's layout obeys the rule. Key fields keep any byte offset.
      - model tests of the rule; top-level ``descriptor_refused``; ``make ooc UNIT=row_parser``;
        whole-chip synthesis and place and route
-     - in progress
+     - model tests and ``descriptor_refused`` pass at b43a1f2; the parser falls from 5,865 to
+       4,655 TRELLIS_COMB out of context; the chip falls to 79 % of LUT positions and places,
+       but does not route yet (runs/pnr-fit.md)

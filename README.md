@@ -29,7 +29,8 @@ carries the register bus.
 | `sw/tests/` | model tests |
 | `model/murphi/` | Murphi models of the drain protocol and the lane pipeline |
 | `tests/tb/` | self-checking top-level testbench (Verilator) |
-| `tests/lane/` | lane-level rate sweep |
+| `tests/lane/` | lane-level bench: rate sweep and random streams against the model |
+| `tests/expr/` | expression-unit bench on model vectors |
 | `tests/cases/` | generated test inputs with expected results (`make cases` regenerates the model's) |
 | `tests/mutants/draws.csv` | planted-bug table, drawn by `scripts/plant_bugs.py` |
 | `scripts/` | pinout check, planted bugs, report tools |
@@ -42,16 +43,22 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It lints the RTL, runs the model and pinout tests, the pinout check, the testbench smoke set (every
-top-level case, in parallel), the planted bugs of `tests/mutants/draws.csv` in copies of the tree,
-and synthesizes the whole design. Other targets:
+It lints the RTL, runs the model and pinout tests, the pinout check, the expression-unit bench,
+the testbench smoke set (every top-level case, in parallel) and the planted bugs of
+`tests/mutants/draws.csv` in copies of the tree, and synthesizes the whole design beside them.
+Placing, routing and packing the whole chip is not part of the test, because routing it has not
+yet finished in under an hour (runs/pnr-fit.md). `make pack-check` does it on seed 1 and packs the
+bitstream even when a clock misses its target; timing sign-off is `make pnr` and `make signoff`,
+which fail on any miss. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make model` | both Murphi models with rumur (outside CI, about 5 minutes on 15 threads) |
+| `make model` | both Murphi models with rumur (outside CI, about 2 to 5 minutes on 15 threads) |
 | `make tb CASE=<name>` | one top-level case; `make tb-smoke` runs them all |
-| `make lane-sweep` | the lane rate sweep |
-| `make synth`, `make pnr SEED=<n>`, `make pack` | full synthesis, place and route, bitstream |
+| `make expr-bench` | the expression unit against the model's vectors (`make expr-vectors` rewrites them) |
+| `make lane-sweep`, `make lane-random` | the lane rate sweep, and 240 random streams against the model |
+| `make synth`, `make pnr SEED=<n>`, `make pack` | full synthesis, place and route with sign-off checks, bitstream |
+| `make signoff` | seeds 1 to 4 side by side, their summaries, the placement picture and the bitstream |
 | `make ooc UNIT=<module>` | one unit out of context, a third above its clock |
 | `make pinout`, `make cases` | pinout check, regenerated model cases |
 
@@ -60,56 +67,79 @@ ecppack, Verilator 5.046, Icarus Verilog 13, rumur from Debian and Python 3 with
 
 ## Status
 
-Figures below come from commit 3de0a45 (runs/synth-after-area.md) unless a run record in `runs/` names another.
-`.ci/run` also passed on a clean clone of 1b784bf, the last change to the RTL, in 14 min 9 s with
-the same test counts (synthesis: 69,187 LUT4, 60,872 TRELLIS_FF).
+Figures below come from commit b43a1f2 (the RTL of this landing) and the runs in `runs/` that name
+their trees. `.ci/run` passed on a clean clone of 0a59633, which has the same RTL, in 11 min 30 s
+with an empty HOME: 969 model and pinout tests, lint, the expression bench, 53 of 54 smoke cases
+with the listed miss, all four planted bugs caught, and synthesis.
 
 ### Met
 
 - Specification, interface and review table, with every main figure derived once in the
-  specification and every review finding (DR-1 to DR-25) given its covering test or run.
+  specification and every review finding (DR-1 to DR-27) given its covering test or run. DR-26
+  (the stage chain of the expression unit) and DR-27 (aligned column and predicate fields) narrow
+  the descriptor so that the chip fits the device.
 - Frozen pinout: `constraints/chilkoot.lpf` passes `scripts/check_pinout.py` against the Trellis
   database, and each of the 27 bad cases in `tests/cases/pinout/` fails it with its own message.
-- Bit-exact model and host library: 269 model tests and 33 pinout tests pass.
+- Bit-exact model and host library: 936 model tests and 33 pinout tests pass, among them the
+  stage-chain layout of random and fitting queries and every field width at every offset.
 - `make model`: the drain and lane Murphi models pass (runs/model-drain.md, runs/model-lane.md).
-  Their counterexamples and mutation traces are top-level cases.
+  The lane model follows the pipeline with registered table reads (S1 to S7). Their
+  counterexamples and mutation traces are top-level cases.
 - RTL of every unit of the row path at full size, the spill and drain engine, the SDRAM
   controller, the Ethernet port with the register server and the control unit, under one top level
   with PLL A and B and the real I/O cells. `make lint` is clean.
-- Top-level testbench: 49 of 50 smoke cases pass, among them Query 1 end to end on all four links,
+- Top-level testbench: 53 of 54 smoke cases pass, among them Query 1 end to end on all four links,
   the hot group, DR-1's overflow cases and order pair, DR-5's structured keys with no eviction,
-  colliding keys, DR-11's factor, a corrupted page, a clock lost after the page pointers wrapped
-  (ready fell 212 ns after the clock stopped, re-lock within 54.9 us), START with one link down,
-  board pauses with late acknowledgements, a lost start word, pages of a foreign scan, a reset of
-  each domain in mid-traffic, and the Murphi traces. The one miss is listed below.
+  colliding keys, DR-11's factor, a corrupted page, a clock lost after the page pointers wrapped,
+  START with one link down, board pauses with late acknowledgements, a lost start word, pages of a
+  foreign scan, a reset of each domain in mid-traffic, refused descriptors, and the Murphi traces.
+  The one miss is listed below.
+- Unit benches: the expression unit matches the model's vectors (3,104 rows with stalls, gaps and
+  resets), and the lane matches the model on 240 random streams and on the rate sweep at 400,
+  600, 800 and 1,000 groups, 1,024 dense keys and the hot group on both sides of the overflow bound
+  (runs/lane-sweep.md).
 - Planted bugs: all four rows of `tests/mutants/draws.csv` (three in the RTL, one in the
   constraints) are caught by `make test`.
-- Lane rate sweep at 400, 600, 800 and 1,000 groups, 1,024 dense keys and the hot group on both
-  sides of the overflow bound, with every record equal to the model's (runs/lane-sweep.md).
+- The whole chip fits: 46,272 LUT4, 6,143 CCU2C, 876 TRELLIS_DPR16X4, 60,117 flip-flops, 193
+  DP16KD and 96 MULT18X18D, which nextpnr counts as 66,122 TRELLIS_COMB (79 %) and 60,053
+  TRELLIS_FF (71 %). It places with the analytic placer on seeds 1 and 2 (runs/pnr-fit.md, with
+  a picture of the placement).
 
 ### Open
 
-- The design does not fit the LFE5U-85F. The first full place and route packed and then failed
-  to legalize at 105 % of LUT positions and 110 % of flip-flops (runs/pnr-first.md). Moving the
-  expression unit's carried values into distributed RAM cut its flip-flops from 10,851 to 2,985,
-  but LUT positions remain over the device (runs/area-parse-expr.md, runs/synth-after-area.md:
-  81,399 LUT positions before 1,368 distributed RAMs, against 83,640). The cause is the
-  descriptor's generality: any of 18 readers may take any column, any stage any earlier product
-  and any slot any product, and the parser extracts 14 fields at any byte offset. Fitting needs a
-  narrower descriptor, which is an architecture change and gets its own review.
-- With no legal placement there is no achieved frequency, hold result, routed crossing delay,
-  placement picture or bitstream, and CI synthesizes but does not pack.
-- Out of context, the lane reaches 74.7 to 77.1 MHz against the 100 MHz aim (runs/lane-sweep.md),
-  so 75 MHz in the full chip is at risk. link_clk reaches 158.3 MHz on one of four seeds and the
-  Ethernet clocks 142 to 158 MHz against the 167 MHz aim (runs/ooc-link.md, runs/ooc-eth.md).
+- The whole chip does not route yet, so there is no achieved frequency, hold result, routed
+  crossing delay or bitstream, and CI synthesizes but does not pack. router2 still had about
+  150,000 overused wires after three iterations of about nine minutes on both seeds. The placer's
+  own estimates are 38.8 to 45.6 MHz for `core_clk` against 75 MHz, 68 to 75 MHz for RXC, 85 to
+  98 MHz for `sdram_clk` and 95 to 129 MHz for `eth_tx_clk` against 125 MHz. The placement shows
+  the cause: without regions the placer gathers each kind of unit from all four links, so every
+  link's path crosses the die several times (runs/pnr-fit.md).
+- Out of context, the lane reaches 79.6 to 84.8 MHz against the 100 MHz aim (runs/ooc-lane.md);
+  its limit is the ALU loop with the overflow-restart gather across the six slots. The SDRAM
+  controller reaches 155.6 to 166.0 MHz, the Ethernet receive clock 152.6 to 163.4 MHz and the
+  spill engine 157.1 MHz on one of three seeds against the 166.7 MHz aim (runs/ooc-spill.md,
+  runs/ooc-eth.md). The parser (113 to 123 MHz), the expression unit (121 to 128 MHz) and the
+  drain controller meet their aims.
+- No floorplan regions are drawn. Each link's path needs 46 of the 208 block RAMs, and the lower
+  half of the device holds three of the seven block RAM rows, so the quadrant plan of the
+  architecture does not fit as drawn and the regions must follow the block RAM rows.
 - Statistics counters, the flash updater and an MDIO master are not built. The flash pins are held
   inactive, `program_n` is released and MDC is held low.
 - Release checks not yet run: line coverage, the smoke test on the synthesized netlist, the
-  four-state Icarus run of the whole chip, four place-and-route seeds.
-- The field upgrade (membership filter) has not started.
+  four-state Icarus run of the whole chip, four place-and-route seeds with timing met.
+- The field upgrade (membership filter) has not started. It needs one DP16KD a parser, which
+  leaves 11 of the device's 208.
 
 ### Known issues
 
+- The descriptor is narrower than the architecture first drew it. Stage s multiplies column cs or
+  the product of stage s - 1 and slot t takes column ct or product p[t] (DR-26), and column and
+  predicate fields of 2, 4 and 8 bytes are aligned (DR-27). The host library lays queries out on
+  the chain and refuses those that do not fit six stages and six columns.
+- The expression units hold their key and slot lanes in 56 DP16KD, which the budget table does
+  not give them, so the chip uses 193 block RAMs against the budget's 142. The parsers,
+  expression units, lanes, link receivers and spill path are over their LUT budgets, and the
+  chip's 66,122 LUT positions compare with the requirements' estimate of 49,000.
 - Resident capacity under the seeded hash falls short of the required 1,024 groups per lane: full
   rate holds to about 560 groups (specification, Capacity), and direct mode holds 1,024 dense keys.
 - The DR-1 order pair +(2^71 - 1), +1, -2 cannot be made from rows, because every prime factor of
@@ -117,13 +147,25 @@ the same test counts (synthesis: 69,187 LUT4, 60,872 TRELLIS_FF).
   directly, and the generated cases reach 2^71 - 1 with two rows (2^70 and 2^70 - 1).
 - Known miss `murphi_drain_mutation_free_at_send`: the trace needs a full log, and the log of
   838,860 records cannot be filled in a top-level run. It still runs in the smoke set.
+- The lane Murphi model allows three updates a scan, because four did not finish within five
+  minutes, so forwarding among three older updates to one entry is covered only by the random
+  lane streams.
+- The block RAM output register and clock-enable behaviour that the lane, the expression unit and
+  the FIFOs rely on is taken from the cell documentation. No vendor simulation model is installed,
+  so the netlist's block RAMs were never simulated.
+- The SDRAM controller now leaves a cycle between commands. The efficiency that the spill figures
+  assume was not derived again for it, and no run measures the spill or drain rate.
 - `reset_ctrl` drops PLL A's lock, which resets `core_clk` and `sdram_clk` too, because `ctrl_clk`
   has no reset source of its own. A reset of `ctrl_clk` alone is not tested.
 - The testbench's access "in the first cycle after a reset" is sent in the frame that carries the
-  reset, so it lands a few cycles after the release, not in the first one.
+  reset, so it lands a few cycles after the release, not in the first one. The unit benches of the
+  expression unit and the lane do offer a row in the first cycle after each reset.
 - The lane sweep's eviction rates include the start of each scan, so they sit above the
   specification's steady-state figures (3.0 % against about 0.5 % at 600 groups).
 - An unsigned 8-byte column of 2^63 or more is computed exactly by the hardware, while the model
   refuses it, so that range is untested.
+- The parser has no committed unit bench. It is checked by every top-level case, and a scratch
+  bench compared about 274,000 rows with the model when the aligned capture was written.
 - `make model` needs four or more threads to stay under five minutes per model.
-- No floorplan regions are drawn yet.
+- `make test` does not place, route or pack (`make pack-check`), because routing the chip has
+  not finished in under an hour.
