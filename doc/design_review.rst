@@ -11,7 +11,9 @@ through the same reading and adds rows here.
 
 Status says how far the covering test has got. A model test is a pytest case in sw/tests, a
 top-level case runs with ``make tb CASE=<name>``, a lane run with ``make lane-sweep``, and model
-checking with ``make model``. The top-level results below are from the smoke run of the testbench at commit 002508c, 49 of 50 cases passing.
+checking with ``make model``. The top-level results of DR-1 to DR-25 are from the smoke run of
+the testbench at commit 002508c, 49 of 50 cases passing, and those of DR-26 and DR-27 from
+b43a1f2, 53 of 54 passing.
 
 .. list-table::
    :header-rows: 1
