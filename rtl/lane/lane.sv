@@ -144,6 +144,7 @@ module lane
   logic [1:0][8:0]        s4_index_bank;
   logic [8:0]             s4_index;
   logic [SLOTS-1:0][71:0] s4_contribution;
+  logic [SLOTS-1:0][71:0] s4_operand;        // contribution gated by pass, inverted for MIN and MAX
   logic [SLOTS-1:0]       s4_mark;
   logic [1:0]             s4_forced_hit;     // forwarded and hit
   logic [1:0]             s4_table_open;     // valid in the RAM and not forwarded
@@ -164,7 +165,8 @@ module lane
   logic [63:0]            s5_key;
   logic [SLOTS-1:0][71:0] s5_result;
   logic [SLOTS-1:0]       s5_own_new;        // slot takes its fresh value whatever the others do
-  logic [SLOTS-1:0]       s5_restart;        // some slot overflowed, one copy a slot
+  logic [SLOTS-1:0][SLOTS-1:0] s5_overflow_copy; // every slot's overflow bit, one copy a slot
+  logic                   s5_restart;        // some slot overflowed, for the flags and the record
   logic [SLOTS-1:0][71:0] s5_fresh;
   logic [SLOTS-1:0]       s5_mark;
   logic [SLOTS-1:0]       s5_old_flag;       // old flag of a hit
@@ -424,6 +426,8 @@ module lane
     s4_index_bank   <= s3_index;
     s4_contribution <= s3_contribution;
     s4_mark         <= s3_mark;
+    for (int t = 0; t < SLOTS; t++)
+      s4_operand[t] <= (s3_contribution[t] & {72{slot_keeps[t] && !s3_mark[t]}}) ^ {72{slot_extreme[t]}};
     s4_forced_hit   <= forced_hit;
     s4_table_open   <= table_open;
     s4_half_equal   <= half_equal;
@@ -436,27 +440,48 @@ module lane
   // Each slot and the key keep their own copy of the source of the old
   // entry, already resolved for the target bank, which bounds each select's
   // fanout to one slot and keeps the bank out of the S4 select.
-  logic [1:0] source5;                       // ALU result now in S4, next in S5
-  logic [1:0] source6;                       // copy in S6 next
-  logic [1:0] source7;                       // copy in S7 next
-  logic [1:0] source8;                       // copy in S8 next
-  logic [1:0] source_table;                  // RAM data
-
-  for (genvar b = 0; b < 2; b++) begin : source
-    assign source5[b]      = s3_kind != KIND_END && from4[b];
-    assign source6[b]      = s3_kind != KIND_END && !from4[b] && s3_near5[b];
-    assign source7[b]      = s3_kind != KIND_END && !from4[b] && !s3_near5[b] && s3_near6[b];
-    assign source8[b]      = s3_kind != KIND_END && !from4[b] && !s3_near5[b] && !s3_near6[b] && s3_near7[b];
-    assign source_table[b] = s3_kind != KIND_END && !forwarded[b];
-  end
-
   logic [PARTS-1:0]      part_take5;
   logic [PARTS-1:0]      part_take6;
   logic [PARTS-1:0]      part_take7;
   logic [PARTS-1:0]      part_take8;
   logic [PARTS-1:0][1:0] part_table;         // one bit a bank, at most one set
 
+  // Each copy forms its sources from its own copies of the S3 flags, so that
+  // the last LUT before each copy is its own and is placed with it. The kept
+  // source nets hold that LUT to the target and the two banks' sources.
   for (genvar p = 0; p < PARTS; p++) begin : part_copy
+    logic [1:0] copy4;
+    logic [1:0] copy5;
+    logic [1:0] copy6;
+    logic [1:0] copy7;
+    logic       ending;
+    logic       bank4;
+    logic [1:0] from_s4;
+    (* keep *) logic [1:0] source5;
+    (* keep *) logic [1:0] source6;
+    (* keep *) logic [1:0] source7;
+    (* keep *) logic [1:0] source8;
+    (* keep *) logic [1:0] source_table;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy4  <= near4;
+      copy5  <= near5;
+      copy6  <= near6;
+      copy7  <= near7;
+      ending <= s2_kind == KIND_END;
+      bank4  <= target;
+    end
+
+    for (genvar b = 0; b < 2; b++) begin : bank
+      assign from_s4[b]      = copy4[b] && bank4 == 1'(b);
+      assign source5[b]      = !ending && from_s4[b];
+      assign source6[b]      = !ending && !from_s4[b] && copy5[b];
+      assign source7[b]      = !ending && !from_s4[b] && !copy5[b] && copy6[b];
+      assign source8[b]      = !ending && !from_s4[b] && !copy5[b] && !copy6[b] && copy7[b];
+      assign source_table[b] = !ending && !from_s4[b] && !copy5[b] && !copy6[b] && !copy7[b];
+    end
+
     (* keep *)
     always_ff @(posedge clk) begin
       part_take5[p]    <= source5[target];
@@ -499,9 +524,12 @@ module lane
   assign s4_index   = s4_index_bank[s4_bank];
 
   // S4 ALU
-  // Old entry from the S5 result when S5 targets the same place (the loop
-  // that sets the lane's clock), else from S6, S7, S8 or the RAM data.
+  // Old entry from the S5 slot value when S5 targets the same place (the
+  // loop that sets the lane's clock), else from S6, S7, S8 or the RAM data.
+  // Each adder makes that choice itself, and part_old is the same choice for
+  // the victim and for MIN and MAX.
   logic [PARTS-1:0][72:0] part_old;
+  logic [PARTS-1:0][72:0] part_other;
   logic [PARTS-1:0][72:0] part_behind;
   logic [PARTS-1:0][72:0] part_behind2;
   logic [PARTS-1:0][72:0] part_behind3;
@@ -511,7 +539,6 @@ module lane
   logic [SLOTS-1:0]       overflow;
   logic [SLOTS-1:0]       take_new;
   logic [SLOTS-1:0]       pass;
-  logic                   restart;
 
   for (genvar p = 0; p < PARTS; p++) begin : part_select
     logic       take5;
@@ -526,10 +553,10 @@ module lane
     assign take8      = part_take8[p];
     assign take_table = part_table[p];
 
-    assign part_old[p] = take5 ? part_written[p]
-                       : (part_table_data[p][0] & {73{take_table[0]}}) | (part_table_data[p][1] & {73{take_table[1]}})
-                       | (part_behind[p] & {73{take6}}) | (part_behind2[p] & {73{take7}})
-                       | (part_behind3[p] & {73{take8}});
+    assign part_other[p] = (part_table_data[p][0] & {73{take_table[0]}}) | (part_table_data[p][1] & {73{take_table[1]}})
+                         | (part_behind[p] & {73{take6}}) | (part_behind2[p] & {73{take7}})
+                         | (part_behind3[p] & {73{take8}});
+    assign part_old[p]   = take5 ? part_written[p] : part_other[p];
   end
 
   // Part 6 is the key, zero-extended to a slot's width.
@@ -553,9 +580,11 @@ module lane
 
   for (genvar t = 0; t < SLOTS; t++) begin : slot
     lane_alu alu (
+      .written     (s5_slots[t][71:0]),
+      .other       (part_other[t][71:0]),
+      .back_to_back(part_take5[t]),
       .old_value   (part_old[t][71:0]),
-      .contribution(s4_contribution[t]),
-      .pass        (pass[t]),
+      .operand     (s4_operand[t]),
       .extreme     (slot_extreme[t]),
       .carry       (slot_extreme[t] || slot_count[t]),
       .minimum     (slot_minimum[t]),
@@ -566,16 +595,15 @@ module lane
   end
 
   // A SUM or COUNT leaving the range writes the old entry out with reason
-  // OVERFLOW and starts the entry again from this update. The overflow bits
-  // are gathered at the end of S4 into one register a slot, and S5 gathers
-  // them again from its own registers for the record. The hit term is left
-  // out of the first gather because a miss takes the fresh value anyway.
+  // OVERFLOW and starts the entry again from this update. Each slot keeps a
+  // copy of all six overflow bits and gathers them itself in S5, so the
+  // gather across the six adders is not in the cycle of the add. The hit
+  // term is left out of that gather because a miss takes the fresh value
+  // anyway, and S5 adds it for the record. The record's own register is kept
+  // apart from the copies, so no copy gains a second gather.
   (* keep *) logic [SLOTS-1:0] slot_overflow;
-  (* keep *) logic             overflow_low;   // slots 0 to 3
 
   assign slot_overflow = overflow & slot_add;
-  assign overflow_low  = |slot_overflow[3:0];
-  assign restart       = overflow_low || |slot_overflow[5:4];
 
   always_ff @(posedge clk) begin
     s5_valid        <= s4_valid && !kill;
@@ -589,7 +617,6 @@ module lane
     s5_spill        <= s4_spill;
     s5_reason       <= s4_reason;
     s5_hit          <= s4_hit;
-    s5_overflow     <= slot_overflow;
     s5_victim_key   <= part_old[SLOTS][63:0];
   end
 
@@ -601,9 +628,12 @@ module lane
     end
   end
 
-  for (genvar t = 0; t < SLOTS; t++) begin : restart_copy
+  (* keep *)
+  always_ff @(posedge clk) s5_overflow <= slot_overflow;
+
+  for (genvar t = 0; t < SLOTS; t++) begin : overflow_copy
     (* keep *)
-    always_ff @(posedge clk) s5_restart[t] <= restart;
+    always_ff @(posedge clk) s5_overflow_copy[t] <= slot_overflow;
   end
 
   // The fresh value of a slot is its contribution, zero when marked or
@@ -616,15 +646,41 @@ module lane
   end
 
   // S5 WRITE
-  for (genvar t = 0; t < SLOTS; t++) begin : final_slot
-    logic take;
+  // Each slot gathers its own overflow copies in two kept halves, and one
+  // LUT a bit takes both halves and the two values, so the loop has two LUT
+  // levels in front of the adder. The LUTs are instantiated because the
+  // mapper otherwise shares part of the gather and adds a level.
+  assign s5_restart = |s5_overflow;
 
-    assign take        = s5_own_new[t] || s5_restart[t];
-    assign s5_slots[t] = {s5_mark[t] || s5_old_flag[t] && !s5_restart[t], take ? s5_fresh[t] : s5_result[t]};
+  for (genvar t = 0; t < SLOTS; t++) begin : final_slot
+    (* keep *) logic restart_low;            // slots 0 to 3
+    (* keep *) logic take_rest;              // own value, or slot 4 or 5 overflowed
+    logic [71:0] value;
+
+    assign restart_low = |s5_overflow_copy[t][3:0];
+    assign take_rest   = s5_own_new[t] || |s5_overflow_copy[t][5:4];
+
+`ifdef SYNTHESIS
+    for (genvar i = 0; i < 72; i++) begin : pick
+      LUT4 #(
+        .INIT(16'hF1E0)                      // restart_low or take_rest ? fresh : result
+      ) select (
+        .A(restart_low),
+        .B(take_rest),
+        .C(s5_fresh[t][i]),
+        .D(s5_result[t][i]),
+        .Z(value[i])
+      );
+    end
+`else
+    assign value = restart_low || take_rest ? s5_fresh[t] : s5_result[t];
+`endif
+
+    assign s5_slots[t] = {s5_mark[t] || s5_old_flag[t] && !s5_restart, value};
   end
 
   assign s5_entry         = {s5_slots, 1'b0, s5_key, s5_entry_valid};
-  assign s5_overflowed    = s5_hit && |s5_overflow;
+  assign s5_overflowed    = s5_hit && s5_restart;
   assign s5_push          = s5_valid && (s5_spill || s5_overflowed);
   assign s5_record_reason = s5_overflowed ? REASON_OVERFLOW : s5_reason;
 

@@ -12,9 +12,10 @@ module lane_chain #(
 );
 
   // Bit i propagates when INIT[{d, c, b, a}] is set and otherwise generates
-  // INIT[{b, a}], the cell's LUT2 term, so INIT[3:0] must equal the
-  // propagate function with c and d low. Synthesis does not fold operand
-  // logic into these LUTs, which is why the cells are placed by hand.
+  // INIT[{b, a}], the cell's LUT2 term, which is the propagate function with
+  // c and d low. That term must equal the bit of either addend whenever the
+  // bit does not propagate. Synthesis does not fold operand logic into these
+  // LUTs, which is why the cells are placed by hand.
 `ifdef SYNTHESIS
   logic [WIDTH/2:0] carry;
 
@@ -73,6 +74,18 @@ module CCU2C #(
   output logic S0,
   output logic S1,
   output logic COUT
+);
+endmodule
+
+(* blackbox *)
+module LUT4 #(
+  parameter logic [15:0] INIT = 16'h0000
+) (
+  input  logic A,
+  input  logic B,
+  input  logic C,
+  input  logic D,
+  output logic Z
 );
 endmodule
 `endif
