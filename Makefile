@@ -11,13 +11,14 @@ include syn/flow.mk
 include tests/tb/tb.mk
 include tests/lane/lane.mk
 include tests/expr/expr.mk
+include tests/parse/parse.mk
 
 # CI TEST
 # Synthesis is the longest step, so it starts first and the rest runs beside it. Place, route and
 # pack (make pack-check) stay out of the test until the whole chip routes in well under an hour.
 test:
 	mkdir -p $(BUILD); $(MAKE) --no-print-directory synth > $(BUILD)/test-synth.log 2>&1 & synth=$$!; \
-	  $(MAKE) --no-print-directory pytest pinout lint expr-bench tb-smoke mutants; status=$$?; \
+	  $(MAKE) --no-print-directory pytest pinout lint expr-bench parse-bench tb-smoke mutants; status=$$?; \
 	  wait $$synth; synth_status=$$?; tail -n 8 $(BUILD)/test-synth.log; \
 	  if [ $$synth_status -ne 0 ]; then echo "synthesis failed"; exit 1; fi; \
 	  exit $$status
