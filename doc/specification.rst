@@ -177,7 +177,9 @@ far faster than the ready round trip, so this check never fires on a board that 
 Parser, filter and expression
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The parser reads a released page 8 bytes a core cycle and emits at most one row a cycle. A
+The parser reads a released page 8 bytes a core cycle and emits at most one row a cycle. After
+the last word of an end-of-scan page it takes no word for one cycle, so its end marker never
+meets a row. A
 column or predicate field of 4 or 8 bytes starts at a multiple of 4, and one of 2 bytes at a
 multiple of 2. Rows are a multiple of 4 bytes wide, so such a field starts at byte lane 0 or 4 of
 the row's view of a page word (lanes 0, 2, 4 or 6 for 2 bytes). The parser then builds each field
@@ -1110,6 +1112,45 @@ stayed, so old records would be read again and the scan would still report done 
 A lost RXC does not reset ``eth_rx_clk``. The receive path commits whole frames only, and a frame
 cut by a stopped clock fails its FCS, so a pulled cable stalls the drain without aborting a scan.
 The RXC monitor reports the loss in the statistics.
+
+Floorplan
+---------
+
+Each link keeps its row path in the quarter of the die next to its pins: links 0 and 1 on the
+left, links 2 and 3 on the right, links 0 and 2 in the upper half and links 1 and 3 in the lower
+half. The device has four block RAM rows (Y22, Y46, Y70 and Y82, 52 sites each, 28 of them left
+of X66 and 24 right of it) and three DSP rows (Y10, Y34 and Y58). A link needs 46 block RAMs and
+24 multipliers, so the pre-place hook of the flow fixes them as below and leaves the logic to the
+placer, which gathers each unit around its block RAMs and multipliers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Lane block RAMs
+     - Page buffer and expression unit block RAMs
+     - Multipliers
+   * - 0
+     - Y22, left, all 28
+     - Y46, left, from the left edge
+     - Y34, left
+   * - 1
+     - Y82, left, all 28
+     - Y70, left, from the left edge
+     - Y58, left
+   * - 2
+     - Y22, right, 24, and the four innermost of Y46
+     - Y46, right, from the right edge
+     - Y34, right
+   * - 3
+     - Y82, right, 24, and the four innermost of Y70
+     - Y70, right, from the right edge
+     - Y58, right
+
+A lane's block RAMs run in bit order with the two banks of each block side by side, so each slot's
+logic sits over its own block RAMs. The page buffer takes the end of the row against the link's
+bank. The spill engine, drain controller, SDRAM controller, Ethernet port and control unit are not
+fixed, and the placer puts them under the top edge next to the SDRAM and RGMII pins.
 
 External interfaces
 -------------------

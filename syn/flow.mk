@@ -8,7 +8,7 @@ RTL_LIST    := syn/rtl.f
 RTL_FILES   := $(addprefix syn/,$(shell grep -v '^\s*\(#\|$$\)' $(RTL_LIST)))
 SIM_MODELS  := rtl/sim/ecp5_io_models.sv rtl/sim/ecp5_misc_models.sv
 LPF         := constraints/chilkoot.lpf
-ECLK_HOOKS  := syn/eclk_unhook.py syn/eclk_place.py
+PNR_HOOKS   := syn/eclk_unhook.py syn/pre_place.py syn/eclk_place.py syn/floorplan.py
 
 # synth.ys names its outputs under build/, so the flow keeps to that folder.
 ifneq ($(abspath $(BUILD)),$(abspath build))
@@ -16,13 +16,14 @@ $(error the implementation flow writes under build/, not $(BUILD))
 endif
 
 # Rewrite the stamp $@ only when the hash of the files $(1) and the text $(2) changes. A missing
-# input stops the stage here.
+# input stops the stage here. The scratch files carry the shell's PID because the seeds of the
+# sign-off run check the same stamps at once.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.files
-	@{ echo '$(2)'; cat $@.files; } | sha256sum > $@.new
-	@rm -f $@.files
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@scratch=$@.$$$$; \
+	  if ! sha256sum $(1) > $$scratch.files; then rm -f $$scratch.files; exit 1; fi; \
+	  { echo '$(2)'; cat $$scratch.files; } | sha256sum > $$scratch.new; rm -f $$scratch.files; \
+	  if cmp -s $$scratch.new $@; then rm -f $$scratch.new; else mv $$scratch.new $@; fi
 endef
 
 FORCE:
@@ -57,16 +58,17 @@ build/syn/chilkoot.json: build/syn/inputs.sha256
 # PLACE AND ROUTE
 # The static placer's strict legaliser does not finish on the whole chip, and the analytic placer
 # gives up on single cells unless its per-cell attempt limit is lifted. router2 is used because
-# router1 still had 302,601 of 348,535 arcs to route after 14 minutes on the chip.
+# router1 still had 302,601 of 348,535 arcs to route after 14 minutes on the chip. The pre-place
+# hook places the edge clocks and then the block RAMs and multipliers of the four links.
 PNR         := build/pnr/seed$(SEED)
 PNR_FLAGS   := --85k --package CABGA554 --speed 7 --lpf $(LPF) --seed $(SEED) \
                --placer heap --placer-heap-cell-placement-timeout 0 --router router2 \
-               --pre-pack syn/eclk_unhook.py --pre-place syn/eclk_place.py
+               --pre-pack syn/eclk_unhook.py --pre-place syn/pre_place.py
 
 pnr: $(PNR)/report.json
 
 $(PNR)/inputs.sha256: FORCE
-	$(call stamp,build/syn/chilkoot.json $(LPF) $(ECLK_HOOKS) scripts/pnr_summary.py,$(shell nextpnr-ecp5 --version 2>&1) $(PNR_FLAGS))
+	$(call stamp,build/syn/chilkoot.json $(LPF) $(PNR_HOOKS) scripts/pnr_summary.py,$(shell nextpnr-ecp5 --version 2>&1) $(PNR_FLAGS))
 
 # nextpnr reports a missed clock as an error but still writes the routed design, so the run keeps
 # its exit status and summary status and the targets below judge them.
