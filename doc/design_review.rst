@@ -273,7 +273,8 @@ b43a1f2, 53 of 54 passing.
      - model tests of the chain rules and the layout; top-level ``descriptor_refused``;
        ``make ooc UNIT=expr_unit``; whole-chip synthesis and place and route
      - model tests and ``descriptor_refused`` pass at b43a1f2; the unit falls from 9,439 to
-       3,850 TRELLIS_COMB out of context; the chip places but does not route yet (runs/pnr-fit.md)
+       3,850 TRELLIS_COMB out of context; the chip places but does not route yet, with or
+       without the floorplan (runs/pnr-fit.md, runs/pnr-floorplan.md)
    * - DR-27
      - The whole chip after DR-26: 70,313 TRELLIS_COMB (84 %) and 65,809 flip-flops, and
        nextpnr's analytic placer stops with "Unable to find legal placement for all cells". With
@@ -286,8 +287,9 @@ b43a1f2, 53 of 54 passing.
      - A column or predicate field of 4 or 8 bytes starts at a multiple of 4 and one of 2 bytes at
        a multiple of 2, and START refuses any other. Rows are already a multiple of 4 bytes, and
        Query 1's layout obeys the rule. Key fields keep any byte offset.
-     - model tests of the rule; top-level ``descriptor_refused``; ``make ooc UNIT=row_parser``;
-       whole-chip synthesis and place and route
+     - model tests of the rule; top-level ``descriptor_refused``; ``make parse-bench``;
+       ``make ooc UNIT=row_parser``; whole-chip synthesis and place and route
      - model tests and ``descriptor_refused`` pass at b43a1f2; the parser falls from 5,865 to
-       4,655 TRELLIS_COMB out of context; the chip falls to 79 % of LUT positions and places,
-       but does not route yet (runs/pnr-fit.md)
+       4,655 TRELLIS_COMB out of context; ``make parse-bench`` matches the model on every legal
+       field placement up to 64-byte rows; the chip falls to 79 % of LUT positions and places,
+       but does not route yet (runs/pnr-fit.md, runs/pnr-floorplan.md)

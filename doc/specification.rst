@@ -1150,7 +1150,7 @@ placer, which gathers each unit around its block RAMs and multipliers.
 A lane's block RAMs run in bit order with the two banks of each block side by side, so each slot's
 logic sits over its own block RAMs. The page buffer takes the end of the row against the link's
 bank. The spill engine, drain controller, SDRAM controller, Ethernet port and control unit are not
-fixed, and the placer puts them under the top edge next to the SDRAM and RGMII pins.
+fixed. The SDRAM and RGMII pins on the top edge draw the first four there.
 
 External interfaces
 -------------------

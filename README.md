@@ -24,13 +24,14 @@ carries the register bus.
 | `rtl/` | SystemVerilog of the engine, top level `rtl/chilkoot_top.sv` |
 | `rtl/sim/` | behavioural models of the ECP5 primitives, for simulation only |
 | `constraints/chilkoot.lpf` | frozen pinout |
-| `syn/` | synthesis and place-and-route flow (`syn/flow.mk`), edge-clock hooks for nextpnr |
+| `syn/` | synthesis and place-and-route flow (`syn/flow.mk`), edge-clock and floorplan hooks for nextpnr |
 | `sw/chilkoot/` | bit-exact model and host library (Python, standard library only) |
 | `sw/tests/` | model tests |
 | `model/murphi/` | Murphi models of the drain protocol and the lane pipeline |
 | `tests/tb/` | self-checking top-level testbench (Verilator) |
 | `tests/lane/` | lane-level bench: rate sweep and random streams against the model |
 | `tests/expr/` | expression-unit bench on model vectors |
+| `tests/parse/` | row parser and filter bench on model vectors |
 | `tests/cases/` | generated test inputs with expected results (`make cases` regenerates the model's) |
 | `tests/mutants/draws.csv` | planted-bug table, drawn by `scripts/plant_bugs.py` |
 | `scripts/` | pinout check, planted bugs, report tools |
@@ -43,11 +44,11 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It lints the RTL, runs the model and pinout tests, the pinout check, the expression-unit bench,
-the testbench smoke set (every top-level case, in parallel) and the planted bugs of
+It lints the RTL, runs the model and pinout tests, the pinout check, the expression-unit and
+parser benches, the testbench smoke set (every top-level case, in parallel) and the planted bugs of
 `tests/mutants/draws.csv` in copies of the tree, and synthesizes the whole design beside them.
-Placing, routing and packing the whole chip is not part of the test, because routing it has not
-yet finished in under an hour (runs/pnr-fit.md). `make pack-check` does it on seed 1 and packs the
+Placing, routing and packing the whole chip is not part of the test, because the chip has not
+yet routed and placing it alone takes two to three hours (runs/pnr-floorplan.md). `make pack-check` does it on seed 1 and packs the
 bitstream even when a clock misses its target; timing sign-off is `make pnr` and `make signoff`,
 which fail on any miss. Other targets:
 
@@ -56,6 +57,7 @@ which fail on any miss. Other targets:
 | `make model` | both Murphi models with rumur (outside CI, about 2 to 5 minutes on 15 threads) |
 | `make tb CASE=<name>` | one top-level case; `make tb-smoke` runs them all |
 | `make expr-bench` | the expression unit against the model's vectors (`make expr-vectors` rewrites them) |
+| `make parse-bench` | the row parser and filter against the model's vectors (`make parse-vectors` rewrites them) |
 | `make lane-sweep`, `make lane-random` | the lane rate sweep, and 240 random streams against the model |
 | `make synth`, `make pnr SEED=<n>`, `make pack` | full synthesis, place and route with sign-off checks, bitstream |
 | `make signoff` | seeds 1 to 4 side by side, their summaries, the placement picture and the bitstream |
@@ -67,10 +69,11 @@ ecppack, Verilator 5.046, Icarus Verilog 13, rumur from Debian and Python 3 with
 
 ## Status
 
-Figures below come from commit b43a1f2 (the RTL of this landing) and the runs in `runs/` that name
-their trees. `.ci/run` passed on a clean clone of 0a59633, which has the same RTL, in 11 min 30 s
-with an empty HOME: 969 model and pinout tests, lint, the expression bench, 53 of 54 smoke cases
-with the listed miss, all four planted bugs caught, and synthesis.
+Figures below come from commit 75458b2 (the RTL of this landing) and the runs in `runs/` that name
+their trees. `.ci/run` passed on a clean clone of 75458b2 in 21 min 50 s with an empty HOME, on
+a machine shared with six place-and-route runs: 969 model and pinout tests, lint, the expression
+and parser benches, 53 of 54 smoke cases with the listed miss, all four planted bugs caught, and
+synthesis.
 
 ### Met
 
@@ -95,34 +98,44 @@ with the listed miss, all four planted bugs caught, and synthesis.
   foreign scan, a reset of each domain in mid-traffic, refused descriptors, and the Murphi traces.
   The one miss is listed below.
 - Unit benches: the expression unit matches the model's vectors (3,104 rows with stalls, gaps and
-  resets), and the lane matches the model on 240 random streams and on the rate sweep at 400,
+  resets), the row parser and filter match them on 7,586 rows and 1,271 end markers over every row
+  width, field placement and compare code with 50 resets, and the lane matches the model on 240 random streams and on the rate sweep at 400,
   600, 800 and 1,000 groups, 1,024 dense keys and the hot group on both sides of the overflow bound
   (runs/lane-sweep.md).
 - Planted bugs: all four rows of `tests/mutants/draws.csv` (three in the RTL, one in the
   constraints) are caught by `make test`.
-- The whole chip fits: 46,272 LUT4, 6,143 CCU2C, 876 TRELLIS_DPR16X4, 60,117 flip-flops, 193
-  DP16KD and 96 MULT18X18D, which nextpnr counts as 66,122 TRELLIS_COMB (79 %) and 60,053
-  TRELLIS_FF (71 %). It places with the analytic placer on seeds 1 and 2 (runs/pnr-fit.md, with
-  a picture of the placement).
+- The whole chip fits: 48,419 LUT4, 6,143 CCU2C, 876 TRELLIS_DPR16X4, 62,209 flip-flops, 193
+  DP16KD and 96 MULT18X18D, which nextpnr counts as 68,269 TRELLIS_COMB (81 %) and 62,145
+  TRELLIS_FF (74 %). Without the lane change (b43a1f2) it placed with the analytic placer on
+  seeds 1 and 2 without a floorplan (runs/pnr-fit.md, with a picture of the placement) and on
+  seed 2 with it (runs/pnr-floorplan.md).
+- Floorplan: each link's block RAMs and multipliers are fixed in the quarter next to its pins by
+  the pre-place hook (specification, Floorplan), links 0 and 1 on the left and 2 and 3 on the
+  right, as the architecture draws them.
 
 ### Open
 
 - The whole chip does not route yet, so there is no achieved frequency, hold result, routed
-  crossing delay or bitstream, and CI synthesizes but does not pack. router2 still had about
-  150,000 overused wires after three iterations of about nine minutes on both seeds. The placer's
-  own estimates are 38.8 to 45.6 MHz for `core_clk` against 75 MHz, 68 to 75 MHz for RXC, 85 to
-  98 MHz for `sdram_clk` and 95 to 129 MHz for `eth_tx_clk` against 125 MHz. The placement shows
-  the cause: without regions the placer gathers each kind of unit from all four links, so every
-  link's path crosses the die several times (runs/pnr-fit.md).
-- Out of context, the lane reaches 79.6 to 84.8 MHz against the 100 MHz aim (runs/ooc-lane.md);
-  its limit is the ALU loop with the overflow-restart gather across the six slots. The SDRAM
+  crossing delay or bitstream, and CI synthesizes but does not pack. With the floorplan, seed 2
+  of b43a1f2 placed with 36 % less wirelength than without it, but router2 still began with
+  131,230 overused wires (165,225 without), and the placer's estimates were 47.75 MHz for
+  `core_clk` against 75 MHz, 61.97 MHz for RXC, 87.92 MHz for `sdram_clk` and 95.54 MHz for
+  `eth_tx_clk` against 125 MHz, and 119.37 MHz for one `link_clk` (runs/pnr-floorplan.md). That
+  run was stopped in its first router iteration. The router's heat maps show the overuse spread
+  over the whole die, mostly on vertical wires and tile inputs, so the shortage is general at
+  about 80 % of the LUT positions rather than a hot spot.
+- Placing the chip takes two to three hours on the build machine before routing starts (8,329 s
+  in the analytic placer for seed 2 of b43a1f2, almost all of it strict legalisation), and the
+  lanes of 75458b2 raise the flip-flops to 74 % of the device, where the placer's iterations took
+  four to six times longer and no seed finished placing in the session. Place, route and pack
+  therefore do not fit in a CI run.
+- Out of context, the lane now reaches 99.1 to 101.2 MHz against the 100 MHz aim on seeds 1 to 3
+  (runs/ooc-lane.md). Seed 1 misses by 0.09 ns on the S3 match path, and the ALU loop has 0.12 ns
+  of slack on the other two. The SDRAM
   controller reaches 155.6 to 166.0 MHz, the Ethernet receive clock 152.6 to 163.4 MHz and the
   spill engine 157.1 MHz on one of three seeds against the 166.7 MHz aim (runs/ooc-spill.md,
   runs/ooc-eth.md). The parser (113 to 123 MHz), the expression unit (121 to 128 MHz) and the
   drain controller meet their aims.
-- No floorplan regions are drawn. Each link's path needs 46 of the 208 block RAMs, and the lower
-  half of the device holds three of the seven block RAM rows, so the quadrant plan of the
-  architecture does not fit as drawn and the regions must follow the block RAM rows.
 - Statistics counters, the flash updater and an MDIO master are not built. The flash pins are held
   inactive, `program_n` is released and MDC is held low.
 - Release checks not yet run: line coverage, the smoke test on the synthesized netlist, the
@@ -139,7 +152,7 @@ with the listed miss, all four planted bugs caught, and synthesis.
 - The expression units hold their key and slot lanes in 56 DP16KD, which the budget table does
   not give them, so the chip uses 193 block RAMs against the budget's 142. The parsers,
   expression units, lanes, link receivers and spill path are over their LUT budgets, and the
-  chip's 66,122 LUT positions compare with the requirements' estimate of 49,000.
+  chip's 68,269 LUT positions compare with the requirements' estimate of 49,000.
 - Resident capacity under the seeded hash falls short of the required 1,024 groups per lane: full
   rate holds to about 560 groups (specification, Capacity), and direct mode holds 1,024 dense keys.
 - The DR-1 order pair +(2^71 - 1), +1, -2 cannot be made from rows, because every prime factor of
@@ -164,8 +177,11 @@ with the listed miss, all four planted bugs caught, and synthesis.
   specification's steady-state figures (3.0 % against about 0.5 % at 600 groups).
 - An unsigned 8-byte column of 2^63 or more is computed exactly by the hardware, while the model
   refuses it, so that range is untested.
-- The parser has no committed unit bench. It is checked by every top-level case, and a scratch
-  bench compared about 274,000 rows with the model when the aligned capture was written.
+- The parser bench drops, unchecked, every row still inside the parser at a reset, sweeps field
+  placements exhaustively only up to 64-byte rows and at the ends of wider rows, and does not
+  check when a descriptor change takes effect. It runs in Verilator only.
+- The lane's take select is 432 instantiated LUT4 cells. The benches simulate the behavioural
+  select in their place, and the INIT value was checked only against the Yosys LUT4 model.
 - `make model` needs four or more threads to stay under five minutes per model.
 - `make test` does not place, route or pack (`make pack-check`), because routing the chip has
-  not finished in under an hour.
+  not finished and placing it takes two to three hours.
