@@ -69,10 +69,10 @@ ecppack, Verilator 5.046, Icarus Verilog 13, rumur from Debian and Python 3 with
 
 ## Status
 
-Figures below come from commit 75458b2 (the RTL of this landing) and the runs in `runs/` that name
-their trees. `.ci/run` passed on a clean clone of 75458b2 in 21 min 50 s with an empty HOME, on
-a machine shared with six place-and-route runs: 969 model and pinout tests, lint, the expression
-and parser benches, 53 of 54 smoke cases with the listed miss, all four planted bugs caught, and
+Figures below come from commit 75458b2 (the RTL and flow of this landing) and the runs in `runs/`
+that name their trees. `.ci/run` passed on a clean clone of 14fd662, which has the same RTL and
+flow, in 12 min 52 s with an empty HOME: 969 model and pinout tests, lint, the expression and
+parser benches, 53 of 54 smoke cases with the listed miss, all four planted bugs caught, and
 synthesis.
 
 ### Met
