@@ -94,6 +94,26 @@ device has, at least as nextpnr packs and routes it.
   overuse suggests, was started on seeds 1 and 2 and stopped in the second placer iteration to
   free the machine, so it was not judged.
 
+## Where the logic is
+
+Counted by hierarchy name in the synthesized netlist of 75458b2, with a CCU2C and a
+TRELLIS_DPR16X4 taken as two LUT positions each (nextpnr adds about 5,800 more for carry-chain
+ends and feed-throughs). The budgets are the architecture's, for all units of a row.
+
+| Unit (all instances) | LUT4 | CCU2C | DPR16X4 | LUT positions | Budget LUTs | Flip-flops |
+|---|---|---|---|---|---|---|
+| Aggregation lanes (4) | 17,544 | 908 | 504 | 20,368 | 18,000 | 27,326 |
+| Row parsers and filters (4) | 12,247 | 832 | 0 | 13,911 | 8,800 | 8,344 |
+| Expression units (4) | 7,041 | 2,576 | 356 | 12,905 | 7,200 | 12,775 |
+| Link receivers (4) | 5,642 | 884 | 0 | 7,410 | 6,000 | 4,616 |
+| Ethernet port | 2,352 | 196 | 16 | 2,776 | 3,000 | 3,401 |
+| Spill engine and drain controller | 1,715 | 435 | 0 | 2,585 | 2,000 | 2,012 |
+| SDRAM controller | 625 | 52 | 0 | 729 | 1,500 | 501 |
+| Control (registers, scans, resets) | 1,226 | 260 | 0 | 1,746 | 2,500 | 3,209 |
+
+The parsers (58 % over) and the expression units (79 % over) carry most of the excess in LUTs,
+and the lanes most of the flip-flops (6,830 a lane, for the pipeline copies of the 504-bit entry).
+
 ## Next
 
 - Take routing demand out of the chip before more placement work: the chip fills about 80 % of
