@@ -112,7 +112,7 @@ ends and feed-throughs). The budgets are the architecture's, for all units of a 
 | Control (registers, scans, resets) | 1,226 | 260 | 0 | 1,746 | 2,500 | 3,209 |
 
 The parsers (58 % over) and the expression units (79 % over) carry most of the excess in LUTs,
-and the lanes most of the flip-flops (6,830 a lane, for the pipeline copies of the 504-bit entry).
+and the lanes most of the flip-flops (about 6,830 a lane, for the pipeline copies of the 504-bit entry).
 
 ## Next
 
