@@ -127,8 +127,8 @@ synthesis.
 - Placing the chip takes two to three hours on the build machine before routing starts (8,329 s
   in the analytic placer for seed 2 of b43a1f2, almost all of it strict legalisation), and the
   lanes of 75458b2 raise the flip-flops to 74 % of the device, where the placer's iterations took
-  four to six times longer and no seed finished placing in the session. Place, route and pack
-  therefore do not fit in a CI run.
+  four to six times longer, and four seeds were stopped unfinished after 75 minutes. Place,
+  route and pack therefore do not fit in a CI run.
 - Out of context, the lane now reaches 99.1 to 101.2 MHz against the 100 MHz aim on seeds 1 to 3
   (runs/ooc-lane.md). Seed 1 misses by 0.09 ns on the S3 match path, and the ALU loop has 0.12 ns
   of slack on the other two. The SDRAM

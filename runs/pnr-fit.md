@@ -71,8 +71,8 @@ Info:     iter=3 wires=1656453 overused=153704 overuse=172232 archfail=NA
 ```
 
 and the same on seed 2 (164,526, 150,434 and 153,077 overused wires). An iteration took about nine
-minutes, and the overuse stopped falling after the second, so both runs were stopped at the end of
-the session. There is therefore no routed timing, hold result, routed crossing delay or bitstream
+minutes, and the overuse stopped falling after the second, so both runs were stopped after the
+third. There is therefore no routed timing, hold result, routed crossing delay or bitstream
 for this tree, and the placement estimates above are not sign-off figures. nextpnr prints its
 critical paths only after routing, so the worst paths of this placement are not known either.
 

@@ -55,8 +55,8 @@ netlist, so there is no picture of the floorplanned placement and no later route
 
 Four seeds of 75458b2, whose lanes carry the shorter ALU loop (48,419 LUT4 and 62,209 flip-flops,
 74 % of the device's flip-flops), took 1,136 s to 1,590 s for the first placer iteration and more
-than 50 minutes for the second, against 233 s to 285 s on b43a1f2. We stopped them, as they could
-not finish within the session. The flip-flop count decided legalisation before (runs/pnr-fit.md:
+than 50 minutes for the second, against 233 s to 285 s on b43a1f2. We stopped them after about 75
+minutes, in their second iteration. The flip-flop count decided legalisation before (runs/pnr-fit.md:
 it failed at 78 % and passed at 71 %), and 74 % sits between the two.
 
 ## Where the overuse is
