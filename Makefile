@@ -14,13 +14,14 @@ include tests/expr/expr.mk
 include tests/parse/parse.mk
 
 # CI TEST
-# Synthesis is the longest step, so it starts first and the rest runs beside it. Place, route and
-# pack (make pack-check) stay out of the test until the whole chip routes in well under an hour.
+# Synthesis is the longest step, so it starts first with the device packing behind it, and the
+# rest runs beside them. Place, route and the bitstream (make pack-check) stay out of the test
+# until the whole chip routes in well under an hour.
 test:
-	mkdir -p $(BUILD); $(MAKE) --no-print-directory synth > $(BUILD)/test-synth.log 2>&1 & synth=$$!; \
+	mkdir -p $(BUILD); $(MAKE) --no-print-directory device-pack > $(BUILD)/test-synth.log 2>&1 & synth=$$!; \
 	  $(MAKE) --no-print-directory pytest pinout lint expr-bench parse-bench tb-smoke mutants; status=$$?; \
-	  wait $$synth; synth_status=$$?; tail -n 8 $(BUILD)/test-synth.log; \
-	  if [ $$synth_status -ne 0 ]; then echo "synthesis failed"; exit 1; fi; \
+	  wait $$synth; synth_status=$$?; tail -n 24 $(BUILD)/test-synth.log; \
+	  if [ $$synth_status -ne 0 ]; then echo "synthesis or device packing failed"; exit 1; fi; \
 	  exit $$status
 
 # PLANTED BUGS

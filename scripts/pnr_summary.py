@@ -3,7 +3,8 @@
 
 Exit status: 0 when every section is present and every clock and hold check passes, 1 when a
 clock misses its target or hold is violated, 2 when the report or log is missing, incomplete or
-cannot be parsed.
+cannot be parsed. With --packed the report comes from nextpnr's packer alone, so only the
+utilization is judged, and 1 means that a resource exceeds the device.
 """
 
 import argparse
@@ -58,12 +59,16 @@ def used(utilization, kind):
 
 # nextpnr prints the count of hold violations only when it is not zero, so a finished log
 # without that line has none. The crossings are taken from the last timing report.
-def read_log(path):
+def read_text(path):
     try:
         with open(path, encoding="utf-8", errors="replace") as handle:
-            text = handle.read()
+            return handle.read()
     except OSError as error:
         raise ReportError("cannot read log %s: %s" % (path, error))
+
+
+def read_log(path):
+    text = read_text(path)
     if "Program finished normally" not in text and "ERROR:" not in text:
         raise ReportError("log %s ends before nextpnr finished" % path)
     if not re.search(r"Max frequency for clock", text):
@@ -74,11 +79,39 @@ def read_log(path):
     return (int(match.group(1)) if match else 0), crossings
 
 
+# The packer alone: every cell kind of the chip is counted, nothing exceeds the device, and the
+# logic is compared with the chip's budget.
+def packed_summary(utilization, log_text):
+    if "Program finished normally" not in log_text:
+        raise ReportError("the packer did not finish normally")
+    for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL"):
+        if used(utilization, kind)[0] == 0:
+            raise ReportError("the packed chip has no %s" % kind)
+    luts, rams, multipliers = CHIP_BUDGET
+    budgets = {"TRELLIS_COMB": luts, "DP16KD": rams, "MULT18X18D": multipliers}
+    over = []
+    print("Utilization after packing, whole chip")
+    print("  %-20s %8s %8s %8s %8s" % ("resource", "used", "budget", "device", "of device"))
+    for kind in sorted(utilization):
+        count, available = used(utilization, kind)
+        if count == 0:
+            continue
+        if count > available:
+            over.append(kind)
+        print("  %-20s %8d %8s %8d %7.0f %%" % (kind, count, budgets.get(kind, "-"), available,
+                                               100.0 * count / available))
+    for kind in over:
+        print("pnr_summary: %s exceeds the device" % kind, file=sys.stderr)
+    return 1 if over else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("report", help="nextpnr --report JSON")
     parser.add_argument("--log", required=True, help="nextpnr log, for the hold check")
     parser.add_argument("--unit", help="out-of-context unit, compared with its own budget")
+    parser.add_argument("--packed", action="store_true",
+                        help="report of a --pack-only run: judge the utilization alone")
     arguments = parser.parse_args()
 
     try:
@@ -91,6 +124,8 @@ def main():
     failed = False
     try:
         utilization = section(report, "utilization")
+        if arguments.packed:
+            return packed_summary(utilization, read_text(arguments.log))
         fmax = section(report, "fmax")
         paths = section(report, "critical_paths")
         hold_violations, crossings = read_log(arguments.log)

@@ -1,7 +1,7 @@
 # Lint, synthesis, place and route, packing and out-of-context timing. Each stage keeps a stamp
 # holding the SHA-256 of its inputs, tools and settings, and runs again only when that changes.
 
-.PHONY: lint synth pnr pack pack-check signoff ooc FORCE
+.PHONY: lint synth device-pack pnr pack pack-check signoff ooc FORCE
 
 SEED        ?= 1
 RTL_LIST    := syn/rtl.f
@@ -55,15 +55,35 @@ build/syn/chilkoot.json: build/syn/inputs.sha256
 	yosys -q -l build/syn/synth.log -s syn/synth.ys
 	grep -A40 '=== chilkoot_top ===' build/syn/utilization.txt | grep -E 'LUT4|CCU2C|TRELLIS_FF|DP16KD|MULT18X18D'
 
+# DEVICE PACKING
+# nextpnr's packer maps the synthesized chip onto the device's cells under the frozen constraints,
+# and the summary judges the utilization. It takes under a minute, so CI runs it in place of the
+# routed bitstream, which needs the whole place and route.
+DEVICE_FLAGS := --85k --package CABGA554 --speed 7 --lpf $(LPF) --pre-pack syn/eclk_unhook.py
+PACKED       := build/packed
+
+device-pack: $(PACKED)/report.json
+
+$(PACKED)/inputs.sha256: FORCE
+	$(call stamp,build/syn/chilkoot.json $(LPF) syn/eclk_unhook.py scripts/pnr_summary.py,$(shell nextpnr-ecp5 --version 2>&1) $(DEVICE_FLAGS))
+
+$(PACKED)/report.json: build/syn/chilkoot.json $(PACKED)/inputs.sha256
+	rm -f $@ $(PACKED)/report.pending.json
+	nextpnr-ecp5 $(DEVICE_FLAGS) --pack-only --json build/syn/chilkoot.json \
+	  --report $(PACKED)/report.pending.json -l $(PACKED)/pnr.log > $(PACKED)/pnr.out 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(PACKED)/pnr.log; echo "nextpnr's packer failed (exit $$status)"; exit 1; fi; \
+	  python3 scripts/pnr_summary.py --packed --log $(PACKED)/pnr.log $(PACKED)/report.pending.json
+	mv $(PACKED)/report.pending.json $@
+
 # PLACE AND ROUTE
 # The static placer's strict legaliser does not finish on the whole chip, and the analytic placer
 # gives up on single cells unless its per-cell attempt limit is lifted. router2 is used because
 # router1 still had 302,601 of 348,535 arcs to route after 14 minutes on the chip. The pre-place
 # hook places the edge clocks and then the block RAMs and multipliers of the four links.
 PNR         := build/pnr/seed$(SEED)
-PNR_FLAGS   := --85k --package CABGA554 --speed 7 --lpf $(LPF) --seed $(SEED) \
-               --placer heap --placer-heap-cell-placement-timeout 0 --router router2 \
-               --pre-pack syn/eclk_unhook.py --pre-place syn/pre_place.py
+PNR_FLAGS   := $(DEVICE_FLAGS) --seed $(SEED) --placer heap --placer-heap-cell-placement-timeout 0 \
+               --router router2 --pre-place syn/pre_place.py
 
 pnr: $(PNR)/report.json
 
