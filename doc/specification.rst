@@ -214,6 +214,11 @@ takes about six LUT positions, so the block RAMs save about 750 positions a unit
 then use 56 DP16KD that the budget table does not give them, and the chip uses 193 of 208 before
 the field upgrade's four.
 
+Each MULT18X18D holds its partial product in its own output register, enabled by the unit's
+advance, so a stage keeps only its operands, factor and marks in flip-flops. A product is written
+into its slot's lane in the step in which its adders finish it. Only the last stage's product,
+which is finished after the lanes are read, waits one step in flip-flops.
+
 Aggregation lane
 ~~~~~~~~~~~~~~~~
 

@@ -38,7 +38,8 @@ module expr_unit
   // no valid bits. The stage lanes are 16-entry distributed RAMs, and the key
   // and slot lanes are block RAMs. A slot lane's delay follows the
   // descriptor, which must not change while a row is in flight.
-  localparam int LAST_STEP = 2*STAGES + 1;
+  localparam int          LAST_STEP = 2*STAGES + 1;
+  localparam logic [15:0] ADD_XOR   = 16'h6996;   // (a ^ b) + (c ^ d), the chain's propagate
 
   logic advance;
 
@@ -76,20 +77,27 @@ module expr_unit
   // COLUMNS
   logic [COLUMNS-1:0] column_narrow;                // fits 19 bits signed
 
+  // Bits 64 to 18 are compared in overlapping groups of four, one LUT each.
+  // The groups are kept because synthesis otherwise maps the check as an
+  // all-ones and an all-zeros tree, 33 LUTs instead of 21.
   for (genvar j = 0; j < COLUMNS; j++) begin : column_view
-    assign column_narrow[j] = &in_column[j][64:18] || !(|in_column[j][64:18]);
+    (* keep *) logic [15:0] group_equal;
+
+    for (genvar g = 0; g < 16; g++) begin : group
+      localparam int LOW  = 18 + 3*g;
+      localparam int HIGH = LOW + 3 > 64 ? 64 : LOW + 3;
+
+      assign group_equal[g] = &in_column[j][HIGH:LOW] || !(|in_column[j][HIGH:LOW]);
+    end
+
+    assign column_narrow[j] = &group_equal;
   end
 
   // PRODUCTS
-  // product[s] is valid in step 2s+2 only. finished[s] holds it and
-  // product_mark[s] is known in step 2s+3.
+  // product[s] is valid in step 2s+2 only, and product_mark[s] is known in
+  // step 2s+3.
   logic [STAGES-1:0][71:0] product;
-  logic [STAGES-1:0][71:0] finished;
   logic [STAGES-1:0]       product_mark;
-
-  always_ff @(posedge clk) begin
-    if (advance) finished <= product;
-  end
 
   // MULTIPLY STAGES
   for (genvar s = 0; s < STAGES; s++) begin : stage
@@ -124,7 +132,6 @@ module expr_unit
     logic [COLUMNS-1:0][18:0] factor_term;
     logic [18:0]              factor_column;
     logic                     factor_narrow;
-    logic [19:0]              factor_addend;
     logic [19:0]              factor;
     logic [18:0]              factor_in;          // fits flag and b
 
@@ -141,10 +148,17 @@ module expr_unit
       end
     end
 
-    assign factor_addend = 20'($signed(factor_column)) ^ {20{subtract}};
+    // One chain for both signs. Its LUTs invert the column, and its carry-in
+    // is the 1 of the negation.
+    lane_chain #(.WIDTH(20), .INIT(ADD_XOR)) factor_add (
+      .a       (factor_constant),
+      .b       ('0),
+      .c       (20'($signed(factor_column))),
+      .d       ({20{subtract}}),
+      .carry_in(subtract),
+      .sum     (factor)
+    );
 
-    // one adder for both signs, the extra low bit carries the 1 of the negation
-    assign factor    = 20'(({factor_constant, 1'b1} + {factor_addend, subtract}) >> 1);
     assign factor_in = {factor_narrow && (&factor[19:17] || !(|factor[19:17])), factor[17:0]};
 
     // Column cs and factor b as they reach the operand step. Two steps are
@@ -214,59 +228,151 @@ module expr_unit
       end
     end
 
-    // Multiply step, four 18 by 18 products. The partial products are
-    // registered straight out of the multipliers, whose routing in and out
-    // takes most of the cycle. The previous stage's mark arrives here.
-    logic [35:0] partial_0;
-    logic [35:0] partial_1;
-    logic [35:0] partial_2;
-    logic [35:0] partial_3;
-    logic        multiply_mark;
+    // Multiply step, four 18 by 18 products registered in the output
+    // registers of their MULT18X18D. The operands stay in the fabric,
+    // because with the DSP input registers too the path from one stage's
+    // adders into the next stage's multipliers missed 100 MHz out of context
+    // on two seeds of three. The previous stage's mark arrives here.
+    logic [3:0][35:0] partial;
+    logic             multiply_mark;
+
+    for (genvar k = 0; k < 4; k++) begin : multiply
+`ifdef SYNTHESIS
+      MULT18X18D #(
+        .REG_INPUTA_CLK  ("NONE"),
+        .REG_INPUTB_CLK  ("NONE"),
+        .REG_PIPELINE_CLK("NONE"),
+        .REG_OUTPUT_CLK  ("CLK0"),
+        .REG_OUTPUT_CE   ("CE0"),
+        .REG_OUTPUT_RST  ("RST0"),
+        .GSR             ("DISABLED"),
+        .RESETMODE       ("SYNC")
+      ) dsp (
+        .CLK0   (clk),
+        .CE0    (advance),
+        .RST0   (1'b0),
+        .SIGNEDA(k == 3),
+        .SIGNEDB(1'b1),
+        .SOURCEA(1'b0),
+        .SOURCEB(1'b0),
+        .A0 (a[18*k + 0]),
+        .A1 (a[18*k + 1]),
+        .A2 (a[18*k + 2]),
+        .A3 (a[18*k + 3]),
+        .A4 (a[18*k + 4]),
+        .A5 (a[18*k + 5]),
+        .A6 (a[18*k + 6]),
+        .A7 (a[18*k + 7]),
+        .A8 (a[18*k + 8]),
+        .A9 (a[18*k + 9]),
+        .A10 (a[18*k + 10]),
+        .A11 (a[18*k + 11]),
+        .A12 (a[18*k + 12]),
+        .A13 (a[18*k + 13]),
+        .A14 (a[18*k + 14]),
+        .A15 (a[18*k + 15]),
+        .A16 (a[18*k + 16]),
+        .A17 (a[18*k + 17]),
+        .B0 (b[0]),
+        .B1 (b[1]),
+        .B2 (b[2]),
+        .B3 (b[3]),
+        .B4 (b[4]),
+        .B5 (b[5]),
+        .B6 (b[6]),
+        .B7 (b[7]),
+        .B8 (b[8]),
+        .B9 (b[9]),
+        .B10 (b[10]),
+        .B11 (b[11]),
+        .B12 (b[12]),
+        .B13 (b[13]),
+        .B14 (b[14]),
+        .B15 (b[15]),
+        .B16 (b[16]),
+        .B17 (b[17]),
+        .P0 (partial[k][0]),
+        .P1 (partial[k][1]),
+        .P2 (partial[k][2]),
+        .P3 (partial[k][3]),
+        .P4 (partial[k][4]),
+        .P5 (partial[k][5]),
+        .P6 (partial[k][6]),
+        .P7 (partial[k][7]),
+        .P8 (partial[k][8]),
+        .P9 (partial[k][9]),
+        .P10 (partial[k][10]),
+        .P11 (partial[k][11]),
+        .P12 (partial[k][12]),
+        .P13 (partial[k][13]),
+        .P14 (partial[k][14]),
+        .P15 (partial[k][15]),
+        .P16 (partial[k][16]),
+        .P17 (partial[k][17]),
+        .P18 (partial[k][18]),
+        .P19 (partial[k][19]),
+        .P20 (partial[k][20]),
+        .P21 (partial[k][21]),
+        .P22 (partial[k][22]),
+        .P23 (partial[k][23]),
+        .P24 (partial[k][24]),
+        .P25 (partial[k][25]),
+        .P26 (partial[k][26]),
+        .P27 (partial[k][27]),
+        .P28 (partial[k][28]),
+        .P29 (partial[k][29]),
+        .P30 (partial[k][30]),
+        .P31 (partial[k][31]),
+        .P32 (partial[k][32]),
+        .P33 (partial[k][33]),
+        .P34 (partial[k][34]),
+        .P35 (partial[k][35])
+      );
+`else
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          if (k == 3)
+            partial[k] <= $signed(a[54 +: 18]) * $signed(b);
+          else
+            partial[k] <= 36'($signed({1'b0, a[18*k +: 18]}) * $signed(b));
+        end
+      end
+`endif
+    end
 
     always_ff @(posedge clk) begin
-      if (advance) begin
-        partial_0     <= 36'($signed({1'b0, a[17:0]})  * $signed(b));
-        partial_1     <= 36'($signed({1'b0, a[35:18]}) * $signed(b));
-        partial_2     <= 36'($signed({1'b0, a[53:36]}) * $signed(b));
-        partial_3     <= $signed(a[71:54]) * $signed(b);
-        multiply_mark <= operand_mark || fresh_mark;
-      end
+      if (advance) multiply_mark <= operand_mark || fresh_mark;
     end
 
     // Finishing step. The low bits of each pair of partials pass through, so
     // the adders are 37, 36 and 54 bits wide and only two deep. The range
-    // check of the product (bits 89 to 71 all equal) is split: groups of four
-    // bits are reduced here and registered, and the rest is done in the next
-    // step, which is when the next stage's multiply step first needs the mark.
+    // check of the product (bits 89 to 71 all equal) is split: six overlapping
+    // groups of four bits are compared here and registered, and the rest is
+    // done in the next step, which is when the next stage's multiply step
+    // first needs the mark.
     logic [54:0] low;
     logic [53:0] high;
     logic [89:0] full;
-    logic [19:0] top;                             // bit 89 twice, to make whole groups
-    logic [4:0]  top_ones;
-    logic [4:0]  top_zeros;
+    logic [5:0]  top_equal;
     logic        finished_mark;
 
-    assign low[17:0]   = partial_0[17:0];
-    assign low[54:18]  = 37'($signed(partial_0[35:18])) + 37'($signed(partial_1));
-    assign high[17:0]  = partial_2[17:0];
-    assign high[53:18] = 36'($signed(partial_2[35:18])) + partial_3;
+    assign low[17:0]   = partial[0][17:0];
+    assign low[54:18]  = 37'($signed(partial[0][35:18])) + 37'($signed(partial[1]));
+    assign high[17:0]  = partial[2][17:0];
+    assign high[53:18] = 36'($signed(partial[2][35:18])) + partial[3];
     assign full[35:0]  = low[35:0];
     assign full[89:36] = 54'($signed(low[54:36])) + high;
     assign product[s]  = full[71:0];
 
-    assign top = {full[89], full[89:71]};
-
     always_ff @(posedge clk) begin
       if (advance) begin
-        for (int g = 0; g < 5; g++) begin
-          top_ones[g]  <= &top[4*g +: 4];
-          top_zeros[g] <= !(|top[4*g +: 4]);
-        end
+        for (int g = 0; g < 6; g++)
+          top_equal[g] <= &full[71 + 3*g +: 4] || !(|full[71 + 3*g +: 4]);
         finished_mark <= multiply_mark;
       end
     end
 
-    assign product_mark[s] = finished_mark || !(&top_ones || &top_zeros);
+    assign product_mark[s] = finished_mark || !(&top_equal);
   end
 
   // BLOCK RAM LANES
@@ -476,15 +582,16 @@ module expr_unit
   end
 
   // SLOTS
-  // Slot t's lane is written in step 0 with column ct, or in step 2t+3 with
-  // product p[t]. A product finished in READ_STEP or later would be read in
-  // the cycle it is written, so p[4] waits in flip-flops, p[5] is taken at
-  // the output, and those two lanes hold columns only. Marks wait in
+  // Slot t's lane is written in step 0 with column ct, or in step 2t+2
+  // straight from the adders with product p[t]. A product finished in
+  // READ_STEP or later would be read in the cycle it is written, so p[5]
+  // waits in flip-flops and its lane holds columns only. Marks wait in
   // flip-flops.
   for (genvar t = 0; t < SLOTS; t++) begin : slot
-    localparam int PRODUCT_WAIT   = LAST_STEP - 2*t - 3;   // from finished[t] to the output load
-    localparam bit PRODUCT_IN_RAM = READ_STEP > 2*t + 3;
-    localparam int PRODUCT_READ   = PRODUCT_IN_RAM ? READ_STEP - 2*t - 3 : READ_STEP;
+    localparam int PRODUCT_WAIT   = LAST_STEP - 2*t - 3;   // from product_mark[t] to the output load
+    localparam int PRODUCT_CARRY  = LAST_STEP - 2*t - 2;   // from product[t] to the output load
+    localparam bit PRODUCT_IN_RAM = READ_STEP > 2*t + 2;
+    localparam int PRODUCT_READ   = PRODUCT_IN_RAM ? READ_STEP - 2*t - 2 : READ_STEP;
 
     slot_t config_slot;
     logic  picks;
@@ -508,7 +615,7 @@ module expr_unit
     logic [3:0]  lane_read;
 
     if (PRODUCT_IN_RAM) begin : product_lane
-      assign lane_write = source_product ? finished[t] : in_column[t];
+      assign lane_write = source_product ? product[t] : in_column[t];
     end else begin : column_lane
       assign lane_write = in_column[t];
     end
@@ -525,8 +632,23 @@ module expr_unit
     logic [71:0] product_value;
     logic        product_marked;
 
+    if (PRODUCT_IN_RAM) begin : from_lane
+      assign product_value = lane_value;
+    end else begin : carried
+      logic [PRODUCT_CARRY-1:0][71:0] carry;
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          carry[0] <= product[t];
+          for (int k = 1; k < PRODUCT_CARRY; k++)
+            carry[k] <= carry[k-1];
+        end
+      end
+
+      assign product_value = carry[PRODUCT_CARRY-1];
+    end
+
     if (PRODUCT_WAIT == 0) begin : last
-      assign product_value  = finished[t];
       assign product_marked = product_mark[t];
     end else begin : waiting
       logic [PRODUCT_WAIT-1:0] mark_carry;
@@ -540,22 +662,6 @@ module expr_unit
       end
 
       assign product_marked = mark_carry[PRODUCT_WAIT-1];
-
-      if (PRODUCT_IN_RAM) begin : from_lane
-        assign product_value = lane_value;
-      end else begin : carried
-        logic [PRODUCT_WAIT-1:0][71:0] carry;
-
-        always_ff @(posedge clk) begin
-          if (advance) begin
-            carry[0] <= finished[t];
-            for (int k = 1; k < PRODUCT_WAIT; k++)
-              carry[k] <= carry[k-1];
-          end
-        end
-
-        assign product_value = carry[PRODUCT_WAIT-1];
-      end
     end
 
     logic [71:0] value;

@@ -134,7 +134,7 @@ synthesis.
   of slack on the other two. The SDRAM
   controller reaches 155.6 to 166.0 MHz, the Ethernet receive clock 152.6 to 163.4 MHz and the
   spill engine 157.1 MHz on one of three seeds against the 166.7 MHz aim (runs/ooc-spill.md,
-  runs/ooc-eth.md). The parser (113 to 123 MHz), the expression unit (121 to 128 MHz) and the
+  runs/ooc-eth.md). The parser (113 to 123 MHz), the expression unit (104 to 107 MHz since its partial products moved into the multipliers) and the
   drain controller meet their aims.
 - Statistics counters, the flash updater and an MDIO master are not built. The flash pins are held
   inactive, `program_n` is released and MDC is held low.
@@ -164,8 +164,9 @@ synthesis.
   minutes, so forwarding among three older updates to one entry is covered only by the random
   lane streams.
 - The block RAM output register and clock-enable behaviour that the lane, the expression unit and
-  the FIFOs rely on is taken from the cell documentation. No vendor simulation model is installed,
-  so the netlist's block RAMs were never simulated.
+  the FIFOs rely on, and the output register with clock enable of the expression unit's
+  MULT18X18D, are taken from the cell documentation. No vendor simulation model is installed, so
+  the netlist's block RAMs and multipliers were never simulated.
 - The SDRAM controller now leaves a cycle between commands. The efficiency that the spill figures
   assume was not derived again for it, and no run measures the spill or drain rate.
 - `reset_ctrl` drops PLL A's lock, which resets `core_clk` and `sdram_clk` too, because `ctrl_clk`

@@ -111,3 +111,73 @@ lane, and a registered ready from the lane would keep it from growing. Neither i
 - No run with placed ports or a floorplan, so routing in the full design may differ either way.
 - We did not look at hold time.
 - Seeds 3 and 4 were not run.
+
+## Expression unit: registers moved into the DSP blocks
+
+The unit took 3,850 TRELLIS_COMB and 3,409 flip-flops out of context. Most of the flip-flops
+held values that a hard block already in use could hold. The four 36-bit partial products of
+each stage sat in fabric registers straight after their MULT18X18D, and every finished product
+was registered once more before it went into its slot's block RAM lane. We made these changes,
+with the ports, latency, handshake and results unchanged:
+
+- Each MULT18X18D registers its own product (`REG_OUTPUT_CLK` `CLK0`, clock enable `advance`),
+  so the partial products need no fabric flip-flops.
+- A product is written into its slot's block RAM lane in the step in which its adders finish it,
+  without the extra register. One step earlier, p[4] also fits in its lane, and only p[5],
+  which is finished after the lanes' read step, waits one step in flip-flops. The six finished
+  registers and the two-step carry of p[4] are gone.
+- A column's fit check (bits 64 to 18 all equal) is made of sixteen overlapping groups of four
+  bits, kept apart so that synthesis does not rebuild it as two trees. It takes 21 LUT4 instead
+  of 33.
+- A product's range check is made the same way, six overlapping groups registered instead of
+  ten, which saved 39 LUT4 and 24 flip-flops a unit.
+- A stage's factor is formed on a hand-placed carry chain whose LUTs also invert the column. It
+  saved 40 LUT4 in the synthesis runs that compared it.
+
+We also tried the DSP input registers for a and b (1,487 flip-flops, 3,712 TRELLIS_COMB). The
+path from one stage's adders into the next stage's multipliers then starts and ends in a DSP
+block, and it reached only 96.45, 102.11 and 96.97 MHz on seeds 1 to 3, so we kept the operands
+in the fabric.
+
+Both units were run with the settings of `make ooc UNIT=expr_unit` (`synth_ecp5 -nowidelut`,
+`--out-of-context --placer static`, the clock from `syn/ooc_clocks.py` at 100 MHz), with
+`--seed 1`, `2` and `3` added. Before is `rtl/expr/expr_unit.sv` of 61e76f5 and after is the
+changed unit.
+
+| Run | LUT4 | CCU2C | DPR16X4 | TRELLIS_COMB | FF | DP16KD | MULT18X18D | Fmax seed 1 | Fmax seed 2 | Fmax seed 3 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| before | 1,890 | 644 | 89 | 3,850 | 3,409 | 14 | 24 | 127.65 MHz | 123.05 MHz | 121.51 MHz |
+| after | 1,735 | 650 | 89 | 3,707 | 2,020 | 14 | 24 | 104.20 MHz | 107.01 MHz | 107.11 MHz |
+
+```
+after, seed 1:  TRELLIS_FF 2020/83640, TRELLIS_COMB 3707/83640, TRELLIS_RAMW 89/10455
+                Max frequency for clock 'clk': 104.20 MHz (PASS at 100.00 MHz)
+after, seed 2:  Max frequency for clock 'clk': 107.01 MHz (PASS at 100.00 MHz)
+after, seed 3:  Max frequency for clock 'clk': 107.11 MHz (PASS at 100.00 MHz)
+```
+
+The flip-flops fall by 1,389 a unit (41 %) and the LUT positions by 143 (3.7 %). Fmax falls by
+about 18 MHz, because the critical path now leaves a DSP block, 2.1 ns of routing away from the
+adders, and ends at a block RAM's write data instead of a register next to the adders:
+
+```
+before, seed 1: stage[5].partial_0 -> both adders -> stage[5].top_zeros                   7.83 ns
+after, seed 1:  stage[1].multiply[0].dsp.P18 -> both adders -> lane write -> block[5].ram  9.60 ns
+  routing  2.12  2.77 Net stage[1].partial[18] (59,58) -> (38,57)
+  routing  1.40  8.31 Net ... (45,56) -> (48,47)
+  routing  0.95  9.47 Net block_write[214] (48,47) -> (49,46)
+```
+
+Most of the unit's LUT positions are spent elsewhere, and this change leaves them in place: the
+partial-product adders (378 CCU2C), the stage lanes in distributed RAM (84 DPR16X4), the lane
+hash (510 positions), the six factor selections from any column (81 LUT4 each), and the 2:1
+selections of the stage operands and slot lanes (720 LUT4).
+
+Not checked:
+
+- No simulation model of MULT18X18D is installed, so the output register and its clock enable
+  are taken from the cell documentation. The testbenches simulate the behavioural product
+  register in their place.
+- No run with the floorplan or in the whole chip. The DSP blocks are fixed in rows away from the
+  logic there, so the path out of the output register may be longer than out of context.
+- Hold was taken from the summary of each run (no violation reported), and not studied further.
