@@ -181,14 +181,18 @@ The parser reads a released page 8 bytes a core cycle and emits at most one row 
 the last word of an end-of-scan page it takes no word for one cycle, so its end marker never
 meets a row. A
 column or predicate field of 4 or 8 bytes starts at a multiple of 4, and one of 2 bytes at a
-multiple of 2. Rows are a multiple of 4 bytes wide, so such a field starts at byte lane 0 or 4 of
-the row's view of a page word (lanes 0, 2, 4 or 6 for 2 bytes). The parser then builds each field
-from two 4-byte halves: bytes 0 to 3 come from one of three places (either half of the word, or
-the upper half of the previous word for a row that starts mid-word), bytes 4 to 7 from one of
-two, and only bytes 0 and 1 move inside their half. A field at any byte offset needed a full 8-way
-byte rotation, 192 LUT4, for each of the ten fields of a parser, and the parser fell from 5,865 to
-4,655 TRELLIS_COMB out of context. We added the rule when the
-chip with the stage chain still did not place (see the design review, DR-27). Key fields keep any
+multiple of 2. Rows are a multiple of 4 bytes wide, so such a field starts at byte 0 of a 4-byte
+half word of the row (byte 0 or 2 for 2 bytes). The parser builds each field from two half words,
+each taken whole from the low or the high half of the current page word, and only bytes 0 and 1
+move inside their half. A row that starts mid-word has its first half word in the high half of
+the last word of the row before, and the parser captures it in that row's last beat. No row ends
+in the beat before, so the stage that holds whole rows is empty then. It takes the row before's
+captures on the same edge and keeps them through its next advance, and no earlier page word is
+kept. Key bytes are taken from the current page word in the same way. A field at any byte offset
+needed a full 8-way byte rotation, 192 LUT4, for each of the ten fields of a parser. We added the
+alignment rule when the chip with the stage chain still did not place (see the design review,
+DR-27), and the parser fell from 5,865 to 4,655 TRELLIS_COMB out of context. Taking every capture
+from the current word brought it to 3,140. Key fields keep any
 byte offset, because keys are often codes packed side by side, such as Query 1's two flag bytes.
 
 The expression unit has six multiply stages, each a 72-bit by 18-bit signed product on four

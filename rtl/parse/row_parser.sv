@@ -30,15 +30,16 @@ module row_parser
 
   // A row starts at a word boundary (lower start) or, after a row whose width
   // is an odd number of half words, in the upper half of a word (upper start).
-  // Beat b of a row holds row bytes 8b to 8b+7 in a view of the word stream
-  // aligned to the row. An upper-start row of width 8K+4 has only K beats: its
-  // last 4 bytes (the tail) come from the upper half of the word of beat K-1.
+  // Row bytes 4q to 4q+3 form half word q. Beat b of a lower-start row holds
+  // half words 2b and 2b+1 in the low and high half of the word, and beat b of
+  // an upper-start row holds 2b+1 and 2b+2. Half word 0 of an upper-start row
+  // lies in the high half of the last beat of the row before, and is taken
+  // there. Every half word is therefore taken straight from one half of the
+  // word in stage 0, and no earlier word is kept.
   //
   // A column or predicate field of 4 or 8 bytes starts at a multiple of 4 and
-  // one of 2 bytes at a multiple of 2, so its bytes 0 to 3 lie in one half word
-  // and its bytes 4 to 7 in the next. Each half is taken whole from the low
-  // half, the high half or the previous high half of the word stream, and only
-  // bytes 0 and 1 are then moved within the half.
+  // one of 2 bytes at a multiple of 2, so its bytes 0 to 3 are one half word
+  // and its bytes 4 to 7 the next. Only bytes 0 and 1 then move within the half.
 
   // CONFIGURATION
   logic [8:0]              row_width;
@@ -49,17 +50,16 @@ module row_parser
   logic [FIELDS-1:0][7:0]  field_offset;
   logic [FIELDS-1:0][1:0]  field_width;
   logic [FIELDS-1:0]       field_signed;
-  logic [FIELDS-1:0][5:0]  beat_low;                  // beat of the field's first byte
-  logic [FIELDS-1:0][5:0]  beat_high;
-  logic [FIELDS-1:0][5:0]  beat_low_upper;
-  logic [FIELDS-1:0]       field_tail;                // first half lies in the tail on an upper-start row
+  logic [FIELDS-1:0][4:0]  field_beat;                // offset / 8
+  logic [FIELDS-1:0]       field_early;               // bytes 0 to 3 are half word 0
   logic [FIELDS-1:0][7:0]  byte_beyond;               // field byte lies past the field's width
+  logic [FIELDS-1:0][3:0]  sign_flip;                 // predicate sign bit 7, 15, 31 or 63 is inverted
 
-  logic [7:0][2:0]         key_lane;                  // view lane of each key byte
+  logic [7:0]              key_half;                  // key byte is in the high half on a lower-start row
+  logic [7:0][3:0]         key_lane;                  // lane within the half, one-hot
+  logic [7:0][4:0]         key_beat;
   logic [7:0]              key_used;
-  logic [7:0][5:0]         key_beat;
-  logic [7:0][5:0]         key_beat_upper;
-  logic [7:0]              key_tail;
+  logic [7:0]              key_early;
 
   assign row_width = desc.row_width;
 
@@ -76,36 +76,27 @@ module row_parser
   end
 
   // The descriptor is quasi-static during a scan, so its derived placement is
-  // registered and takes effect one cycle after a change. A byte whose beat
-  // lies past the last beat of an upper-start row is in the tail, and it is
-  // taken on the last beat.
-  logic [4:0] last_upper;
-
-  assign last_upper = 5'(row_width[8:3] - 6'd1);
-
+  // registered and takes effect one cycle after a change.
   always_ff @(posedge clk) begin
     last_beat_lower <= 5'((row_width - 9'd1) >> 3);
-    last_beat_upper <= last_upper;
+    last_beat_upper <= 5'(row_width[8:3] - 6'd1);
     odd_width       <= row_width[2];
   end
 
   for (genvar f = 0; f < FIELDS; f++) begin : field_place
-    logic [5:0] low;
-    logic       beyond_low;
-
-    assign low        = {1'b0, field_offset[f][7:3]};
-    assign beyond_low = low > {1'b0, last_upper};
-
     always_ff @(posedge clk) begin
-      beat_low[f]       <= low;
-      beat_high[f]      <= low + 6'd1;
-      beat_low_upper[f] <= beyond_low ? {1'b0, last_upper} : low;
-      field_tail[f]     <= row_width[2] && beyond_low;
+      field_beat[f]  <= field_offset[f][7:3];
+      field_early[f] <= field_offset[f][7:2] == '0;
     end
 
     for (genvar j = 0; j < 8; j++) begin : byte_place
       always_ff @(posedge clk)
         byte_beyond[f][j] <= 4'(j) >= 4'd1 << field_width[f];
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : flip_place
+      always_ff @(posedge clk)
+        sign_flip[f][i] <= f >= COLUMNS && field_signed[f] && field_width[f] == 2'(i);
     end
   end
 
@@ -120,31 +111,28 @@ module row_parser
     assign key_base[k]    = desc.key_offset[k] - 8'(key_start[k]);
   end
 
+  // A key byte belongs to the last field that starts at or before it, since
+  // the starts never decrease.
   for (genvar i = 0; i < 8; i++) begin : key_place
-    logic [KEY_FIELDS-1:0] owner;
-    logic [7:0]            base;
-    logic [7:0]            position;
-    logic                  beyond;
-
-    for (genvar k = 0; k < KEY_FIELDS; k++) begin : key_owner
-      assign owner[k] = key_start[k] <= 4'(i) && key_start[k+1] > 4'(i);
-    end
+    logic [7:0] base;
+    logic [7:0] position;
+    logic       used;
 
     always_comb begin
-      base = '0;
-      for (int k = 0; k < KEY_FIELDS; k++)
-        if (owner[k]) base = key_base[k];
+      base = key_base[0];
+      for (int k = 1; k < KEY_FIELDS; k++)
+        if (key_start[k] <= 4'(i)) base = key_base[k];
     end
 
     assign position = base + 8'(i);
-    assign beyond   = {1'b0, position[7:3]} > {1'b0, last_upper};
+    assign used     = key_start[KEY_FIELDS] > 4'(i);
 
     always_ff @(posedge clk) begin
-      key_used[i]       <= |owner;
-      key_lane[i]       <= position[2:0];
-      key_beat[i]       <= {1'b0, position[7:3]};
-      key_beat_upper[i] <= beyond ? {1'b0, last_upper} : {1'b0, position[7:3]};
-      key_tail[i]       <= row_width[2] && beyond;
+      key_used[i]  <= used;
+      key_early[i] <= used && position[7:2] == '0;
+      key_half[i]  <= position[2];
+      key_lane[i]  <= 4'd1 << position[1:0];
+      key_beat[i]  <= position[7:3];
     end
   end
 
@@ -216,16 +204,15 @@ module row_parser
   logic        rows_some;         // rows_left is not zero
   logic        end_of_scan;
   logic        at_last;           // beat is the row's last
-  logic [31:0] previous_upper;
+  logic        held;              // stage 2 keeps what it took from the row before
 
   logic [4:0]  beat_after;
   logic        upper_after;
-  logic [4:0]  beat_look;
-  logic        upper_look;
   logic [15:0] rows_now;
   logic        end_of_scan_now;
   logic        row_real;
   logic        row_complete;
+  logic        restart;           // the waiting word ends a row or a page
 
   assign step            = take && word_valid;
   assign look            = step || !word_valid;
@@ -233,6 +220,7 @@ module row_parser
   assign end_of_scan_now = word_first ? word_end_of_scan : end_of_scan;
   assign row_real        = word_first ? word_rows_some : rows_some;
   assign row_complete    = row_real && at_last;
+  assign restart         = word_last || row_complete;
 
   always_comb begin
     if (word_last) begin
@@ -247,8 +235,42 @@ module row_parser
     end
   end
 
-  assign beat_look  = word_valid ? beat_after : beat;
-  assign upper_look = word_valid ? upper_after : upper;
+  // LOOK AHEAD
+  // The end of a row is known late, so each value is prepared for a waiting
+  // word that continues the row and then selected.
+  logic [4:0] beat_look;
+  logic [5:0] beat_look_next;     // beat_look + 1
+  logic [5:0] beat_look_previous; // beat_look - 1, all ones before beat 0
+  logic       upper_look;
+  logic       last_look;
+  logic       early_look;         // the beat ends a lower-start row that an upper-start row follows
+  logic       last_now;
+  logic       last_plus_one;
+
+  assign beat_look     = word_valid ? beat_after : beat;
+  assign upper_look    = word_valid ? upper_after : upper;
+  assign last_now      = beat == (upper ? last_beat_upper : last_beat_lower);
+  assign last_plus_one = beat + 5'd1 == (upper ? last_beat_upper : last_beat_lower);
+
+  always_comb begin
+    if (!word_valid) begin
+      beat_look_next     = {1'b0, beat} + 6'd1;
+      beat_look_previous = {1'b0, beat} - 6'd1;
+      last_look          = last_now;
+      early_look         = !upper && odd_width && last_now;
+    end else if (restart) begin
+      // A lower-start row of odd width has at least two beats.
+      beat_look_next     = 6'd1;
+      beat_look_previous = '1;
+      last_look          = (upper_look ? last_beat_upper : last_beat_lower) == '0;
+      early_look         = 1'b0;
+    end else begin
+      beat_look_next     = {1'b0, beat} + 6'd2;
+      beat_look_previous = {1'b0, beat};
+      last_look          = last_plus_one;
+      early_look         = !upper && odd_width && last_plus_one;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -260,6 +282,7 @@ module row_parser
       marker_pending <= 1'b0;
       row_done       <= 1'b0;
       marker         <= 1'b0;
+      held           <= 1'b0;
     end else begin
       if (step) begin
         beat        <= beat_after;
@@ -274,58 +297,53 @@ module row_parser
         row_done       <= step && row_complete;
         marker         <= marker_pending;
         marker_pending <= step && word_last && end_of_scan_now;
+        held           <= step && row_complete && odd_width && !upper;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (look) at_last <= beat_look == (upper_look ? last_beat_upper : last_beat_lower);
-    if (step) previous_upper <= word[63:32];
+    if (look) at_last <= last_look;
   end
 
   // STAGE 1: FIELD CAPTURE
-  logic [31:0]             view_lower;
-  logic [31:0]             view_upper;
-  logic [63:0]             view;
-  logic [31:0]             tail;
+  // Half word 0 of an upper-start row is captured in the last beat of the row
+  // before, over values of that row which stage 2 has not yet taken. No row
+  // ends in the beat before, so stage 2 is empty and takes those values on the
+  // same edge, then holds them through its next advance.
   logic [FIELDS-1:0][63:0] field_capture;
   logic [7:0][7:0]         key_capture;
 
-  assign view_lower = upper ? previous_upper : word[31:0];
-  assign view_upper = upper ? word[31:0] : word[63:32];
-  assign view       = {view_upper, view_lower};
-  assign tail       = word[63:32];
-
-  // On a lower-start row a field's first half is the low or high half of the
-  // word, and an 8-byte field at offset 4 mod 8 takes its second half from the
-  // low half of the next beat. On an upper-start row the first half is the
-  // previous high half, the low half, or the high half when it lies in the
-  // tail. The second half is then always in the same beat as the first.
+  // Half word 2t+h is in the next word when beat t is next, except on an
+  // upper-start row for h = 0, taken a beat early, and for bytes 4 to 7 of a
+  // field with h = 1 on a lower-start row, taken a beat late.
   for (genvar f = 0; f < FIELDS; f++) begin : field_lane
     logic        half;                // offset bit 2
+    logic        at_beat;
+    logic        at_next;
+    logic        at_previous;
     logic        hit_first;           // bytes 0 to 3 are in this beat
     logic        hit_second;          // bytes 4 to 7 are in this beat
-    logic        first_high;
-    logic        first_previous;
-    logic        second_high;
+    logic        first_high;          // bytes 0 to 3 are in the high half
     logic [31:0] first;
     logic [31:0] second;
     logic [63:0] aligned;
 
-    assign half = field_offset[f][2];
+    assign half        = field_offset[f][2];
+    assign at_beat     = field_beat[f] == beat_look;
+    assign at_next     = {1'b0, field_beat[f]} == beat_look_next;
+    assign at_previous = {1'b0, field_beat[f]} == beat_look_previous;
 
     always_ff @(posedge clk) begin
       if (look) begin
-        hit_first      <= {1'b0, beat_look} == (upper_look ? beat_low_upper[f] : beat_low[f]);
-        hit_second     <= {1'b0, beat_look} == (!upper_look && half ? beat_high[f] : beat_low[f]);
-        first_high     <= upper_look ? !half && field_tail[f] : half;
-        first_previous <= upper_look && !half && !field_tail[f];
-        second_high    <= half == upper_look;
+        hit_first  <= (upper_look && !half ? at_next : at_beat) || field_early[f] && early_look;
+        hit_second <= !upper_look && half ? at_previous : at_beat;
+        first_high <= half != upper_look || field_early[f] && early_look;
       end
     end
 
-    assign first  = first_high ? word[63:32] : first_previous ? previous_upper : word[31:0];
-    assign second = second_high ? word[63:32] : word[31:0];
+    assign first  = first_high ? word[63:32] : word[31:0];
+    assign second = first_high ? word[31:0] : word[63:32];
 
     // Bytes 2 and 3 and the upper half need no move, because a field that
     // reaches them starts at lane 0 of its half.
@@ -333,6 +351,8 @@ module row_parser
       aligned       = {second, first};
       aligned[7:0]  = first[8*field_offset[f][1:0] +: 8];
       aligned[15:8] = field_offset[f][1] ? first[31:24] : first[15:8];
+      aligned       = aligned ^ {sign_flip[f][3], 31'd0, sign_flip[f][2], 15'd0, sign_flip[f][1], 7'd0,
+                                 sign_flip[f][0], 7'd0};
     end
 
     // Bytes past the field's width are held at zero, which the slice's own
@@ -347,24 +367,43 @@ module row_parser
     end
   end
 
+  // On an upper-start row the two halves of the word swap, so a key byte
+  // comes from the other half. Its lane within the half is static and kept
+  // one-hot, because an AND-OR of four half selects takes fewer LUT4 than an
+  // 8-way mux.
   for (genvar i = 0; i < 8; i++) begin : key_byte
-    logic [7:0] value;
     logic       hit;
-
-    assign value = upper && key_tail[i] ? tail[8*key_lane[i][1:0] +: 8] : view[8*key_lane[i] +: 8];
+    logic       high;             // the byte is in the high half
+    logic [7:0] value;
 
     always_ff @(posedge clk) begin
-      if (look) hit <= {1'b0, beat_look} == (upper_look ? key_beat_upper[i] : key_beat[i]);
-      if (step && row_real && hit)
-        key_capture[i] <= key_used[i] ? value : 8'd0;
+      if (look) begin
+        hit  <= (upper_look && !key_half[i] ? {1'b0, key_beat[i]} == beat_look_next : key_beat[i] == beat_look)
+                || key_early[i] && early_look;
+        high <= key_half[i] != (upper_look || key_early[i] && early_look);
+      end
+    end
+
+    always_comb begin
+      value = '0;
+      for (int l = 0; l < 4; l++)
+        value |= {8{key_lane[i][l]}} & (high ? word[32 + 8*l +: 8] : word[8*l +: 8]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!key_used[i])
+        key_capture[i] <= '0;
+      else if (step && row_real && hit)
+        key_capture[i] <= value;
     end
   end
 
   // STAGE 2: PREDICATE
   // A field of w bytes is compared as an unsigned number offset by its lowest
-  // value (the sign bit flipped when signed), against the constant offset the
-  // same way. The offset constant is static, so no sign extension lies on the
-  // path, and one carry chain gives less or less-or-equal by its carry in.
+  // value, with the sign bit inverted as it is captured when signed, against
+  // the constant offset the same way. The offset constant is static, so no
+  // sign extension lies on the path. One carry chain gives less or
+  // less-or-equal by its carry in, and its sum is zero on equality.
   logic [PREDICATES-1:0] outcome;
 
   for (genvar k = 0; k < PREDICATES; k++) begin : predicate_test
@@ -372,13 +411,12 @@ module row_parser
     logic        is_signed;
     logic [2:0]  compare;
     logic [65:0] constant;
-    logic [65:0] bias;
+    logic [65:7] bias;
     logic [65:0] threshold_inverted;      // ~(constant - lowest field value)
-    logic [3:0]  flip;                    // sign bit 7, 15, 31 or 63 is flipped
     logic        by_equal;
     logic        invert;
     logic        strict;
-    logic [63:0] value;
+    logic [66:1] difference;
     logic        below;                   // value less than, or not above, the constant
     logic        equal;
 
@@ -386,20 +424,20 @@ module row_parser
     assign is_signed = field_signed[COLUMNS + k];
     assign compare   = desc.predicate[k].compare;
     assign constant  = {{2{is_signed && desc.predicate[k].constant[63]}}, desc.predicate[k].constant};
-    assign bias      = is_signed ? 66'd1 << (8 * (1 << width) - 1) : '0;
+    assign bias      = is_signed ? 59'd1 << (8 * (1 << width) - 8) : '0;   // bit 7 at the least
 
     always_ff @(posedge clk) begin
-      threshold_inverted <= ~(constant + bias);
-      for (int i = 0; i < 4; i++) flip[i] <= is_signed && width == 2'(i);
-      by_equal <= compare == COMPARE_EQ || compare == COMPARE_NE;
-      invert   <= compare == COMPARE_NE || compare == COMPARE_GT || compare == COMPARE_GE;
-      strict   <= compare != COMPARE_LE && compare != COMPARE_GT;
+      threshold_inverted <= ~{constant[65:7] + bias, constant[6:0]};
+      by_equal           <= compare == COMPARE_EQ || compare == COMPARE_NE;
+      invert             <= compare == COMPARE_NE || compare == COMPARE_GT || compare == COMPARE_GE;
+      strict             <= compare != COMPARE_LE && compare != COMPARE_GT;
     end
 
-    assign value      = field_capture[COLUMNS + k]
-                        ^ {flip[3], 31'd0, flip[2], 15'd0, flip[1], 7'd0, flip[0], 7'd0};
-    assign below      = 1'(({2'b00, value, 1'b1} + {threshold_inverted, strict}) >> 66);
-    assign equal      = &(value ^ threshold_inverted[63:0]) && &threshold_inverted[65:64];
+    // EQ and NE compare strictly, so the carry in is set and the sum is the
+    // field minus the offset constant.
+    assign difference = 66'(({2'b00, field_capture[COLUMNS + k], 1'b1} + {threshold_inverted, strict}) >> 1);
+    assign below      = difference[66];
+    assign equal      = difference[66:1] == '0;
     assign outcome[k] = invert ^ (by_equal ? equal : below);
   end
 
@@ -417,36 +455,62 @@ module row_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      row_outcome <= outcome;
-      row_key     <= key_capture;
-      row_column  <= field_capture[COLUMNS-1:0];
-      out_key     <= row_key;
-    end
+  for (genvar k = 0; k < PREDICATES; k++) begin : outcome_take
+    always_ff @(posedge clk)
+      if (advance && !(held && field_early[COLUMNS + k])) row_outcome[k] <= outcome[k];
+  end
+
+  for (genvar j = 0; j < COLUMNS; j++) begin : column_take
+    always_ff @(posedge clk)
+      if (advance && !(held && field_early[j])) row_column[j] <= field_capture[j];
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : key_take
+    always_ff @(posedge clk)
+      if (advance && !(held && key_early[i])) row_key[8*i +: 8] <= key_capture[i];
   end
 
   // STAGE 3: OUTPUT
-  function automatic logic [71:0] extend(input logic [63:0] raw, input logic [1:0] width,
-                                         input logic is_signed);
-    logic        fill;
-    logic [71:0] result;
-    case (width)
-      WIDTH_1: fill = is_signed && raw[7];
-      WIDTH_2: fill = is_signed && raw[15];
-      WIDTH_4: fill = is_signed && raw[31];
-      default: fill = is_signed && raw[63];
-    endcase
-    result = {{8{fill}}, raw};
-    if (width != WIDTH_8) result[71:32] = {40{fill}};
-    if (width == WIDTH_1 || width == WIDTH_2) result[31:16] = {16{fill}};
-    if (width == WIDTH_1) result[15:8] = {8{fill}};
-    return result;
-  endfunction
+  // Bytes past a column's width arrive as zero, so sign extension only sets
+  // them, through the set input of their own flip-flops.
+  always_ff @(posedge clk) begin
+    if (advance) out_key <= row_key;
+  end
 
   for (genvar j = 0; j < COLUMNS; j++) begin : column_output
+    logic [1:0] width;
+    logic       fill;
+    logic [7:1] beyond;
+
+    assign width = field_width[j];
+
+    always_comb begin
+      case (width)
+        WIDTH_1: fill = field_signed[j] && row_column[j][7];
+        WIDTH_2: fill = field_signed[j] && row_column[j][15];
+        WIDTH_4: fill = field_signed[j] && row_column[j][31];
+        default: fill = field_signed[j] && row_column[j][63];
+      endcase
+    end
+
+    assign beyond[1]   = width == WIDTH_1;
+    assign beyond[3:2] = {2{width == WIDTH_1 || width == WIDTH_2}};
+    assign beyond[7:4] = {4{width != WIDTH_8}};
+
     always_ff @(posedge clk) begin
-      if (advance) out_column[j] <= extend(row_column[j], field_width[j], field_signed[j]);
+      if (advance) begin
+        out_column[j][7:0]   <= row_column[j][7:0];
+        out_column[j][71:64] <= {8{fill}};
+      end
+    end
+
+    for (genvar b = 1; b < 8; b++) begin : extend_byte
+      always_ff @(posedge clk) begin
+        if (advance && fill && beyond[b])
+          out_column[j][8*b +: 8] <= '1;
+        else if (advance)
+          out_column[j][8*b +: 8] <= row_column[j][8*b +: 8];
+      end
     end
   end
 

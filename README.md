@@ -134,7 +134,7 @@ synthesis.
   of slack on the other two. The SDRAM
   controller reaches 155.6 to 166.0 MHz, the Ethernet receive clock 152.6 to 163.4 MHz and the
   spill engine 157.1 MHz on one of three seeds against the 166.7 MHz aim (runs/ooc-spill.md,
-  runs/ooc-eth.md). The parser (113 to 123 MHz), the expression unit (104 to 107 MHz since its partial products moved into the multipliers) and the
+  runs/ooc-eth.md). The parser (109 to 111 MHz since it captures from the current word only), the expression unit (104 to 107 MHz since its partial products moved into the multipliers) and the
   drain controller meet their aims.
 - Statistics counters, the flash updater and an MDIO master are not built. The flash pins are held
   inactive, `program_n` is released and MDC is held low.

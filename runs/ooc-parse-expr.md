@@ -181,3 +181,134 @@ Not checked:
 - No run with the floorplan or in the whole chip. The DSP blocks are fixed in rows away from the
   logic there, so the path out of the output register may be longer than out of context.
 - Hold was taken from the summary of each run (no violation reported), and not studied further.
+
+## Row parser area rework
+
+The whole chip did not route at about 81 % of the device's LUT positions, and the four parsers held
+13,911 of them against the budget's 8,800, by a count of cell names in the synthesized chip. We
+reworked the parser's implementation with its ports, latency, handshake and every output bit
+unchanged, and ran it out of context before and after with the project's flow: `read_slang -F
+syn/rtl.f --top row_parser`, `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --out-of-context --placer
+static` with `syn/ooc_clocks.py` (100 MHz), seeds 1 to 3 side by side, each summarized by
+`scripts/pnr_summary.py`. Before is the parser of 75458b2 and after is the reworked parser. Tools:
+Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1.
+
+The changes:
+
+- The parser keeps no earlier word. A row that starts in the upper half of a word has its first
+  half word in the high half of the last word of the row before, and the parser captures it there.
+  Those captures still hold the row before, which stage 2 has not taken yet. No row ends in the
+  beat before, so stage 2 is empty in that cycle, takes them on the same edge and holds them
+  through its next advance. Every half of every field then comes from the low or the high half of
+  the word in stage 0. The three-way select of bytes 0 to 3, the tail select, the previous upper
+  half and the row view are gone.
+- Key bytes come from the word in stage 0 the same way. The lane within the half is kept one-hot,
+  so the byte select is an AND-OR of four half selects instead of an 8-way mux.
+- Each field's static beat is compared with the shared beat, beat + 1 and beat - 1, in place of
+  per-field targets for upper-start rows.
+- Bytes of an output column past its width arrive as zero, so the sign extension only sets them,
+  through the set inputs of the output flip-flops.
+- Equality is a zero sum of the compare's carry chain, whose carry in is set for EQ and NE, in
+  place of a separate 64-bit XNOR tree. The sign bit of a signed predicate field is inverted as it
+  is captured, and the threshold adder starts at bit 7, below which the bias is zero.
+
+### Results
+
+| Run | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_COMB | Fmax seed 1 | Fmax seed 2 | Fmax seed 3 |
+|---|---|---|---|---|---|---|---|
+| before | 3,671 | 391 | 2,490 | 4,655 | 113.48 MHz | 114.96 MHz | 121.37 MHz |
+| after | 2,412 | 315 | 2,313 | 3,140 | 111.20 MHz | 111.21 MHz | 109.00 MHz |
+
+```
+before, seed 1:  TRELLIS_COMB 4655/83640, TRELLIS_FF 2490/83640
+                 Max frequency for clock 'clk': 113.48 MHz (PASS at 100.00 MHz)
+after, seed 1:   TRELLIS_COMB 3140/83640, TRELLIS_FF 2313/83640
+                 Max frequency for clock 'clk': 111.20 MHz (PASS at 100.00 MHz)
+after, seed 3:   Max frequency for clock 'clk': 109.00 MHz (PASS at 100.00 MHz)
+```
+
+The parser falls by 1,515 TRELLIS_COMB (33 %) and 177 flip-flops (7 %) out of context, and
+`pnr_summary.py` reports no hold violation on any of the six runs. It is still at 143 % of one
+parser's 2,200 LUTs there. Every seed keeps 100 MHz, with 0.8 to 1.0 ns to spare. The worst
+path before and after runs from the row position through the next-beat comparison into a field's
+hit register:
+
+```
+before, seed 1:  at_last -> upper_after -> beat compare -> field_lane[9].hit_second    8.81 ns
+after, seed 3:   rows_some -> at_last -> beat_after -> beat compare -> field_lane[6].hit_first
+                 9.17 ns (6.63 ns routing), 2.54 ns logic
+```
+
+Out of context, the placement derived from the descriptor (key positions, beat targets,
+thresholds) is counted in full. In the chip the four parsers take one descriptor, and flattened
+synthesis merges their identical derived registers and logic. We therefore also synthesized the
+whole chip both ways, as `syn/synth.ys` does, with the rest of the RTL at 61e76f5, which is the RTL
+of 75458b2:
+
+| Run | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | LUT positions (LUT4 + 2 CCU2C) |
+|---|---|---|---|---|---|
+| chip, before | 48,419 | 6,143 | 876 | 62,209 | 60,705 |
+| chip, after | 43,920 | 6,085 | 876 | 61,903 | 56,090 |
+
+The chip loses 4,615 LUT positions, about 1,150 a parser, and 306 flip-flops. Counting cells by
+the names of their output nets, which gives 13,915 positions for the four parsers before, they take
+9,228 after, 2,307 a parser on average against the budget's 2,200, and 8,412 flip-flops against
+8,718. The parser of link 3 carries most of the shared derived logic (4,065 positions against
+about 1,720 for each of the others). These chip figures are from synthesis only. Neither version
+was placed or routed for them.
+
+### How the figures came about
+
+Each row is one run of the same out-of-context flow on seeds 1 to 3, with `desc_pkg.sv` and the
+parser read directly instead of through `syn/rtl.f`.
+
+| Version | TRELLIS_COMB | Fmax seeds 1, 2, 3 | Worst path, seed 1 |
+|---|---|---|---|
+| capture from the word in stage 0 only, sign extension by set | 3,652 | 102.17, 105.16, 109.52 MHz | end of row -> early-capture look-ahead, a chain of six LUTs -> `first_high` |
+| look-ahead values prepared and selected last, shared beat comparisons, equality from the sum | 3,275 | 104.96, 116.28, 112.32 MHz | sign inversion -> compare chain -> zero sum -> `row_outcome` |
+| sign inverted at capture, adder from bit 7, key owner by priority | 3,180 | 109.52, 114.26, 106.33 MHz | beat -> next-beat comparison -> hit register |
+| one-hot key lanes (after) | 3,140 | 111.20, 111.21, 109.00 MHz | as in the results |
+
+The lockstep comparison below failed on the second version at first. Its look-ahead took beat 0
+of a row as never the last, which is wrong for an upper-start row of 12 bytes, and the fix was to
+compare that row's own last beat with 0.
+
+### Checks
+
+- `make parse-bench` with seeds 1, 2 and 3 passes on 7,586, 7,586 and 7,585 rows and 1,271 end
+  markers, in 956,962, 955,719 and 955,939 cycles, the same counts as the old parser gives.
+- A lockstep testbench (scratch, not in the tree) drives the old and the new parser with the same
+  inputs and compares `in_ready` and `out_valid` every cycle, and the key, columns and end marker
+  whenever `out_valid` is set. It draws legal descriptors (rows of 8 to 256 bytes, every field
+  width and aligned placement with the last 16 bytes favoured, key fields at any offset, constants
+  at edges and planted in the rows), pages with 0 to the most rows, input gaps, output stalls and
+  resets in mid-page. The descriptor changes only with the unit empty. Eight runs of 2,000 to
+  3,000 groups (3.1 to 4.8 million cycles each) gave no mismatch. It was seen to fail on four
+  planted bugs, two in the old parser (a byte at the field's width not cleared, a tail key byte
+  read on a lower-start row) and two in the new one (the hold of stage 2 removed, the lane of an
+  early key byte not turned), with 14,254 to 22,954 mismatching cycles each.
+  `make parse-bench` also fails with the hold removed.
+- Verilator lint of the whole design with the `make lint` flags (`--timescale 1ns/1ps`), on
+  4966f85 with the reworked parser: clean. Without `--timescale`, Verilator stops on 58
+  TIMESCALEMOD warnings over every file of the design, before and after alike.
+- The top-level smoke set on 4966f85 with the reworked parser: 53 of 54 cases pass, and the one
+  miss is the known `murphi_drain_mutation_free_at_send`.
+- A bounded model check (SymbiYosys, `abc bmc3`, scratch miter not in the tree) of the old
+  parser against the new one, from a reset of three cycles, for every legal descriptor held
+  constant, with pages whose rows fit their words and up to 63 rows a page, and free gaps and
+  stalls, found no difference through cycle 10 with free page data and through cycle 11 with each
+  byte naming its word and lane. With rows of 12 bytes, the first row leaves the parser in cycle 8
+  after stage 2 has held it over the early capture, and the upper-start row after it in cycle 9.
+  With the hold of stage 2 removed, the same check fails in cycle 8. Deeper frames took over 15
+  minutes each and were stopped.
+- Icarus compiles the parser. It was not simulated there.
+
+### Not checked
+
+- With the descriptor changed while rows are in flight, which START refuses, the new parser's rows
+  differ from the old parser's. In five such runs every mismatch came within 418 cycles of a
+  change.
+- The lockstep comparison is random simulation, and the model check is bounded at 10 and 11
+  cycles, which covers rows of 8 and 12 bytes but not the longer rows or the later rows of a page.
+- No place and route of the whole chip with the new parser, so its routing congestion is not
+  known. Out-of-context ports are unplaced and there is no floorplan.
