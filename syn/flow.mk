@@ -77,13 +77,15 @@ $(PACKED)/report.json: build/syn/chilkoot.json $(PACKED)/inputs.sha256
 	mv $(PACKED)/report.pending.json $@
 
 # PLACE AND ROUTE
-# The static placer's strict legaliser does not finish on the whole chip, and the analytic placer
-# gives up on single cells unless its per-cell attempt limit is lifted. router2 is used because
-# router1 still had 302,601 of 348,535 arcs to route after 14 minutes on the chip. The pre-place
-# hook places the edge clocks and then the block RAMs and multipliers of the four links.
+# The static placer spreads the chip evenly over the die and legalizes it since the parser and
+# expression units shrank (runs/pnr-route.md); the analytic placer packed it into clusters that
+# router2 could not clear. The pre-place hook places the edge clocks and then the block RAMs and
+# multipliers of the four links. router2 with its alternate weights kept lowering the overuse
+# where its default weights turned back up after seven iterations. Two threads a seed let the four
+# seeds of the sign-off share the build machine.
 PNR         := build/pnr/seed$(SEED)
-PNR_FLAGS   := $(DEVICE_FLAGS) --seed $(SEED) --placer heap --placer-heap-cell-placement-timeout 0 \
-               --router router2 --pre-place syn/pre_place.py
+PNR_FLAGS   := $(DEVICE_FLAGS) --seed $(SEED) --placer static --router router2 --router2-alt-weights \
+               --threads 2 --pre-place syn/pre_place.py
 
 pnr: $(PNR)/report.json
 
