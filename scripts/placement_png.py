@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw the placement of a routed nextpnr-ecp5 netlist as a small indexed PNG, one colour per unit."""
+"""Draw the placement of a placed or routed nextpnr-ecp5 netlist as a small indexed PNG, one colour per unit."""
 
 import argparse
 import collections
@@ -44,7 +44,7 @@ def write_png(path, width, height, palette, pixels):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("routed", help="JSON written by nextpnr --write")
+    parser.add_argument("routed", help="JSON written by nextpnr --write, placed or routed")
     parser.add_argument("png", help="picture to write")
     arguments = parser.parse_args()
 

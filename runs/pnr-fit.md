@@ -76,11 +76,9 @@ third. There is therefore no routed timing, hold result, routed crossing delay o
 for this tree, and the placement estimates above are not sign-off figures. nextpnr prints its
 critical paths only after routing, so the worst paths of this placement are not known either.
 
-![placement of seed 1](placement-b43a1f2.png)
-
-The picture (`scripts/placement_png.py` on the placed netlist of seed 1; lanes orange-red,
-expression units green, parsers light blue, link receivers orange, spill and SDRAM pink, Ethernet
-yellow, control dark blue) shows the cause. With no regions, the placer gathered each kind of unit
+The picture of this placement (`scripts/placement_png.py` on the placed netlist of seed 1) has
+given way to the one of the static placer in runs/pnr-route.md, so that runs/ keeps one. It showed
+the cause. With no regions, the placer gathered each kind of unit
 across all four links: the four lanes fill the upper block RAM rows, the parsers the lower half,
 and the link receivers the lower corners, although the banks of links 0 and 2 are on the upper
 half. Every link's path therefore
