@@ -274,7 +274,8 @@ b43a1f2, 53 of 54 passing.
        ``make ooc UNIT=expr_unit``; whole-chip synthesis and place and route
      - model tests and ``descriptor_refused`` pass at b43a1f2; the unit falls from 9,439 to
        3,850 TRELLIS_COMB out of context; the chip places but does not route yet, with or
-       without the floorplan (runs/pnr-fit.md, runs/pnr-floorplan.md)
+       without the floorplan and with either placer (runs/pnr-fit.md, runs/pnr-floorplan.md,
+       runs/pnr-route.md)
    * - DR-27
      - The whole chip after DR-26: 70,313 TRELLIS_COMB (84 %) and 65,809 flip-flops, and
        nextpnr's analytic placer stops with "Unable to find legal placement for all cells". With
@@ -292,4 +293,5 @@ b43a1f2, 53 of 54 passing.
      - model tests and ``descriptor_refused`` pass at b43a1f2; the parser falls from 5,865 to
        4,655 TRELLIS_COMB out of context; ``make parse-bench`` matches the model on every legal
        field placement up to 64-byte rows; the chip falls to 79 % of LUT positions and places,
-       but does not route yet (runs/pnr-fit.md, runs/pnr-floorplan.md)
+       but does not route yet (runs/pnr-fit.md, runs/pnr-floorplan.md); at 8480fad (76 %) router2
+       still ends near 37,000 overused wires (runs/pnr-route.md)

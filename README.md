@@ -47,10 +47,12 @@ make test
 It lints the RTL, runs the model and pinout tests, the pinout check, the expression-unit and
 parser benches, the testbench smoke set (every top-level case, in parallel) and the planted bugs of
 `tests/mutants/draws.csv` in copies of the tree, and synthesizes the whole design beside them.
-Placing, routing and packing the whole chip is not part of the test, because the chip has not
-yet routed and placing it alone takes two to three hours (runs/pnr-floorplan.md). `make pack-check` does it on seed 1 and packs the
-bitstream even when a clock misses its target; timing sign-off is `make pnr` and `make signoff`,
-which fail on any miss. Other targets:
+After synthesis, `make device-pack` maps the netlist onto the device's cells with nextpnr's packer
+under the frozen constraints, and `scripts/pnr_summary.py --packed` fails the test if any resource
+exceeds the device or the packer's report or log is incomplete. Placing and routing the whole
+chip is not part of the test, because the chip has not yet routed (runs/pnr-route.md).
+`make pack-check` places and routes seed 1 and packs the bitstream even when a clock misses its
+target; timing sign-off is `make pnr` and `make signoff`, which fail on any miss. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -59,7 +61,8 @@ which fail on any miss. Other targets:
 | `make expr-bench` | the expression unit against the model's vectors (`make expr-vectors` rewrites them) |
 | `make parse-bench` | the row parser and filter against the model's vectors (`make parse-vectors` rewrites them) |
 | `make lane-sweep`, `make lane-random` | the lane rate sweep, and 240 random streams against the model |
-| `make synth`, `make pnr SEED=<n>`, `make pack` | full synthesis, place and route with sign-off checks, bitstream |
+| `make synth`, `make device-pack` | full synthesis; the netlist packed into the device's cells and checked against it |
+| `make pnr SEED=<n>`, `make pack` | place and route with sign-off checks, bitstream |
 | `make signoff` | seeds 1 to 4 side by side, their summaries, the placement picture and the bitstream |
 | `make ooc UNIT=<module>` | one unit out of context, a third above its clock |
 | `make pinout`, `make cases` | pinout check, regenerated model cases |
@@ -69,11 +72,11 @@ ecppack, Verilator 5.046, Icarus Verilog 13, rumur from Debian and Python 3 with
 
 ## Status
 
-Figures below come from commit 75458b2 (the RTL and flow of this landing) and the runs in `runs/`
-that name their trees. `.ci/run` passed on a clean clone of 14fd662, which has the same RTL and
-flow, in 12 min 52 s with an empty HOME: 969 model and pinout tests, lint, the expression and
-parser benches, 53 of 54 smoke cases with the listed miss, all four planted bugs caught, and
-synthesis.
+Figures below come from commit 8480fad (the RTL of this landing; the place-and-route settings of
+`syn/flow.mk` changed after it) and the runs in `runs/` that name their trees. `.ci/run` passed on
+a clean clone of 8480fad in 15 min 51 s with an empty HOME: 969 model and pinout tests, lint, the
+expression and parser benches, 53 of 54 smoke cases with the listed miss, all four planted bugs
+caught, synthesis and the device packing.
 
 ### Met
 
@@ -104,31 +107,33 @@ synthesis.
   (runs/lane-sweep.md).
 - Planted bugs: all four rows of `tests/mutants/draws.csv` (three in the RTL, one in the
   constraints) are caught by `make test`.
-- The whole chip fits: 48,419 LUT4, 6,143 CCU2C, 876 TRELLIS_DPR16X4, 62,209 flip-flops, 193
-  DP16KD and 96 MULT18X18D, which nextpnr counts as 68,269 TRELLIS_COMB (81 %) and 62,145
-  TRELLIS_FF (74 %). Without the lane change (b43a1f2) it placed with the analytic placer on
-  seeds 1 and 2 without a floorplan (runs/pnr-fit.md, with a picture of the placement) and on
-  seed 2 with it (runs/pnr-floorplan.md).
+- The whole chip fits: 43,492 LUT4, 6,109 CCU2C, 876 TRELLIS_DPR16X4, 56,347 flip-flops, 193
+  DP16KD and 96 MULT18X18D, which nextpnr's packer counts as 63,194 TRELLIS_COMB (76 %) and
+  56,283 TRELLIS_FF (67 %). CI packs it into the device's cells on every run. The static placer
+  places it in 20 to 22 minutes on seeds 1 to 3 (runs/pnr-route.md, with a picture of the
+  placement).
 - Floorplan: each link's block RAMs and multipliers are fixed in the quarter next to its pins by
   the pre-place hook (specification, Floorplan), links 0 and 1 on the left and 2 and 3 on the
   right, as the architecture draws them.
 
 ### Open
 
-- The whole chip does not route yet, so there is no achieved frequency, hold result, routed
-  crossing delay or bitstream, and CI synthesizes but does not pack. With the floorplan, seed 2
-  of b43a1f2 placed with 36 % less wirelength than without it, but router2 still began with
-  131,230 overused wires (165,225 without), and the placer's estimates were 47.75 MHz for
-  `core_clk` against 75 MHz, 61.97 MHz for RXC, 87.92 MHz for `sdram_clk` and 95.54 MHz for
-  `eth_tx_clk` against 125 MHz, and 119.37 MHz for one `link_clk` (runs/pnr-floorplan.md). That
-  run was stopped in its first router iteration. The router's heat maps show the overuse spread
-  over the whole die, mostly on vertical wires and tile inputs, so the shortage is general at
-  about 80 % of the LUT positions rather than a hot spot.
-- Placing the chip takes two to three hours on the build machine before routing starts (8,329 s
-  in the analytic placer for seed 2 of b43a1f2, almost all of it strict legalisation), and the
-  lanes of 75458b2 raise the flip-flops to 74 % of the device, where the placer's iterations took
-  four to six times longer, and four seeds were stopped unfinished after 75 minutes. Place,
-  route and pack therefore do not fit in a CI run.
+- The whole chip does not route yet, so there is no achieved frequency, hold result, worst
+  path, routed crossing delay or bitstream. On the static placement of 8480fad, router2 with its
+  alternate weights fell to 36,603 overused wires on seed 2 and then stayed near 37,000 for nine
+  iterations; with its default weights it turned back up after 42,429 to 44,744 at iteration 7.
+  router1 had 83,544 of 322,377 arcs left after 5,160 s and was slowing. The overuse is on the
+  span-2 wires and the tile inputs, and peaks between the multiplier row Y34 and the block RAM
+  row Y46, where the expression units and parsers of links 0 and 2 sit; the expression units'
+  nets and the columns entering them carry 40 % of it (runs/pnr-route.md). Keeping a copy of the
+  descriptor registers a link, and moving the upper links' multipliers to row Y10, did not lower
+  it.
+- The placer's estimates on seeds 1 to 3 are 45.42 to 54.56 MHz for `core_clk` against 75 MHz,
+  66.35 to 100.32 MHz for `sdram_clk`, 76.37 to 95.55 MHz for `eth_tx_clk` and 65.43 to 75.30 MHz
+  for RXC against 125 MHz, and 84.90 MHz for one `link_clk` on seed 2 (runs/pnr-route.md). They
+  are not routed figures.
+- Placing and routing do not run in CI, because the chip does not route. Placement alone takes
+  about 21 minutes.
 - Out of context, the lane now reaches 99.1 to 101.2 MHz against the 100 MHz aim on seeds 1 to 3
   (runs/ooc-lane.md). Seed 1 misses by 0.09 ns on the S3 match path, and the ALU loop has 0.12 ns
   of slack on the other two. The SDRAM
@@ -152,7 +157,8 @@ synthesis.
 - The expression units hold their key and slot lanes in 56 DP16KD, which the budget table does
   not give them, so the chip uses 193 block RAMs against the budget's 142. The parsers,
   expression units, lanes, link receivers and spill path are over their LUT budgets, and the
-  chip's 68,269 LUT positions compare with the requirements' estimate of 49,000.
+  chip's 63,194 TRELLIS_COMB after packing (from 43,492 LUT4, 6,109 CCU2C and 876 distributed
+  RAMs) compare with the requirements' estimate of 49,000.
 - Resident capacity under the seeded hash falls short of the required 1,024 groups per lane: full
   rate holds to about 560 groups (specification, Capacity), and direct mode holds 1,024 dense keys.
 - The DR-1 order pair +(2^71 - 1), +1, -2 cannot be made from rows, because every prime factor of
@@ -184,5 +190,11 @@ synthesis.
 - The lane's take select is 432 instantiated LUT4 cells. The benches simulate the behavioural
   select in their place, and the INIT value was checked only against the Yosys LUT4 model.
 - `make model` needs four or more threads to stay under five minutes per model.
-- `make test` does not place, route or pack (`make pack-check`), because routing the chip has
-  not finished and placing it takes two to three hours.
+- `make test` packs the chip into the device's cells but does not place, route or make the
+  bitstream (`make pack-check`), because the chip does not route.
+- Yosys merges the identical descriptor registers of the four links into one copy, whose nets
+  reach up to 3,534 sinks across the die. A copy a link cost 2,739 flip-flops and did not lower
+  the routing overuse (runs/pnr-route.md), so the merged copies stay; their delay is not yet
+  judged by a routed timing run.
+- The flow's `--threads 2` and router2's alternate weights were chosen on overuse alone; no run
+  has yet routed with them to the end.
