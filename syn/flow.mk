@@ -94,11 +94,17 @@ $(PNR)/inputs.sha256: FORCE
 
 # nextpnr reports a missed clock as an error but still writes the routed design, so the run keeps
 # its exit status and summary status and the targets below judge them.
+# router2 keeps iterating while any wire is overused, so a run that cannot route is stopped after
+# PNR_TIME_LIMIT. It then fails without marking the run done, and the next make starts it again.
+PNR_TIME_LIMIT ?= 4h
+
 $(PNR)/run.done: build/syn/chilkoot.json $(PNR)/inputs.sha256
 	rm -f $@ $(PNR)/chilkoot.config $(PNR)/report.pending.json
-	nextpnr-ecp5 $(PNR_FLAGS) --json build/syn/chilkoot.json --report $(PNR)/report.pending.json \
-	  --write $(PNR)/routed.json --textcfg $(PNR)/chilkoot.config -l $(PNR)/pnr.log > $(PNR)/pnr.out 2>&1; \
-	  echo $$? > $(PNR)/nextpnr.status
+	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --json build/syn/chilkoot.json \
+	  --report $(PNR)/report.pending.json --write $(PNR)/routed.json --textcfg $(PNR)/chilkoot.config \
+	  -l $(PNR)/pnr.log > $(PNR)/pnr.out 2>&1; \
+	  status=$$?; echo $$status > $(PNR)/nextpnr.status; \
+	  if [ $$status = 124 ]; then echo "nextpnr stopped after $(PNR_TIME_LIMIT) without a routed design"; exit 1; fi
 	python3 scripts/pnr_summary.py --log $(PNR)/pnr.log $(PNR)/report.pending.json > $(PNR)/summary.txt; \
 	  echo $$? > $(PNR)/summary.status; cat $(PNR)/summary.txt
 	cp $(PNR)/inputs.sha256 $@

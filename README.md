@@ -62,7 +62,7 @@ target; timing sign-off is `make pnr` and `make signoff`, which fail on any miss
 | `make parse-bench` | the row parser and filter against the model's vectors (`make parse-vectors` rewrites them) |
 | `make lane-sweep`, `make lane-random` | the lane rate sweep, and 240 random streams against the model |
 | `make synth`, `make device-pack` | full synthesis; the netlist packed into the device's cells and checked against it |
-| `make pnr SEED=<n>`, `make pack` | place and route with sign-off checks, bitstream |
+| `make pnr SEED=<n>`, `make pack` | place and route with sign-off checks, bitstream; a run that has not routed after `PNR_TIME_LIMIT` (4 h) fails |
 | `make signoff` | seeds 1 to 4 side by side, their summaries, the placement picture and the bitstream |
 | `make ooc UNIT=<module>` | one unit out of context, a third above its clock |
 | `make pinout`, `make cases` | pinout check, regenerated model cases |
