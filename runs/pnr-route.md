@@ -128,6 +128,24 @@ expression units use the scarce wires most for their size. A route needs less de
 the expression units' stage and lane wiring and the columns that feed them. None of the placer,
 router and floorplan settings tried here brought the overuse below about 37,000 wires.
 
+## Next
+
+By the names of the nets their cells drive (good to a few percent for the large units), the LUT
+positions of 8480fad compare with the budget table as follows.
+
+| Units | LUT positions | Budget |
+|---|---|---|
+| Lanes (4) | 19,365 | 18,000 |
+| Expression units (4) | 11,796 | 7,200 |
+| Row parsers (4) | 9,224 | 8,800 |
+| Link receivers (4) | 7,432 | 6,000 |
+
+The expression units are both the largest overrun and the largest user of the scarce wires, so
+their stage wiring comes first. Each stage's factor select reads bits 0 to 18 of all six columns,
+684 column sinks a unit, beside the operand muxes, partial-product adders and lane writes. The
+first seven router2 iterations (about a quarter of an hour on a placed netlist) are enough to
+compare a changed netlist with the figures above.
+
 ## Flow
 
 `syn/flow.mk` now places with `--placer static` and routes with router2 and
