@@ -74,9 +74,9 @@ ecppack, Verilator 5.046, Icarus Verilog 13, rumur from Debian and Python 3 with
 
 Figures below come from commit 8480fad (the RTL of this landing; the place-and-route settings of
 `syn/flow.mk` changed after it) and the runs in `runs/` that name their trees. `.ci/run` passed on
-a clean clone of 8480fad in 15 min 51 s with an empty HOME: 969 model and pinout tests, lint, the
-expression and parser benches, 53 of 54 smoke cases with the listed miss, all four planted bugs
-caught, synthesis and the device packing.
+a clean clone of 857d8ba, which has the RTL and flow of this landing, in 16 min 16 s with an empty
+HOME: 969 model and pinout tests, lint, the expression and parser benches, 53 of 54 smoke cases
+with the listed miss, all four planted bugs caught, synthesis and the device packing.
 
 ### Met
 
@@ -120,9 +120,10 @@ caught, synthesis and the device packing.
 
 - The whole chip does not route yet, so there is no achieved frequency, hold result, worst
   path, routed crossing delay or bitstream. On the static placement of 8480fad, router2 with its
-  alternate weights fell to 36,603 overused wires on seed 2 and then stayed near 37,000 for nine
-  iterations; with its default weights it turned back up after 42,429 to 44,744 at iteration 7.
-  router1 had 83,544 of 322,377 arcs left after 5,160 s and was slowing. The overuse is on the
+  alternate weights fell to 37,228 overused wires on seed 2 by iteration 19 and then stayed
+  between 36,603 and 37,550 up to iteration 28; with its default weights it turned back up after
+  42,429 to 44,744 at iteration 7.
+  router1 had 69,114 of 322,377 arcs left after 7,154 s on seed 1 and was slowing. The overuse is on the
   span-2 wires and the tile inputs, and peaks between the multiplier row Y34 and the block RAM
   row Y46, where the expression units and parsers of links 0 and 2 sit; the expression units'
   nets and the columns entering them carry 40 % of it (runs/pnr-route.md). Keeping a copy of the
