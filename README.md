@@ -127,8 +127,8 @@ with the listed miss, all four planted bugs caught, synthesis and the device pac
   span-2 wires and the tile inputs, and peaks between the multiplier row Y34 and the block RAM
   row Y46, where the expression units and parsers of links 0 and 2 sit; the expression units'
   nets and the columns entering them carry 40 % of it (runs/pnr-route.md). Keeping a copy of the
-  descriptor registers a link, and moving the upper links' multipliers to row Y10, did not lower
-  it.
+  descriptor registers a link did not lower it, and moving the upper links' multipliers to row
+  Y10 lowered it by at most 6 % (34,448 on one seed).
 - The placer's estimates on seeds 1 to 3 are 45.42 to 54.56 MHz for `core_clk` against 75 MHz,
   66.35 to 100.32 MHz for `sdram_clk`, 76.37 to 95.55 MHz for `eth_tx_clk` and 65.43 to 75.30 MHz
   for RXC against 125 MHz, and 84.90 MHz for one `link_clk` on seed 2 (runs/pnr-route.md). They

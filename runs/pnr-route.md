@@ -115,9 +115,12 @@ rose in the same way. router1 on seed 1 of this netlist slowed to 369 s per 1,00
 
 Upper multipliers in row Y10. Links 0 and 2 put their lane in row Y46 and their page buffer and
 expression unit in row Y22 with the multipliers in row Y10, which moves the upper expression
-units away from the band above. Seeds 1 and 2 placed to 619,025 and 629,651 and router2 with the
+units away from the band above. Seeds 1 and 2 placed to 619,025 and 629,651, and router2 with the
 alternate weights reached 43,226 and 43,979 at iteration 11, where the floorplan of the
-specification gave 42,760 to 45,675. Not adopted.
+specification gave 42,760 to 45,675. Run on, they reached their lowest at 34,448 (iteration 30)
+and 35,120 (iteration 37) and stood at 36,137 and 37,924 when stopped after iterations 42 and 41.
+That is about 6 % below the 36,603 of the specification's floorplan on one seed and level on the
+other, far from a route, so the floorplan stays as the specification draws it.
 
 ## Cause
 
