@@ -39,7 +39,7 @@ module eth_frame_fifo #(
   logic [P-1:0] base_gray;
   logic [P-1:0] read_gray_seen;
   logic [P-1:0] read_pointer_seen;
-  logic         room_ok;          // at least one word free this cycle
+  logic         room_ok;          // write_room is 2 or more
   logic         accepting;        // a frame is open and has not overflowed
   logic         store;
   logic [P-1:0] store_address;
@@ -72,13 +72,13 @@ module eth_frame_fifo #(
     if (write_reset) begin
       read_pointer_seen <= '0;
       write_room        <= DEPTH;
+      room_ok           <= 1'b1;
     end else begin
       read_pointer_seen <= from_gray(read_gray_seen);
       write_room        <= DEPTH - (write_pointer - read_pointer_seen);
+      room_ok           <= write_pointer - read_pointer_seen <= DEPTH - P'(2);
     end
   end
-
-  assign room_ok = |write_room[ADDRESS_WIDTH:1];
 
   // A frame that runs out of room stops accepting and is dropped at its
   // commit, because the writer is a line that cannot be paused.
@@ -134,7 +134,6 @@ module eth_frame_fifo #(
   assign arrive   = in_flight[1];
   assign fetch    = !empty && 3'(held) + 3'(in_flight[0]) + 3'(in_flight[1]) < 3'd2;
 
-  assign read_valid = held != 2'd0;
   assign read_data  = holding[take_index];
 
   always_ff @(posedge read_clk) begin
@@ -147,6 +146,7 @@ module eth_frame_fifo #(
       read_gray    <= '0;
       in_flight    <= '0;
       held         <= '0;
+      read_valid   <= 1'b0;
       put_index    <= 1'b0;
       take_index   <= 1'b0;
     end else begin
@@ -156,6 +156,7 @@ module eth_frame_fifo #(
       end
       in_flight <= {in_flight[0], fetch};
       held      <= held + 2'(arrive) - 2'(pop);
+      read_valid <= held + 2'(arrive) - 2'(pop) != 2'd0;
       if (arrive) put_index  <= !put_index;
       if (pop)    take_index <= !take_index;
     end

@@ -181,6 +181,7 @@ module eth_port (
   logic        frame_valid;
   logic        frame_first;
   logic [7:0]  frame_data;
+  eth_pkg::byte_flags_t frame_flags;
   logic        frame_end;
   logic        frame_good;
 
@@ -220,6 +221,7 @@ module eth_port (
     .out_valid(frame_valid),
     .out_first(frame_first),
     .out_data (frame_data),
+    .out_flags(frame_flags),
     .end_valid(frame_end),
     .end_good (frame_good)
   );
@@ -230,6 +232,7 @@ module eth_port (
     .in_valid       (frame_valid),
     .in_first       (frame_first),
     .in_data        (frame_data),
+    .in_flags       (frame_flags),
     .end_valid      (frame_end),
     .end_good       (frame_good),
     .card_ip        (rx_card_ip),

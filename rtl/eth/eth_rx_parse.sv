@@ -8,6 +8,7 @@ module eth_rx_parse
   input  logic        in_valid,
   input  logic        in_first,
   input  logic [7:0]  in_data,
+  input  byte_flags_t in_flags,
   input  logic        end_valid,
   input  logic        end_good,
 
@@ -38,15 +39,18 @@ module eth_rx_parse
 
   localparam int ACK_BYTES = 16;
 
-  // Byte positions are decoded from a 6-bit count while the headers pass
-  // (bytes 0 to 63), and the payload and datagram ends from down counters,
-  // so no wide magnitude compare sits in the byte path. The count returns
-  // to zero at every frame end, so the first byte needs no special case.
+  // Byte positions come from a 6-bit count while the headers pass (bytes 0
+  // to 63), kept one-hot beside it for the single-byte checks, and the
+  // payload and datagram ends from down counters, so no wide magnitude
+  // compare sits in the byte path. The count returns to zero at every frame
+  // end, so the first byte needs no special case.
   logic [5:0]  index;             // byte of the frame, while in_header
+  logic [63:0] position;          // index, one-hot
   logic        in_header;
 
   // The wide field registers load on byte ranges decoded a cycle ahead
-  // from the index that the next byte will have.
+  // from the index that the next byte will have, together with the frame
+  // kind, so that each load enable is the range flag and in_valid alone.
   logic        at_source_mac;     // bytes 6 to 11
   logic        at_arp_mac;        // 22 to 27
   logic        at_arp_ip;         // 28 to 31
@@ -83,6 +87,16 @@ module eth_rx_parse
   logic [15:0] udp_length;
   logic [15:0] udp_expected;      // total_length - 20, what the UDP length must be
   logic        udp_mismatch;
+  logic [15:0] payload_bytes;     // udp_length - 8
+  logic        ack_length_bad;
+  logic        address_bad;
+  logic        checksum_bad;
+  logic        target_equal;
+  logic        register_port_seen;
+  logic        drain_port_seen;
+  logic        payload_more;      // payload_left != 0
+  logic        at_payload;        // this byte is in the UDP payload
+  logic        header_ahead;      // the next byte is a header byte, unless the count wraps
   logic [31:0] target_ip;
   logic [31:0] next_record;
   logic [10:0] datagram_left;     // bytes of the IPv4 datagram still to come
@@ -123,20 +137,47 @@ module eth_rx_parse
       at_next_record    <= 1'b0;
       at_header_word    <= 1'b0;
     end else begin
-      at_source_mac     <= !end_valid && SOURCE_MAC[in_valid][index];
-      at_arp_mac        <= !end_valid && ARP_MAC[in_valid][index];
-      at_arp_ip         <= !end_valid && ARP_IP[in_valid][index];
-      at_target_ip      <= !end_valid && TARGET_IP[in_valid][index];
-      at_source_ip      <= !end_valid && SOURCE_IP[in_valid][index];
-      at_destination_ip <= !end_valid && DESTINATION_IP[in_valid][index];
-      at_next_record    <= !end_valid && NEXT_RECORD[in_valid][index];
-      at_header_word    <= !end_valid && HEADER_WORD[in_valid][index];
+      at_source_mac     <= !end_valid && header_ahead && SOURCE_MAC[in_valid][index];
+      at_arp_mac        <= !end_valid && header_ahead && is_arp && ARP_MAC[in_valid][index];
+      at_arp_ip         <= !end_valid && header_ahead && is_arp && ARP_IP[in_valid][index];
+      at_target_ip      <= !end_valid && header_ahead && is_arp && TARGET_IP[in_valid][index];
+      at_source_ip      <= !end_valid && header_ahead && !is_arp && SOURCE_IP[in_valid][index];
+      at_destination_ip <= !end_valid && header_ahead && !is_arp && DESTINATION_IP[in_valid][index];
+      at_next_record    <= !end_valid && header_ahead && !is_arp && to_drain && NEXT_RECORD[in_valid][index];
+      at_header_word    <= !end_valid && header_ahead && !is_arp && HEADER_WORD[in_valid][index];
     end
   end
+
+  // SETTLED FIELDS
+  // Each field is complete a byte or more before its check, so the compare
+  // runs every cycle into a register and the check reads one bit.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      payload_bytes      <= '0;
+      ack_length_bad     <= 1'b0;
+      address_bad        <= 1'b0;
+      checksum_bad       <= 1'b0;
+      target_equal       <= 1'b0;
+      register_port_seen <= 1'b0;
+      drain_port_seen    <= 1'b0;
+    end else begin
+      payload_bytes      <= udp_length - 16'd8;
+      ack_length_bad     <= udp_length != 16'(8 + ACK_BYTES);
+      address_bad        <= destination_ip != card_ip;
+      checksum_bad       <= checksum_fold[15:0] + {15'd0, checksum_fold[16]} != 16'hFFFF;
+      target_equal       <= target_ip == card_ip;
+      register_port_seen <= destination_port == register_port;
+      drain_port_seen    <= destination_port == drain_port;
+    end
+  end
+
+  assign at_payload   = payload_started || (in_header && position[42]);
+  assign header_ahead = in_first || in_header;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       index            <= '0;
+      position         <= 64'd1;
       in_header        <= 1'b0;
       ethertype_ok     <= 1'b0;
       arp_ok           <= 1'b0;
@@ -168,6 +209,7 @@ module eth_rx_parse
       datagram_done    <= 1'b0;
       target_match     <= 1'b0;
       payload_left     <= '0;
+      payload_more     <= 1'b0;
       payload_started  <= 1'b0;
       source_mac       <= '0;
       source_ip        <= '0;
@@ -198,6 +240,7 @@ module eth_rx_parse
       if (in_valid) begin
         previous <= in_data;
         index    <= index + 1'b1;
+        position <= {position[62:0], position[63]};
         if (in_first)            in_header <= 1'b1;
         else if (&index)         in_header <= 1'b0;
         if (datagram_left != '0) datagram_left <= datagram_left - 1'b1;
@@ -218,95 +261,83 @@ module eth_rx_parse
           arp_complete    <= 1'b0;
           payload_started <= 1'b0;
           payload_left    <= '0;
+          payload_more    <= 1'b0;
           datagram_left   <= '0;
           datagram_done   <= 1'b0;
           target_match    <= 1'b0;
           checksum        <= '0;
         end
 
+        // FIELD LOADS
+        if (at_source_mac)     source_mac     <= {source_mac[39:0], in_data};
+        if (at_arp_mac)        arp_mac        <= {arp_mac[39:0], in_data};
+        if (at_arp_ip)         arp_ip         <= {arp_ip[23:0], in_data};
+        if (at_target_ip)      target_ip      <= {target_ip[23:0], in_data};
+        if (at_source_ip)      source_ip      <= {source_ip[23:0], in_data};
+        if (at_destination_ip) destination_ip <= {destination_ip[23:0], in_data};
+        if (at_header_word)    checksum       <= checksum + {4'h0, previous, in_data};
+        if (at_next_record)    next_record    <= {in_data, next_record[31:8]};
+
         if (in_first || in_header) begin
           // ETHERNET HEADER
-          if (at_source_mac) source_mac <= {source_mac[39:0], in_data};
-          case (index)
-            6'd12: if (in_data != 8'h08) ethertype_ok <= 1'b0;
-            6'd13: begin
-              if (in_data == ETHERTYPE_ARP[7:0]) is_arp <= 1'b1;
-              else if (in_data != ETHERTYPE_IPV4[7:0]) ethertype_ok <= 1'b0;
-            end
-            default: ;
-          endcase
+          if (position[12] && !in_flags.eight) ethertype_ok <= 1'b0;
+          if (position[13]) begin
+            if (in_flags.six)        is_arp <= 1'b1;
+            else if (!in_flags.zero) ethertype_ok <= 1'b0;
+          end
 
           // ARP REQUEST
           if (is_arp) begin
-            if (at_arp_mac)   arp_mac   <= {arp_mac[39:0], in_data};
-            if (at_arp_ip)    arp_ip    <= {arp_ip[23:0], in_data};
-            if (at_target_ip) target_ip <= {target_ip[23:0], in_data};
-            case (index)
-              6'd14, 6'd17, 6'd20: if (in_data != 8'h00) arp_ok <= 1'b0;
-              6'd15, 6'd21:        if (in_data != 8'h01) arp_ok <= 1'b0;
-              6'd16:               if (in_data != 8'h08) arp_ok <= 1'b0;
-              6'd18:               if (in_data != 8'h06) arp_ok <= 1'b0;
-              6'd19:               if (in_data != 8'h04) arp_ok <= 1'b0;
-              6'd41: arp_complete <= 1'b1;
-              6'd42: target_match <= target_ip == card_ip;
-              default: ;
-            endcase
+            if ((position[14] || position[17] || position[20]) && !in_flags.zero) arp_ok <= 1'b0;
+            if ((position[15] || position[21]) && !in_flags.one)                  arp_ok <= 1'b0;
+            if (position[16] && !in_flags.eight)                                  arp_ok <= 1'b0;
+            if (position[18] && !in_flags.six)                                    arp_ok <= 1'b0;
+            if (position[19] && !in_flags.four)                                   arp_ok <= 1'b0;
+            if (position[41]) arp_complete <= 1'b1;
+            if (position[43]) target_match <= target_equal;
           end
 
           // IPV4 AND UDP HEADERS
           // Options and fragments are refused, and the header sum must come to 0xFFFF.
           if (!is_arp) begin
-            if (at_source_ip)      source_ip      <= {source_ip[23:0], in_data};
-            if (at_destination_ip) destination_ip <= {destination_ip[23:0], in_data};
-            if (at_header_word)    checksum       <= checksum + {4'h0, previous, in_data};
-            case (index)
-              6'd14: if (in_data != 8'h45) ip_ok <= 1'b0;
-              6'd16: total_length[15:8] <= in_data;
-              6'd17: begin
-                total_length[7:0] <= in_data;
-                datagram_left     <= {previous[2:0], in_data} - 11'd4;   // bytes 18 onwards
-                datagram_done     <= 1'b0;
-                total_bad         <= {previous, in_data} > 16'd1500 || {previous, in_data} < 16'd28;
-              end
-              6'd18: if (total_bad) length_ok <= 1'b0;
-              6'd20: if ((in_data & 8'hBF) != 8'h00) ip_ok <= 1'b0;
-              6'd21: if (in_data != 8'h00) ip_ok <= 1'b0;
-              6'd23: if (in_data != PROTOCOL_UDP) ip_ok <= 1'b0;
-              6'd34: begin
-                source_port[15:8] <= in_data;
-                checksum_fold     <= {1'b0, checksum[15:0]} + {13'd0, checksum[19:16]};
-                if (destination_ip != card_ip) address_ok <= 1'b0;
-              end
-              6'd35: begin
-                source_port[7:0] <= in_data;
-                if (checksum_fold[15:0] + {15'd0, checksum_fold[16]} != 16'hFFFF) checksum_ok <= 1'b0;
-              end
-              6'd36, 6'd37: destination_port <= {destination_port[7:0], in_data};
-              6'd38: begin
-                udp_length[15:8] <= in_data;
-                to_register <= destination_port == register_port;
-                to_drain    <= destination_port == drain_port && destination_port != register_port;
-                if (destination_port != register_port && destination_port != drain_port) port_ok <= 1'b0;
-              end
-              6'd39: begin
-                udp_length[7:0] <= in_data;
-                udp_mismatch    <= {previous, in_data} != udp_expected;
-                payload_left    <= {previous[2:0], in_data} - 11'd8;
-              end
-              6'd40: if (udp_mismatch) length_ok <= 1'b0;
-              default: ;
-            endcase
+            if (position[14] && !in_flags.ipv4_start)  ip_ok <= 1'b0;
+            if (position[20] && !in_flags.no_fragment) ip_ok <= 1'b0;
+            if (position[21] && !in_flags.zero)        ip_ok <= 1'b0;
+            if (position[23] && !in_flags.udp)         ip_ok <= 1'b0;
+            if (position[16]) total_length[15:8] <= in_data;
+            if (position[17]) begin
+              total_length[7:0] <= in_data;
+              datagram_left     <= {previous[2:0], in_data} - 11'd4;   // bytes 18 onwards
+              datagram_done     <= 1'b0;
+              total_bad         <= {previous, in_data} > 16'd1500 || {previous, in_data} < 16'd28;
+            end
+            if (position[18] && total_bad) length_ok <= 1'b0;
+            if (position[34]) begin
+              source_port[15:8] <= in_data;
+              checksum_fold     <= {1'b0, checksum[15:0]} + {13'd0, checksum[19:16]};
+            end
+            if (position[35]) source_port[7:0] <= in_data;
+            if (position[35] && address_bad) address_ok <= 1'b0;
+            if (position[36] && checksum_bad) checksum_ok <= 1'b0;
+            if (position[36] || position[37]) destination_port <= {destination_port[7:0], in_data};
+            if (position[38]) udp_length[15:8] <= in_data;
+            if (position[39]) begin
+              udp_length[7:0] <= in_data;
+              udp_mismatch    <= {previous, in_data} != udp_expected;
+              payload_left    <= {previous[2:0], in_data} - 11'd8;
+              payload_more    <= {previous[2:0], in_data} != 11'd8;
+              to_register     <= register_port_seen;
+              to_drain        <= drain_port_seen && !register_port_seen;
+              if (!register_port_seen && !drain_port_seen) port_ok <= 1'b0;
+            end
+            if (position[40] && udp_mismatch) length_ok <= 1'b0;
 
             // DRAIN PORT
             if (to_drain) begin
-              if (at_next_record) next_record <= {in_data, next_record[31:8]};
-              case (index)
-                6'd42: if (udp_length != 16'(8 + ACK_BYTES) || in_data != FRAME_MAGIC[7:0]) ack_ok <= 1'b0;
-                6'd43: if (in_data != FRAME_MAGIC[15:8]) ack_ok <= 1'b0;
-                6'd44: if (in_data != FRAME_VERSION) ack_ok <= 1'b0;
-                6'd45: if (in_data != TYPE_ACK) ack_ok <= 1'b0;
-                default: ;
-              endcase
+              if (position[42] && (ack_length_bad || !in_flags.magic_low)) ack_ok <= 1'b0;
+              if (position[43] && !in_flags.magic_high)                    ack_ok <= 1'b0;
+              if (position[44] && !in_flags.one)                           ack_ok <= 1'b0;
+              if (position[45] && !in_flags.four)                          ack_ok <= 1'b0;
             end
           end
         end
@@ -314,21 +345,25 @@ module eth_rx_parse
         // REGISTER PORT
         // Every header check is settled by byte 42, so only the FCS and the
         // length remain open when the payload starts.
-        if (!is_arp && to_register && ok && (payload_started || (in_header && index == 6'd42)) && payload_left != '0) begin
+        if (!is_arp && to_register && ok && at_payload && payload_more) begin
           register_valid  <= 1'b1;
           register_first  <= !payload_started;
           register_data   <= in_data;
-          register_length <= udp_length - 16'd8;
+          register_length <= payload_bytes;
           register_open   <= 1'b1;
         end
-        if (in_header && index == 6'd42) payload_started <= 1'b1;
-        if ((payload_started || (in_header && index == 6'd42)) && payload_left != '0) payload_left <= payload_left - 1'b1;
+        if (in_header && position[42]) payload_started <= 1'b1;
+        if (at_payload && payload_more) begin
+          payload_left <= payload_left - 1'b1;
+          payload_more <= payload_left != 11'd1;
+        end
       end
 
       // FRAME END
       // The datagram must be whole; Ethernet padding after it is ignored.
       if (end_valid) begin
         index         <= '0;
+        position      <= 64'd1;
         in_header     <= 1'b0;
         register_end  <= register_open;
         register_good <= end_good && ok && datagram_done && !is_arp;

@@ -46,7 +46,6 @@ module eth_tx_mux
   localparam int UDP_HEADER = 42;
   localparam int REPLY_HEADER = 54;    // with the 12-byte register header
 
-  typedef enum logic [2:0] {IDLE, START, REPLY_LOAD, HEADER, REPLY_PAYLOAD, DRAIN_PAYLOAD, DRAIN_DROP} state_t;
   typedef enum logic [1:0] {KIND_ARP, KIND_REPLY, KIND_DRAIN} kind_t;
   typedef enum logic [3:0] {
     FIELD_CONSTANT, FIELD_DEST_MAC, FIELD_SOURCE_MAC, FIELD_IP_LENGTH, FIELD_CHECKSUM, FIELD_SOURCE_IP,
@@ -61,18 +60,29 @@ module eth_tx_mux
 
   typedef slot_t [127:0] layout_t;    // UDP layout in 0 to 63, ARP in 64 to 127
 
-  state_t      state;
+  // FRAME STATE
+  // Each state has its own flag, set and cleared at every move, so that no
+  // load enable decodes an encoded state. The cycle after the choice, in
+  // which a start flag is high, has none.
+  logic        resting;      // between frames
+  logic        loading;      // taking the reply's address words
+  logic        building;     // sending the generated header
+  logic        replying;     // sending reply operations
+  logic        draining;     // sending a drain frame's payload
+  logic        dropping;     // taking a drain frame without a destination
   kind_t       kind;
   logic        advance;
   logic [5:0]  index;        // header byte held in header_next
   logic [5:0]  lookahead;    // index + 3, the next byte to look up
   slot_t       slot;         // layout of byte index + 2
-  field_t      picked_field; // field of byte index + 1, whose field bytes are in picked
-  logic [7:0]  picked_constant;
-  logic [1:0]  primed;       // stages filled, 2 once header_next holds byte index
+  logic [15:0] picked_select;  // field of byte index + 1, one-hot, whose bytes are in picked
+  logic        arp_frame;      // kind is KIND_ARP
+  logic [1:0]  primed;         // stages filled, 2 once header_next holds byte index
+  logic        primed_full;    // primed is 2
+  logic        header_step;    // the header pipeline moves this cycle
+  logic        header_ending;  // index is header_last
   logic [7:0]  header_next;
   logic [5:0]  header_last;
-  logic [2:0]  load_index;
   logic [1:0]  byte_select;
   logic [6:0]  words_left;        // operation words still to send
   logic [6:0]  words_to_fetch;    // operation words still in the FIFO
@@ -83,6 +93,11 @@ module eth_tx_mux
   logic        reply_broken;
   logic        reply_lost;
   logic        arp_pending;
+  logic [4:0]  load_word;         // address word to load next, one-hot
+  logic        start_arp;         // one flag for each kind, for one cycle after the choice
+  logic        start_reply;
+  logic        start_drain;
+  logic        reply_take;
 
   // FRAME FIELDS
   logic [47:0] destination_mac;
@@ -101,7 +116,7 @@ module eth_tx_mux
   logic [15:0] checksum;
   logic [7:0]  header_byte;
 
-  assign idle    = state == IDLE;
+  assign idle    = resting;
 
   // OUTPUT QUEUE
   // Each byte is made into made_* and then waits in a queue of two for the
@@ -114,22 +129,27 @@ module eth_tx_mux
   logic        made_error;
   logic [1:0]  waiting;
   logic [1:0][9:0] waiting_byte;   // {error, last, data}, entry 0 first
-  logic        room;
+  logic        room;            // waiting <= 1
   logic        take;
+  logic        queued;          // waiting != 0
 
-  assign room    = waiting <= 2'd1;
   assign take    = out_valid && out_ready;
-  assign advance = !made_valid || room;
+  assign advance     = !made_valid || room;
+  assign header_step = building && (!primed_full || advance);
 
-  assign out_valid = waiting != 2'd0;
+  assign out_valid = queued;
   assign {out_error, out_last, out_data} = waiting_byte[0];
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       waiting      <= '0;
+      queued       <= 1'b0;
+      room         <= 1'b1;
       waiting_byte <= '0;
     end else begin
       waiting <= waiting + 2'(made_valid && room) - 2'(take);
+      queued  <= waiting + 2'(made_valid && room) - 2'(take) != 2'd0;
+      room    <= waiting + 2'(made_valid && room) - 2'(take) <= 2'd1;
       for (int i = 0; i < 2; i++) begin
         if (made_valid && room && waiting - 2'(take) == 2'(i)) begin
           waiting_byte[i] <= {made_error, made_last, made_data};
@@ -147,9 +167,10 @@ module eth_tx_mux
 
   // Operation words are fetched one ahead into next_word, and the fetch
   // request is a register, so the FIFO read never waits on the MAC's ready.
-  assign reply_ready = !reply_lost && (state == REPLY_LOAD || fetching);
+  assign reply_ready = !reply_lost && (loading || fetching);
+  assign reply_take  = loading && reply_valid && !reply_lost;
 
-  assign drain_tx_ready = (state == DRAIN_PAYLOAD && advance) || state == DRAIN_DROP;
+  assign drain_tx_ready = (draining && advance) || dropping;
 
   // HEADER LAYOUT
   // Each header byte is a constant or one byte of a field register. The
@@ -238,6 +259,7 @@ module eth_tx_mux
     end
 
     for (int i = 0; i < 16; i++) field_byte[i] = 8'h00;
+    field_byte[FIELD_CONSTANT]    = slot.constant;
     field_byte[FIELD_DEST_MAC]    = destination_mac_bytes[slot.position];
     field_byte[FIELD_SOURCE_MAC]  = source_mac_bytes[slot.position];
     field_byte[FIELD_IP_LENGTH]   = slot.position[0] ? ip_length[7:0] : ip_length[15:8];
@@ -252,14 +274,20 @@ module eth_tx_mux
   end
 
   always_ff @(posedge clk) begin
-    if (state == HEADER && (primed != 2'd2 || advance)) begin
-      for (int i = 0; i < 16; i++) picked[i] <= field_byte[i];
-      picked_field    <= slot.field;
-      picked_constant <= slot.constant;
+    if (header_step) begin
+      for (int i = 0; i < 16; i++) begin
+        picked[i]        <= field_byte[i];
+        picked_select[i] <= slot.field == field_t'(i);
+      end
     end
   end
 
-  assign header_byte = picked_field == FIELD_CONSTANT ? picked_constant : picked[picked_field];
+  // The select is one-hot and the constant is field 0, so the byte is a
+  // single AND-OR rather than a compare and a 16-way mux.
+  always_comb begin
+    header_byte = 8'h00;
+    for (int i = 0; i < 16; i++) header_byte |= picked_select[i] ? picked[i] : 8'h00;
+  end
 
   // Lengths follow the payload length a cycle later, and the checksum takes
   // the IPv4 length last.
@@ -294,7 +322,7 @@ module eth_tx_mux
       checksum_held <= '0;
       checksum_sum  <= '0;
       checksum      <= '0;
-    end else if (state != HEADER) begin
+    end else if (!building) begin
       checksum_step <= '0;
       checksum_held <= '0;
       checksum_sum  <= '0;
@@ -310,15 +338,21 @@ module eth_tx_mux
   // ARBITER AND FRAME
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      state            <= IDLE;
+      resting          <= 1'b1;
       kind             <= KIND_ARP;
+      arp_frame        <= 1'b1;
       index            <= '0;
       slot             <= '{FIELD_CONSTANT, 3'd0, 8'h00};
       primed           <= '0;
+      primed_full      <= 1'b0;
+      building         <= 1'b0;
+      replying         <= 1'b0;
+      draining         <= 1'b0;
+      dropping         <= 1'b0;
+      header_ending    <= 1'b0;
       lookahead        <= '0;
       header_next      <= '0;
       header_last      <= '0;
-      load_index       <= '0;
       byte_select      <= '0;
       words_left       <= '0;
       words_to_fetch   <= '0;
@@ -328,6 +362,11 @@ module eth_tx_mux
       next_loaded      <= 1'b0;
       reply_broken     <= 1'b0;
       arp_pending      <= 1'b0;
+      loading          <= 1'b0;
+      load_word        <= 5'b00001;
+      start_arp        <= 1'b0;
+      start_reply      <= 1'b0;
+      start_drain      <= 1'b0;
       destination_mac  <= '0;
       destination_ip   <= '0;
       destination_port <= '0;
@@ -341,9 +380,12 @@ module eth_tx_mux
       made_error       <= 1'b0;
     end else begin
       if (arp_valid) arp_pending <= 1'b1;
+      start_arp   <= 1'b0;
+      start_reply <= 1'b0;
+      start_drain <= 1'b0;
 
-      if (reply_lost && state != IDLE) reply_broken <= 1'b1;
-      fetching <= ((state == HEADER && kind == KIND_REPLY) || state == REPLY_PAYLOAD)
+      if (reply_lost && !resting) reply_broken <= 1'b1;
+      fetching <= ((building && kind == KIND_REPLY) || replying)
                && !next_loaded && words_to_fetch != '0 && !reply_broken && !(fetching && reply_valid);
       if (fetching && reply_valid && !reply_lost) begin
         next_word      <= reply_data;
@@ -357,155 +399,164 @@ module eth_tx_mux
         made_error <= 1'b0;
       end
 
-      case (state)
-        // ARP first, then register replies, then drain frames, chosen only
-        // between frames. The frame's fields are loaded a cycle after the
-        // choice, so the wide load does not wait on the arbitration.
-        IDLE: begin
-          index        <= '0;
-          lookahead    <= 6'd1;
-          primed       <= '0;
-          load_index   <= '0;
-          byte_select  <= '0;
-          reply_broken <= 1'b0;
-          next_loaded  <= 1'b0;
-          if (configured) begin
-            if (arp_pending && !arp_valid) begin
-              arp_pending <= 1'b0;
-              kind        <= KIND_ARP;
-              state       <= START;
-            end else if (reply_valid) begin
-              kind  <= KIND_REPLY;
-              state <= START;
-            end else if (drain_tx_valid) begin
-              kind  <= KIND_DRAIN;
-              state <= START;
-            end
-          end
-        end
+      // FRAME START AND REPLY ADDRESSES
+      if (start_arp || start_reply || start_drain) begin
+        slot      <= LAYOUT[{arp_frame, lookahead}];
+        lookahead <= lookahead + 1'b1;
+      end
+      if (start_arp) begin
+        destination_mac <= arp_mac;
+        destination_ip  <= arp_ip;
+        header_last     <= 6'(UDP_HEADER - 1);
+        building        <= 1'b1;
+      end
+      if (start_reply) begin
+        source_port <= register_port;
+        header_last <= 6'(REPLY_HEADER - 1);
+        loading     <= 1'b1;
+      end
+      if (start_drain) begin
+        source_port      <= drain_port;
+        destination_mac  <= drain_dest_mac;
+        destination_ip   <= drain_dest_ip;
+        destination_port <= drain_dest_port;
+        payload_length   <= drain_tx_length;
+        header_last      <= 6'(UDP_HEADER - 1);
+        building         <= drain_dest_valid;
+        dropping         <= !drain_dest_valid;
+      end
 
-        // Settings hold still from here to the end of the frame.
-        START: begin
-          case (kind)
-            KIND_ARP: begin
-              slot            <= LAYOUT[64];
-              destination_mac <= arp_mac;
-              destination_ip  <= arp_ip;
-              header_last     <= 6'(UDP_HEADER - 1);
-              state           <= HEADER;
-            end
-            KIND_REPLY: begin
-              slot        <= LAYOUT[0];
-              source_port <= register_port;
-              header_last <= 6'(REPLY_HEADER - 1);
-              state       <= REPLY_LOAD;
-            end
-            default: begin
-              slot             <= LAYOUT[0];
-              source_port      <= drain_port;
-              destination_mac  <= drain_dest_mac;
-              destination_ip   <= drain_dest_ip;
-              destination_port <= drain_dest_port;
-              payload_length   <= drain_tx_length;
-              header_last      <= 6'(UDP_HEADER - 1);
-              state            <= drain_dest_valid ? HEADER : DRAIN_DROP;
-            end
-          endcase
+      if (loading && reply_lost) begin
+        loading <= 1'b0;
+        resting <= 1'b1;
+      end
+      if (reply_take) begin
+        load_word <= {load_word[3:0], 1'b0};
+        if (load_word[0]) destination_mac[31:0] <= reply_data;
+        if (load_word[1]) {destination_port, destination_mac[47:32]} <= reply_data;
+        if (load_word[2]) destination_ip <= reply_data;
+        if (load_word[3]) reply_sequence <= reply_data;
+        if (load_word[4]) begin
+          reply_count    <= reply_data[5:0];
+          words_left     <= {reply_data[5:0], 1'b0};
+          words_to_fetch <= {reply_data[5:0], 1'b0};
+          payload_length <= 16'd12 + {7'd0, reply_data[5:0], 3'd0};
+          loading        <= 1'b0;
+          building       <= 1'b1;
         end
+      end
 
-        // REGISTER REPLY ADDRESSES
-        REPLY_LOAD: begin
-          if (reply_lost) begin
-            state <= IDLE;
-          end else if (reply_valid) begin
-            load_index <= load_index + 1'b1;
-            case (load_index)
-              3'd0: destination_mac[31:0] <= reply_data;
-              3'd1: {destination_port, destination_mac[47:32]} <= reply_data;
-              3'd2: destination_ip <= reply_data;
-              3'd3: reply_sequence <= reply_data;
-              default: begin
-                reply_count    <= reply_data[5:0];
-                words_left     <= {reply_data[5:0], 1'b0};
-                words_to_fetch <= {reply_data[5:0], 1'b0};
-                payload_length <= 16'd12 + {7'd0, reply_data[5:0], 3'd0};
-                state          <= HEADER;
+      // GENERATED HEADER
+      if (building) begin
+        if (!primed_full) begin
+          primed      <= primed + 1'b1;
+          primed_full <= primed == 2'd1;
+          lookahead   <= lookahead + 1'b1;
+          header_next <= header_byte;
+          slot        <= LAYOUT[{arp_frame, lookahead}];
+        end else if (advance) begin
+          made_valid    <= 1'b1;
+          made_data     <= header_next;
+          index         <= index + 1'b1;
+          header_ending <= index + 1'b1 == header_last;
+          lookahead     <= lookahead + 1'b1;
+          header_next   <= header_byte;
+          slot          <= LAYOUT[{arp_frame, lookahead}];
+          if (header_ending) begin
+            building <= 1'b0;
+            case (kind)
+              KIND_ARP: begin
+                made_last <= 1'b1;
+                resting   <= 1'b1;
               end
+              KIND_REPLY: begin
+                current_word <= next_word;
+                next_loaded  <= 1'b0;
+                replying     <= 1'b1;
+              end
+              default: draining <= 1'b1;
             endcase
           end
         end
+      end
 
-        // GENERATED HEADER
-        HEADER: begin
-          if (primed != 2'd2) begin
-            primed      <= primed + 1'b1;
-            lookahead   <= lookahead + 1'b1;
-            header_next <= header_byte;
-            slot        <= LAYOUT[{kind == KIND_ARP, lookahead}];
-          end else if (advance) begin
-            made_valid   <= 1'b1;
-            made_data    <= header_next;
-            index       <= index + 1'b1;
-            lookahead   <= lookahead + 1'b1;
-            header_next <= header_byte;
-            slot        <= LAYOUT[{kind == KIND_ARP, lookahead}];
-            if (index == header_last) begin
-              case (kind)
-                KIND_ARP:   begin made_last <= 1'b1; state <= IDLE; end
-                KIND_REPLY: begin
-                  current_word <= next_word;
-                  next_loaded  <= 1'b0;
-                  state        <= REPLY_PAYLOAD;
-                end
-                default:    state <= DRAIN_PAYLOAD;
-              endcase
-            end
+      // ARBITER
+      // ARP first, then register replies, then drain frames, chosen only
+      // between frames. The frame's fields are loaded a cycle after the
+      // choice, so the wide load does not wait on the arbitration. Settings
+      // hold still from the choice to the end of the frame.
+      if (resting) begin
+        index         <= '0;
+        lookahead     <= '0;
+        primed        <= '0;
+        primed_full   <= 1'b0;
+        header_ending <= 1'b0;
+        byte_select   <= '0;
+        reply_broken  <= 1'b0;
+        next_loaded   <= 1'b0;
+        load_word     <= 5'b00001;
+        if (configured) begin
+          if (arp_pending && !arp_valid) begin
+            arp_pending <= 1'b0;
+            kind        <= KIND_ARP;
+            arp_frame   <= 1'b1;
+            start_arp   <= 1'b1;
+            resting     <= 1'b0;
+          end else if (reply_valid) begin
+            kind        <= KIND_REPLY;
+            arp_frame   <= 1'b0;
+            start_reply <= 1'b1;
+            resting     <= 1'b0;
+          end else if (drain_tx_valid) begin
+            kind        <= KIND_DRAIN;
+            arp_frame   <= 1'b0;
+            start_drain <= 1'b1;
+            resting     <= 1'b0;
           end
         end
+      end
 
-        // REPLY OPERATIONS
-        // A reply FIFO reset in mid-frame leaves the frame to be finished
-        // with spoiled bytes, and no word of a later reply is taken for it.
-        // A word that is late for its turn spoils the frame the same way.
-        REPLY_PAYLOAD: begin
-          if (advance) begin
-            made_valid   <= 1'b1;
-            made_data    <= current_word[8*byte_select +: 8];
-            made_error   <= reply_broken;
-            byte_select <= byte_select + 1'b1;
-            if (byte_select == 2'd3) begin
-              words_left   <= words_left - 1'b1;
-              current_word <= next_word;
-              next_loaded  <= 1'b0;
-              if (words_left == 7'd1) begin
-                made_last <= 1'b1;
-                state    <= IDLE;
-              end else if (!next_loaded) begin
-                reply_broken <= 1'b1;
-              end
-            end
+      // REPLY OPERATIONS
+      // A reply FIFO reset in mid-frame leaves the frame to be finished
+      // with spoiled bytes, and no word of a later reply is taken for it.
+      // A word that is late for its turn spoils the frame the same way.
+      if (replying && advance) begin
+        made_valid  <= 1'b1;
+        made_data   <= current_word[8*byte_select +: 8];
+        made_error  <= reply_broken;
+        byte_select <= byte_select + 1'b1;
+        if (byte_select == 2'd3) begin
+          words_left   <= words_left - 1'b1;
+          current_word <= next_word;
+          next_loaded  <= 1'b0;
+          if (words_left == 7'd1) begin
+            made_last <= 1'b1;
+            replying  <= 1'b0;
+            resting   <= 1'b1;
+          end else if (!next_loaded) begin
+            reply_broken <= 1'b1;
           end
         end
+      end
 
-        // DRAIN PAYLOAD
-        DRAIN_PAYLOAD: begin
-          if (advance) begin
-            made_valid <= 1'b1;
-            made_data  <= drain_tx_data;
-            made_error <= !drain_tx_valid;
-            if (drain_tx_valid && drain_tx_last) begin
-              made_last <= 1'b1;
-              state    <= IDLE;
-            end
-          end
+      // DRAIN PAYLOAD
+      if (draining && advance) begin
+        made_valid <= 1'b1;
+        made_data  <= drain_tx_data;
+        made_error <= !drain_tx_valid;
+        if (drain_tx_valid && drain_tx_last) begin
+          made_last <= 1'b1;
+          draining  <= 1'b0;
+          resting   <= 1'b1;
         end
+      end
 
-        // No destination since the last ctrl_clk reset, so the frame is taken
-        // and dropped. The drain resends it after its timeout.
-        DRAIN_DROP: if (drain_tx_valid && drain_tx_last) state <= IDLE;
-
-        default: state <= IDLE;
-      endcase
+      // No destination since the last ctrl_clk reset, so the frame is taken
+      // and dropped. The drain resends it after its timeout.
+      if (dropping && drain_tx_valid && drain_tx_last) begin
+        dropping <= 1'b0;
+        resting  <= 1'b1;
+      end
     end
   end
 

@@ -15,6 +15,7 @@ module mac_rx
   output logic        out_valid,
   output logic        out_first,
   output logic [7:0]  out_data,
+  output byte_flags_t out_flags,    // compares of out_data
   output logic        end_valid,    // one cycle after the last byte
   output logic        end_good
 );
@@ -35,18 +36,7 @@ module mac_rx
   logic        delay_full;        // four bytes held back
   logic        long_enough;
   logic        too_long;
-  logic [7:0]  mac_byte;
-
-  always_comb begin
-    case (count[2:0])
-      3'd0:    mac_byte = card_mac[47:40];
-      3'd1:    mac_byte = card_mac[39:32];
-      3'd2:    mac_byte = card_mac[31:24];
-      3'd3:    mac_byte = card_mac[23:16];
-      3'd4:    mac_byte = card_mac[15:8];
-      default: mac_byte = card_mac[7:0];
-    endcase
-  end
+  logic [47:0] mac_expected;      // card_mac, shifted a byte for each address byte
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -57,12 +47,14 @@ module mac_rx
       unicast    <= 1'b0;
       broadcast  <= 1'b0;
       in_address <= 1'b0;
+      mac_expected <= '0;
       delay_full <= 1'b0;
       long_enough <= 1'b0;
       too_long   <= 1'b0;
       out_valid  <= 1'b0;
       out_first  <= 1'b0;
       out_data   <= '0;
+      out_flags  <= '0;
       end_valid  <= 1'b0;
       end_good   <= 1'b0;
       for (int i = 0; i < 4; i++) delay[i] <= '0;
@@ -81,6 +73,7 @@ module mac_rx
           unicast    <= 1'b1;
           broadcast  <= 1'b1;
           in_address <= 1'b1;
+          mac_expected <= card_mac;
           delay_full <= 1'b0;
           long_enough <= 1'b0;
           too_long   <= 1'b0;
@@ -101,8 +94,9 @@ module mac_rx
             if (count == 11'd3)                 delay_full  <= 1'b1;
             if (count == 11'(MIN_BYTES - 1))    long_enough <= 1'b1;
             if (count == 11'(MAX_BYTES))        too_long    <= 1'b1;
+            mac_expected <= {mac_expected[39:0], 8'h00};
             if (in_address) begin
-              unicast   <= unicast && rx_data == mac_byte;
+              unicast   <= unicast && rx_data == mac_expected[47:40];
               broadcast <= broadcast && rx_data == 8'hFF;
             end
 
@@ -112,6 +106,7 @@ module mac_rx
               out_valid <= 1'b1;
               out_first <= count == 11'd4;
               out_data  <= delay[3];
+              out_flags <= byte_flags(delay[3]);
             end
           end else begin
             end_valid <= 1'b1;

@@ -28,13 +28,17 @@ module mac_tx
   logic [31:0] fcs;
   logic        spoiled;
   logic [7:0]  byte_out;
+  logic [7:0]  crc_input;
+  logic        padding;       // in PAD
   logic        long_enough;   // 59 bytes taken before this one, so no padding follows
 
   // in_ready is a register set on entry to DATA, because it gates the
   // header builder's wide loads.
 
   // A gap inside a frame cannot be filled, so it spoils the frame instead.
-  assign byte_out = in_valid ? in_data : 8'h00;
+  // in_ready is high exactly in DATA, so one CRC step serves DATA and PAD.
+  assign byte_out  = in_valid ? in_data : 8'h00;
+  assign crc_input = in_ready && in_valid ? in_data : 8'h00;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -48,9 +52,11 @@ module mac_tx
       tx_valid <= 1'b0;
       tx_error <= 1'b0;
       in_ready <= 1'b0;
+      padding  <= 1'b0;
       long_enough <= 1'b0;
     end else begin
       tx_error <= 1'b0;
+      if (in_ready || padding) crc <= crc_byte(crc, crc_input);
 
       case (state)
         IDLE: begin
@@ -78,13 +84,16 @@ module mac_tx
         // FRAME BYTES
         DATA: begin
           tx_data <= byte_out;
-          crc     <= crc_byte(crc, byte_out);
           length  <= length + 1'b1;
           spoiled <= spoiled | in_error | !in_valid;
           if (length == 11'(MIN_BYTES - 2)) long_enough <= 1'b1;
           if (in_valid && in_last) begin
-            if (long_enough) state <= FCS;
-            else             state <= PAD;
+            if (long_enough) begin
+              state <= FCS;
+            end else begin
+              state   <= PAD;
+              padding <= 1'b1;
+            end
             count    <= '0;
             in_ready <= 1'b0;
           end
@@ -92,11 +101,11 @@ module mac_tx
 
         PAD: begin
           tx_data <= 8'h00;
-          crc     <= crc_byte(crc, 8'h00);
           length  <= length + 1'b1;
           if (length == 11'(MIN_BYTES - 1)) begin
-            state <= FCS;
-            count <= '0;
+            state   <= FCS;
+            padding <= 1'b0;
+            count   <= '0;
           end
         end
 

@@ -84,7 +84,6 @@ module reg_server
       length_fits   <= 1'b0;
       queue_write   <= 1'b0;
       queue_first   <= 1'b0;
-      queue_data    <= '0;
       queue_commit  <= 1'b0;
       queue_discard <= 1'b0;
     end else begin
@@ -127,22 +126,30 @@ module reg_server
         if (frame_ok && !payload_first) begin
           queue_write <= next_offset >= 4'd9 && next_offset <= 4'd13;
           queue_first <= next_offset == 4'd9;
-          case (next_offset)
-            4'd9:    queue_data <= source_mac[31:0];
-            4'd10:   queue_data <= {source_port, source_mac[47:32]};
-            4'd11:   queue_data <= source_ip;
-            4'd12:   queue_data <= sequence_in;
-            default: queue_data <= {26'd0, count_in};
-          endcase
-          if (in_operations && phase[1:0] == 2'd3) begin
-            queue_write <= 1'b1;
-            queue_data  <= {payload_data, word_in};
-          end
+          if (in_operations && phase[1:0] == 2'd3) queue_write <= 1'b1;
         end
 
         // Operation codes other than read and write make the whole frame malformed.
-        if (in_operations && phase == 3'd3 && payload_data > 8'd1) frame_ok <= 1'b0;
+        if (in_operations && phase == 3'd3 && payload_data[7:1] != 7'd0) frame_ok <= 1'b0;
       end
+    end
+  end
+
+  // The word is chosen from the byte offset alone, without the frame checks
+  // or the first-byte case, because the FIFO takes it only with queue_write.
+  always_ff @(posedge rx_clk or posedge rx_reset) begin
+    if (rx_reset) begin
+      queue_data <= '0;
+    end else if (in_operations && phase[1:0] == 2'd3) begin
+      queue_data <= {payload_data, word_in};
+    end else begin
+      case (offset)
+        4'd9:    queue_data <= source_mac[31:0];
+        4'd10:   queue_data <= {source_port, source_mac[47:32]};
+        4'd11:   queue_data <= source_ip;
+        4'd12:   queue_data <= sequence_in;
+        default: queue_data <= {26'd0, count_in};
+      endcase
     end
   end
 
