@@ -24,7 +24,110 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static
 `clocks.py` calls `ctx.addClock` for `pin_rxc`, `eth_tx_clk` and `eth_tx_clk_90` at
 125 x 4/3 MHz and for `ctrl_clk` at 50 x 4/3 MHz.
 
-## Results
+## Shallow enables pass
+
+This pass starts from the RTL of ce0ab8b and ends with the RTL of 8f68b07. The harness was
+built again from the description above, with IB and OB cells carrying the LOC and IO_TYPE of the
+frozen pinout on RX_CTL, RXD, TXC, TX_CTL and TXD (11 pads). It is not the file of the block RAM
+pass, so its placements differ. On the unchanged RTL of ce0ab8b it gave 143.7 to 159.4 MHz on
+`eth_tx_clk` and 154.4 to 162.8 MHz on `eth_rx_clk`, against the 149.5 to 178.5 MHz and 152.6 to
+163.4 MHz recorded below, with the same 3,363 flip-flops and 3,037 TRELLIS_COMB against 3,059. Both
+columns of the table come from this harness, with the commands and settings above.
+
+### Results
+
+| Clock (aim) | Seed | ce0ab8b | 8f68b07 |
+|---|---|---|---|
+| `eth_tx_clk` (166.7 MHz) | 1 | 159.44 MHz | 157.41 MHz |
+| | 2 | 154.94 MHz | 181.79 MHz |
+| | 3 | 143.66 MHz | 171.35 MHz |
+| `eth_rx_clk` (166.7 MHz) | 1 | 155.30 MHz | 185.01 MHz |
+| | 2 | 162.84 MHz | 172.44 MHz |
+| | 3 | 154.42 MHz | 176.52 MHz |
+| `ctrl_clk` (66.7 MHz) | 1 | 112.63 MHz | 113.37 MHz |
+| | 2 | 113.16 MHz | 111.41 MHz |
+| | 3 | 113.44 MHz | 113.29 MHz |
+
+| Resource | Budget | ce0ab8b | 8f68b07 |
+|---|---|---|---|
+| LUT4 (Yosys) | | 2,379 | 2,467 |
+| CCU2C (Yosys) | | 202 | 211 |
+| TRELLIS_COMB (nextpnr, seed 1) | 3,000 LUTs | 3,037 | 3,153 |
+| Flip-flops | | 3,363 | 3,525 |
+| DP16KD | 6 | 3 | 3 |
+
+`eth_rx_clk` now meets the aim on seeds 1 to 3 and `eth_tx_clk` on seeds 2 and 3. `eth_tx_clk`
+misses it on seed 1 by 0.35 ns:
+
+```
+ERROR: Max frequency for clock 'eth_tx_clk': 157.41 MHz (FAIL at 166.67 MHz)
+Info: Max frequency for clock    'pin_rxc': 185.01 MHz (PASS at 166.67 MHz)
+Info: 1.71 ns logic, 4.64 ns routing
+```
+
+The figures move a long way with small changes to the netlist. Between two uncommitted steps of
+this pass, merging two empty case items of the transmit arbiter and realigning comments, with no
+other change, took `eth_tx_clk` on seed 1 from 172.3 to 155.7 MHz and `eth_rx_clk` on seed 2 from
+171.0 to 163.7 MHz. A pass on one seed is therefore not a margin, and the full chip will need its
+own figures.
+
+### Cause and fix
+
+On ce0ab8b the worst paths are five to seven LUT levels with 4.2 to 5.3 ns of routing. We read
+them in a second synthesis that stops `synth_ecp5` before its final renaming, so that the register
+names survive, and placed it on the same seeds. On the transmit side the arbiter's encoded state
+and kind fed the clock enable of `destination_port` and the other frame fields (six levels, 6.0 to
+6.7 ns), and the output queue count fed the MAC's CRC through the byte gate. On the receive side
+the byte from the MAC went through a compare, an index decode and the frame-kind terms into the
+check flags (`ack_ok`, seven levels), and the request FIFO's room count went through an OR into its
+write pointer. As these went, the MAC's compare of each destination byte with a byte of `card_mac`
+picked by its count, the register server's word select and the header builder's field select
+came up next. In every case the logic decoded an encoded value that a register could have held
+already.
+
+- The receive parser keeps a one-hot copy of the byte index, and the MAC sends a set of byte
+  compares (`byte_flags` in `eth_pkg`) with each byte, so that a header check is a position bit
+  and a flag bit.
+- Fields that are complete before their check (destination IP, header sum, target IP, destination
+  port, UDP length) are compared every cycle into registers and checked a byte later than before,
+  at bytes 35, 36, 39, 42 and 43. Every flag is still settled when `ok` is first used at byte 42.
+- The range flags of the wide field registers include the frame kind, so each of those loads is
+  enabled by the flag and `in_valid` alone. The payload count keeps a registered nonzero flag.
+- The MAC compares the destination address with a copy of `card_mac` that shifts a byte a cycle.
+- The request word is chosen from the byte offset alone, and the operation code check is an OR of
+  bits 7 to 1 rather than a compare.
+- Both frame FIFOs keep `room_ok` and `read_valid` as registers with the values they had before.
+- The transmit arbiter holds one flag a state instead of an encoded state, with a start flag for
+  each kind and a one-hot index of the reply's address words. The header builder keys on
+  `building`, `primed_full` and a registered last-byte flag, picks its byte with a one-hot select
+  in which the constant is field 0, and looks up the layout from one register bit for ARP. The
+  queue in front of the MAC keeps its nonzero and room flags as registers.
+- The MAC computes the CRC in one step for data and padding.
+
+Each change is meant to keep the cycle in which every port of the unit moves, so that frames,
+replies and acknowledgements leave and arrive when they did. We checked the bounds that the
+specification gives for this unit against that: the back-to-back drain frames (Spill, log and
+drain), the resets of `eth_tx_clk` and `eth_rx_clk` alone (Reset of one domain alone) and the
+malformed frame rules (Interface note, Register frames). No cycle-by-cycle comparison of the old
+and new RTL was run.
+
+After the change the worst `eth_tx_clk` path on seed 1 runs from the output queue's flags through
+`advance` and the header step into the layout register `slot` (6.35 ns), and on seeds 2 and 3 it
+is 5.5 and 5.8 ns. The worst `eth_rx_clk` paths are 5.4 to 5.8 ns. On seeds 1 and 2 they end in
+the request FIFO's write pointer, and on seed 3 the path starts at the receive copy of the
+settings. The worst `ctrl_clk` path is still the scratch block RAM into the reply FIFO (8.8 ns,
+5.9 ns of it logic). nextpnr's worst path for each pair of clocks is 1.06 to 2.17 ns on the three
+seeds.
+
+### Testbench
+
+`make lint` is clean and `make tb-smoke TB_JOBS=3` passes 53 of 54 cases on the RTL of 8f68b07,
+the one miss being the known `murphi_drain_mutation_free_at_send`. `reset_eth_rx` passes in
+757.7 us of simulated time and `reset_eth_tx` in 592.3 us.
+
+## Registered block RAM pass
+
+### Results
 
 Fmax after routing. "Before" is the RTL of commit 755a098, "after" the RTL of this change, both
 with the settings above.
@@ -52,7 +155,7 @@ with the settings above.
 `eth_rx_clk` gained 8 to 18 MHz and still misses the aim on every seed, by 0.12 to 0.55 ns. Every
 seed meets 125 MHz on both clocks.
 
-## Cause and fix
+### Cause and fix
 
 Before the change the worst `eth_tx_clk` path on seeds 2 and 3 ran from the reply FIFO's block
 RAM to its read register, 5.05 ns of clock-to-output and 1.3 ns of routing (6.34 ns). On seed 1
@@ -87,7 +190,7 @@ header builder's field byte registers (6.69 ns, 5.0 ns of it routing), and on se
 seed 3 it runs from the MAC's output byte through the parser's byte checks into its header flags.
 Both are fan-out and placement more than logic depth, and the seeds spread by up to 29 MHz.
 
-## Testbench
+### Testbench
 
 The top-level smoke set ran on the final RTL, built with `make TB_BUILD=<folder>/tb TB_JOBS=4
 tb-build` and run with `python3 tests/tb/run_case.py --binary <folder>/tb/obj/Vtb_top --out
@@ -113,8 +216,10 @@ of the harness.
 
 ## What failed and what was not checked
 
-- The 166.7 MHz aim is missed on `eth_tx_clk` on seed 2 (149.5 MHz) and on `eth_rx_clk` on every
-  seed (152.6 to 163.4 MHz).
+- `eth_tx_clk` misses the 166.7 MHz aim on seed 1 (157.4 MHz). Seeds 2 and 3 meet it, and
+  `eth_rx_clk` meets it on seeds 1 to 3.
+- Small netlist changes moved the figures by up to 17 MHz, while the passing seeds have 4.7 to
+  18.3 MHz of margin.
 - The DP16KD in its 36-bit mode is driven with both output clock enables and both REGMODE
   parameters set to OUTREG. Which enable gates the lower 18 bits is not documented, and nextpnr
   times OCEA against the write clock, so it reports a crossing path into that pin. The instance
@@ -124,4 +229,7 @@ of the harness.
 - RXC did not go through its PCLK ball or a global buffer, so the receive capture timing at the
   pins and the RGMII budget in the specification were not checked.
 - The routed delay bounds of the crossings (two FIFOs, three handshake buses and eight reset
-  bridges) were not checked. The harness has no other units, so none of this is full-chip timing.
+  bridges) were not checked one by one. The harness has no other units, so none of this is
+  full-chip timing.
+- The old and new RTL were not compared cycle by cycle. The smoke set is the only functional check
+  of this pass.
