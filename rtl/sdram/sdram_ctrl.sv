@@ -105,30 +105,48 @@ module sdram_ctrl #(
   // most 1, since the wait counts down once more before the flag is read.
   // Every timing rule is at least two cycles, and bursts of four still go
   // out every four cycles with one free command slot between them.
-  typedef enum logic [2:0] {
-    DO_NOTHING, DO_ACCESS, DO_PRECHARGE, DO_PRECHARGE_ALL, DO_ACTIVE, DO_REFRESH, DO_MODE
-  } action_t;
-
-  action_t     action;
-  logic [1:0]  action_bank;
-  logic [12:0] action_row;
   logic        issued;               // a command was decided in the last cycle
+  logic        run_slot;             // RUN and no command in the last cycle
+  logic        command_taken;
+
+  // ROW MATCHES
+  // The row compares are registered. held_match and spec_match follow each
+  // ACTIVE exactly, and spec_match also each new speculation, from compares
+  // made a cycle earlier on registers that the quiet cycle keeps still.
+  // A newly accepted burst leaves held_match a cycle behind, which matters
+  // only when its row differs from the burst before it. Its READ, WRITE or
+  // PRECHARGE then waits one more cycle (held_stale). An ACTIVE needs no row
+  // compare and keeps its timing. In a sequential run the row changes once
+  // every four banks.
+  logic [3:0]  held_match;           // bank_row[b] == held_row
+  logic [3:0]  spec_match;           // bank_row[b] == spec_row
+  logic [3:0]  next_match;           // bank_row[b] == held_row + 1
+  logic        held_spec_match;      // held_row == spec_row
   logic        held_settled;         // held_valid a cycle ago
-  logic        held_ready;           // the held burst was there a cycle ago
+  logic [12:0] previous_row;         // held_row before the last burst was accepted
+  logic        held_stale;
+  logic [3:0]  activated;            // bank_row[b] loads this cycle
 
   // FLAGS
-  // Each flag names the one command that the decision may take from it, so
-  // the decision itself is a few gates.
+  // Each flag names the one command that the decision may take from it and
+  // already includes whether its burst or speculation is there, so each
+  // command is one gate on registers. The three held flags exclude each
+  // other, and so do the two speculation flags.
   logic        access_go;            // the held burst can be issued
   logic        held_precharge_go;    // its bank holds another row and may close
   logic        held_activate_go;     // its bank is closed and may open
   logic        held_any_go;          // one of the three above
   logic        spec_precharge_go;
   logic        spec_activate_go;
+  logic        spec_any_go;          // one of the two above
   logic        refresh_precharge_go; // a bank is open and all may close
   logic        refresh_go;           // every bank is closed and may refresh
+  logic        refresh_any_go;
   logic        spec_hit;
-  logic        init_due;             // init_count reaches 0
+  logic        init_precharge_go;    // INIT_PRECHARGE and init_count reaches 0
+  logic        init_refresh_go;
+  logic        init_mode_go;
+  logic        init_any_go;
   logic [3:0]  held_select;          // held_bank, one-hot
   logic [3:0]  spec_select;          // spec_bank, one-hot
 
@@ -136,69 +154,94 @@ module sdram_ctrl #(
     return wait_cycles <= 4'd1;
   endfunction
 
-  logic hit_now;
-  logic open_now;
+  logic [3:0] access_wait_soon;
+  logic [3:0] precharge_wait_soon;
+  logic [3:0] activate_wait_soon;
   logic spec_hit_now;
-  logic spec_open_now;
+  logic spec_apart;
+  logic spec_precharge_now;
+  logic spec_activate_now;
+  logic refresh_now;
   logic refresh_close_now;
-
-  assign hit_now       = bank_row[held_bank] == held_row;
-  assign open_now      = bank_open[held_bank];
-  assign spec_hit_now  = bank_row[spec_bank] == spec_row;
-  assign spec_open_now = bank_open[spec_bank];
+  logic access_now;
+  logic held_precharge_now;
+  logic held_activate_now;
+  logic init_due_now;
 
   always_comb begin
-    refresh_close_now = bank_open != 4'b0000;
-    for (int b = 0; b < 4; b++) if (!soon(precharge_wait[b])) refresh_close_now = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      access_wait_soon[b]    = soon(access_wait[b]);
+      precharge_wait_soon[b] = soon(precharge_wait[b]);
+      activate_wait_soon[b]  = soon(activate_wait[b]);
+    end
+    refresh_close_now = bank_open != 4'b0000 && precharge_wait_soon == 4'b1111;
   end
+
+  assign held_stale   = held_valid && !held_settled && held_row != previous_row;
+  assign spec_hit_now = |(spec_select & bank_open & spec_match);
+
+  // A burst accepted now has a bank that the speculation flags cannot see.
+  assign spec_apart = spec_valid && !(held_valid && |(held_select & spec_select)) && !(burst_valid && burst_ready);
+
+  assign access_now = held_valid && !held_stale && |(held_select & bank_open & held_match & access_wait_soon)
+                      && burst_wait <= 3'd1 && (!held_write || soon(turn_wait));
+  assign held_precharge_now = held_valid && !held_stale
+                              && |(held_select & bank_open & ~held_match & precharge_wait_soon);
+  assign held_activate_now  = held_valid && |(held_select & ~bank_open & activate_wait_soon) && rrd_wait <= 2'd1;
+  assign spec_precharge_now = spec_apart && |(spec_select & bank_open & ~spec_match & precharge_wait_soon);
+  assign spec_activate_now  = spec_apart && |(spec_select & ~bank_open & activate_wait_soon) && rrd_wait <= 2'd1;
+  assign refresh_now        = bank_open == 4'b0000 && activate_wait_soon == 4'b1111;
+  assign init_due_now       = init_count <= 15'd1;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       issued               <= 1'b1;
-      held_settled         <= 1'b0;
+      run_slot             <= 1'b0;
       access_go            <= 1'b0;
       held_precharge_go    <= 1'b0;
       held_activate_go     <= 1'b0;
       held_any_go          <= 1'b0;
       spec_precharge_go    <= 1'b0;
       spec_activate_go     <= 1'b0;
+      spec_any_go          <= 1'b0;
       refresh_precharge_go <= 1'b0;
       refresh_go           <= 1'b0;
+      refresh_any_go       <= 1'b0;
       spec_hit             <= 1'b0;
-      init_due             <= 1'b0;
-      held_select          <= '0;
-      spec_select          <= '0;
+      init_precharge_go    <= 1'b0;
+      init_refresh_go      <= 1'b0;
+      init_mode_go         <= 1'b0;
+      init_any_go          <= 1'b0;
     end else begin
-      issued       <= action != DO_NOTHING;
-      held_settled <= held_valid;
-      init_due     <= init_count <= 15'd1 && state != INIT_START;
-      held_select  <= 4'b0001 << held_bank;
-      spec_select  <= 4'b0001 << spec_bank;
+      issued      <= command_taken;
+      run_slot    <= state == RUN && !command_taken;
 
-      access_go <= open_now && hit_now && soon(access_wait[held_bank]) && burst_wait <= 3'd1
-                   && (!held_write || soon(turn_wait));
-      held_precharge_go <= open_now && !hit_now && soon(precharge_wait[held_bank]);
-      held_activate_go  <= !open_now && soon(activate_wait[held_bank]) && rrd_wait <= 2'd1;
-      held_any_go       <= (open_now && hit_now && soon(access_wait[held_bank]) && burst_wait <= 3'd1
-                            && (!held_write || soon(turn_wait)))
-                           || (open_now && !hit_now && soon(precharge_wait[held_bank]))
-                           || (!open_now && soon(activate_wait[held_bank]) && rrd_wait <= 2'd1);
+      access_go         <= access_now;
+      held_precharge_go <= held_precharge_now;
+      held_activate_go  <= held_activate_now;
+      held_any_go       <= access_now || held_precharge_now || held_activate_now;
 
-      spec_hit          <= spec_open_now && spec_hit_now;
-      spec_precharge_go <= spec_valid && !(held_valid && held_bank == spec_bank) && spec_open_now
-                           && !spec_hit_now && soon(precharge_wait[spec_bank]);
-      spec_activate_go  <= spec_valid && !(held_valid && held_bank == spec_bank) && !spec_open_now
-                           && soon(activate_wait[spec_bank]) && rrd_wait <= 2'd1;
+      spec_hit          <= spec_hit_now;
+      spec_precharge_go <= spec_precharge_now;
+      spec_activate_go  <= spec_activate_now;
+      spec_any_go       <= spec_precharge_now || spec_activate_now;
 
       refresh_precharge_go <= refresh_close_now;
-      refresh_go           <= !refresh_close_now && bank_open == 4'b0000;
-      for (int b = 0; b < 4; b++) if (!soon(activate_wait[b])) refresh_go <= 1'b0;
+      refresh_go           <= refresh_now;
+      refresh_any_go       <= refresh_close_now || refresh_now;
+
+      // The initialization waits a cycle longer on entering INIT_PRECHARGE,
+      // which only lengthens the power-up wait.
+      init_precharge_go <= state == INIT_PRECHARGE && init_due_now;
+      init_refresh_go   <= state == INIT_REFRESH && init_due_now;
+      init_mode_go      <= state == INIT_MODE && init_due_now;
+      init_any_go       <= state inside {INIT_PRECHARGE, INIT_REFRESH, INIT_MODE} && init_due_now;
     end
   end
 
-  // One signal per command. A held burst that is not settled blocks the
-  // speculation too, because the flags do not yet know its bank.
-  logic run_quiet;
+  // One signal per command. Under run_slot the held flags tell whether the
+  // held burst was there a cycle ago, and a held burst that takes a command
+  // holds off the speculation.
   logic do_access;
   logic do_held_precharge;
   logic do_held_activate;
@@ -207,39 +250,59 @@ module sdram_ctrl #(
   logic do_precharge_all;
   logic do_refresh;
   logic do_mode;
-  logic held_ready_now;
-  logic spec_free;
+  logic held_turn;
+  logic spec_turn;
+  logic [1:0]  action_bank;
+  logic [12:0] action_row;
 
-  assign run_quiet      = state == RUN && !issued;
-  assign held_ready     = held_valid && held_settled;
-  assign held_ready_now = run_quiet && !refresh_pending && held_ready;
-  assign spec_free      = run_quiet && !refresh_pending && spec_valid && !(held_valid && !held_settled)
-                          && !(held_ready && held_any_go);
+  assign held_turn = run_slot && !refresh_pending;
+  assign spec_turn = run_slot && !refresh_pending && !held_any_go;
 
-  assign do_access         = held_ready_now && access_go;
-  assign do_held_precharge = held_ready_now && !access_go && held_precharge_go;
-  assign do_held_activate  = held_ready_now && !access_go && !held_precharge_go && held_activate_go;
-  assign do_spec_precharge = spec_free && spec_precharge_go;
-  assign do_spec_activate  = spec_free && !spec_precharge_go && spec_activate_go;
-  assign do_precharge_all  = (run_quiet && refresh_pending && refresh_precharge_go)
-                          || (state == INIT_PRECHARGE && init_due && !issued);
-  assign do_refresh        = (run_quiet && refresh_pending && refresh_go)
-                          || (state == INIT_REFRESH && init_due && !issued);
-  assign do_mode           = state == INIT_MODE && init_due && !issued;
+  assign do_access         = held_turn && access_go;
+  assign do_held_precharge = held_turn && held_precharge_go;
+  assign do_held_activate  = held_turn && held_activate_go;
+  assign do_spec_precharge = spec_turn && spec_precharge_go;
+  assign do_spec_activate  = spec_turn && spec_activate_go;
+  assign do_precharge_all  = (run_slot && refresh_pending && refresh_precharge_go) || (init_precharge_go && !issued);
+  assign do_refresh        = (run_slot && refresh_pending && refresh_go) || (init_refresh_go && !issued);
+  assign do_mode           = init_mode_go && !issued;
 
+  // The same as any do_ signal, written on the flags because the commands
+  // exclude each other.
+  assign command_taken = (run_slot && (refresh_pending ? refresh_any_go : held_any_go || spec_any_go))
+                      || (init_any_go && !issued);
+
+  // ROW MATCH UPDATES
   always_comb begin
-    action = DO_NOTHING;
-    if (do_access)                              action = DO_ACCESS;
-    if (do_held_precharge || do_spec_precharge) action = DO_PRECHARGE;
-    if (do_precharge_all)                       action = DO_PRECHARGE_ALL;
-    if (do_held_activate || do_spec_activate)   action = DO_ACTIVE;
-    if (do_refresh)                             action = DO_REFRESH;
-    if (do_mode)                                action = DO_MODE;
-    // The speculated bank is used whenever the held burst takes no command,
-    // and the address matters only when a command is taken.
-    action_bank = (held_ready && held_any_go) ? held_bank : spec_bank;
-    action_row  = (held_ready && held_any_go) ? held_row : spec_row;
+    for (int b = 0; b < 4; b++)
+      activated[b] = (do_held_activate && held_select[b]) || (do_spec_activate && spec_select[b]);
   end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      held_match      <= 4'b1111;
+      spec_match      <= 4'b1111;
+      next_match      <= 4'b0000;
+      held_spec_match <= 1'b1;
+      held_settled    <= 1'b0;
+    end else begin
+      held_settled    <= held_valid;
+      held_spec_match <= held_row == spec_row;
+      for (int b = 0; b < 4; b++) begin
+        next_match[b] <= bank_row[b] == held_row + 1'b1;
+        held_match[b] <= activated[b] ? (do_held_activate || held_spec_match) : bank_row[b] == held_row;
+        if (activated[b])
+          spec_match[b] <= do_spec_activate || held_spec_match;
+        else if (do_access && held_column[6:3] == 4'b1111)
+          spec_match[b] <= (held_bank == 2'd3) ? next_match[b] : held_match[b];
+      end
+    end
+  end
+
+  // The speculated bank is used whenever the held burst takes no command,
+  // and the address matters only when a command is taken.
+  assign action_bank = held_any_go ? held_bank : spec_bank;
+  assign action_row  = held_any_go ? held_row : spec_row;
 
   assign burst_ready = state == RUN && !held_valid;
 
@@ -273,11 +336,14 @@ module sdram_ctrl #(
       held_valid      <= 1'b0;
       held_write      <= 1'b0;
       held_row        <= '0;
+      previous_row    <= '0;
       held_bank       <= '0;
+      held_select     <= 4'b0001;
       held_column     <= '0;
       spec_valid      <= 1'b0;
       spec_row        <= '0;
       spec_bank       <= '0;
+      spec_select     <= 4'b0001;
       command_q       <= COMMAND_INHIBIT;
       bank_q          <= '0;
       address_q       <= '0;
@@ -308,7 +374,9 @@ module sdram_ctrl #(
         held_valid  <= 1'b1;
         held_write  <= burst_write;
         held_row    <= burst_address[23:11];
+        previous_row <= held_row;
         held_bank   <= burst_address[10:9];
+        held_select <= 4'b0001 << burst_address[10:9];
         held_column <= burst_address[8:2];
       end
 
@@ -362,7 +430,8 @@ module sdram_ctrl #(
         end
         if (held_column[6:3] == 4'b1111) begin
           spec_valid <= 1'b1;
-          spec_bank  <= held_bank + 1'b1;
+          spec_bank   <= held_bank + 1'b1;
+          spec_select <= {held_select[2:0], held_select[3]};
           spec_row   <= (held_bank == 2'd3) ? held_row + 1'b1 : held_row;
         end
       end
@@ -397,7 +466,7 @@ module sdram_ctrl #(
             activate_wait[b]  <= 4'(T_RC - 1);
           end
         end
-        if (do_spec_activate || (spec_valid && held_bank == spec_bank && held_row == spec_row)) spec_valid <= 1'b0;
+        if (do_spec_activate || (spec_valid && |(held_select & spec_select) && held_spec_match)) spec_valid <= 1'b0;
       end
 
       if (do_refresh) begin
@@ -446,7 +515,10 @@ module sdram_ctrl #(
       pin_address  <= address_q;
       pin_dqm      <= ready ? 4'h0 : 4'hF;
       pin_tristate <= !write_next;
-      if (write_next) pin_dq <= write_data;
+      // Loaded every cycle, because the data pins are driven only in the
+      // cycles after write_next, and an enable would reach all 32 registers
+      // along the bank.
+      pin_dq       <= write_data;
       read_valid   <= |read_track[READ_ARRIVAL-1 +: BURST];
       read_data    <= captured;
     end

@@ -190,6 +190,9 @@ module spill_engine
   logic        select;
   logic [1:0]  window_lane;
   logic [3:0]  window_select;         // window_lane, one-hot
+  logic        load_taking;           // load_state is LOAD_TAKE
+  logic        load_fetching;         // load_state is LOAD_FIRST or LOAD_SECOND
+  logic        load_second;           // load_state is LOAD_SECOND
   logic        load_ready;            // load_state is LOAD_READY
   logic [4:0]  window_slot;
   logic [3:0]  fetch_word;
@@ -234,6 +237,7 @@ module spill_engine
   logic        cur_dropped;
   logic        cur_committed;
   logic [4:0]  cur_k;                 // next record word to build
+  logic [2:0]  cur_stamp;             // cur_k is 15, 16 or 17, one-hot
   logic        cur_shifts;            // building word cur_k moves the window
   logic [31:0] cur_sequence;
   logic [1:0]  reason;
@@ -248,7 +252,7 @@ module spill_engine
   logic [3:0][31:0] queue;          // word 0 is the next to be taken
   logic [2:0]       queue_slot;     // where the staged word goes
   logic [2:0]       room;           // four less the words in the steps and the queue
-  logic        advance;
+  logic        advance;                // room is not zero
   logic        promote_ready;
   logic        promote;
   logic        build;
@@ -266,8 +270,9 @@ module spill_engine
   // write_next in the same cycle, and it still keeps up with bursts taken
   // back to back. A record is promoted only once the one before it is
   // committed, because the commit reads the record state. Between records
-  // cur_k rests at 0, the word that a promotion builds.
-  assign advance = room != 3'd0;
+  // cur_k rests at 0, the word that a promotion builds. advance is kept as
+  // its own register beside room, because the builder's decisions fan out
+  // to the window and the block RAM enables.
   assign promote_ready = load_ready && !cur_valid && cur_committed;
   assign promote = advance && promote_ready;
   assign build   = advance && (promote_ready || cur_valid);
@@ -299,44 +304,23 @@ module spill_engine
 
   always_comb begin
     for (int g = 0; g < 4; g++) group_pick[g] = body[{2'(g), cur_k[1:0]}];
-    case (cur_k)
-      5'd15:   stamp = {2'b00, reason, 2'b00, cur_lane, 2'b00, window_high[flag_bit(5)], flags, 16'h0000};
-      5'd16:   stamp = {16'h0000, scan_id[cur_lane]};
-      5'd17:   stamp = cur_sequence;
-      default: stamp = '0;
-    endcase
+    stamp = '0;
+    if (cur_stamp[0]) stamp = {2'b00, reason, 2'b00, cur_lane, 2'b00, window_high[flag_bit(5)], flags, 16'h0000};
+    if (cur_stamp[1]) stamp = {16'h0000, scan_id[cur_lane]};
+    if (cur_stamp[2]) stamp = cur_sequence;
   end
 
   // FIFO READS
 
   always_comb begin
     lane_take          = '0;
-    lane_enable        = '0;
-    lane_output_enable = '0;
-    lane_address       = {window_slot, fetch_word};
-    case (load_state)
-      // The chosen record stays available until taken unless its lane is
-      // cleared, so the take needs no fresh look at the FIFO pointers.
-      LOAD_TAKE: begin
-        lane_take[window_lane]   = !lane_cleared[window_lane];
-        lane_enable[window_lane] = 1'b1;
-        lane_address             = {lane_slot[window_lane], 4'd0};
-      end
-      LOAD_FIRST: begin
-        lane_enable[window_lane]        = 1'b1;
-        lane_output_enable[window_lane] = 1'b1;
-        lane_address                    = {window_slot, 4'd1};
-      end
-      LOAD_SECOND: begin
-        lane_enable[window_lane]        = 1'b1;
-        lane_output_enable[window_lane] = 1'b1;
-        lane_address                    = {window_slot, 4'd2};
-      end
-      default: begin
-        lane_enable        = window_select & {4{shift && fetch_more}};
-        lane_output_enable = window_select & {4{shift}};
-      end
-    endcase
+    // The chosen record stays available until taken unless its lane is
+    // cleared, so the take needs no fresh look at the FIFO pointers. From
+    // LOAD_TAKE to LOAD_SECOND fetch_word holds the word being fetched.
+    lane_take          = window_select & ~lane_cleared & {4{load_taking}};
+    lane_enable        = window_select & {4{load_taking || load_fetching || (shift && fetch_more)}};
+    lane_output_enable = window_select & {4{load_fetching || shift}};
+    lane_address       = load_taking ? {lane_slot[window_lane], 4'd0} : {window_slot, fetch_word};
   end
 
   always_ff @(posedge sdram_clk or posedge sdram_reset) begin
@@ -345,6 +329,9 @@ module spill_engine
       last_lane    <= 2'd3;
       window_lane  <= '0;
       window_select <= 4'b0001;
+      load_taking  <= 1'b0;
+      load_fetching <= 1'b0;
+      load_second  <= 1'b0;
       load_ready   <= 1'b0;
       fetch_more   <= 1'b0;
       window_slot  <= '0;
@@ -360,20 +347,30 @@ module spill_engine
             last_lane    <= chosen_lane;
             window_lane  <= chosen_lane;
             window_select <= 4'b0001 << chosen_lane;
+            load_taking  <= 1'b1;
             next_dropped <= 1'b0;
           end
         end
         LOAD_TAKE: begin
-          window_slot <= lane_slot[window_lane];
+          window_slot   <= lane_slot[window_lane];
+          fetch_word    <= 4'd1;
           if (!lane_available[window_lane]) next_dropped <= 1'b1;
-          load_state  <= LOAD_FIRST;
+          load_state    <= LOAD_FIRST;
+          load_taking   <= 1'b0;
+          load_fetching <= 1'b1;
         end
-        LOAD_FIRST: load_state <= LOAD_SECOND;
+        LOAD_FIRST: begin
+          fetch_word  <= 4'd2;
+          load_state  <= LOAD_SECOND;
+          load_second <= 1'b1;
+        end
         LOAD_SECOND: begin
-          fetch_word <= 4'd3;
-          fetch_more <= 1'b1;
-          load_state <= LOAD_READY;
-          load_ready <= 1'b1;
+          fetch_word    <= 4'd3;
+          fetch_more    <= 1'b1;
+          load_state    <= LOAD_READY;
+          load_fetching <= 1'b0;
+          load_second   <= 1'b0;
+          load_ready    <= 1'b1;
         end
         default: if (promote) begin
           load_state <= LOAD_IDLE;
@@ -381,8 +378,11 @@ module spill_engine
         end
       endcase
 
-      // fetch_more says that fetch_word is at most 13, a record's last FIFO word.
-      if ((load_state == LOAD_IDLE || load_state == LOAD_READY) && shift && fetch_more) begin
+      // fetch_more says that fetch_word is at most 13, a record's last FIFO
+      // word. It is clear from LOAD_TAKE to LOAD_SECOND, because the window
+      // of the record before has then fetched all its words, so the shift
+      // needs no look at load_state.
+      if (shift && fetch_more) begin
         fetch_word <= fetch_word + 1'b1;
         fetch_more <= fetch_word <= 4'd12;
       end
@@ -392,7 +392,7 @@ module spill_engine
   // The window registers carry no reset because their contents matter only
   // under the record state, which has one.
   always_ff @(posedge sdram_clk) begin
-    if (load_state == LOAD_SECOND) begin
+    if (load_second) begin
       window_high <= fetched;
     end else if (shift) begin
       window_low  <= window_high;
@@ -407,11 +407,13 @@ module spill_engine
       cur_dropped   <= 1'b0;
       cur_committed <= 1'b1;
       cur_k         <= '0;
+      cur_stamp     <= '0;
       cur_shifts    <= 1'b0;
       cur_sequence  <= '0;
       reason        <= '0;
       flags         <= '0;
       room          <= 3'd4;
+      advance       <= 1'b1;
       picked        <= 1'b0;
       picked_group_index <= '0;
       picked_group  <= '0;
@@ -435,7 +437,8 @@ module spill_engine
       end
 
       // BUILDER STEPS AND OUTPUT QUEUE
-      room   <= room - 3'(build) + 3'(write_next);
+      room    <= room - 3'(build) + 3'(write_next);
+      advance <= room - 3'(build) + 3'(write_next) != 3'd0;
       picked <= build;
       if (build) begin
         picked_group_index <= cur_k[4:2];
@@ -452,6 +455,7 @@ module spill_engine
 
       if (build) begin
         cur_k      <= next_k;
+        cur_stamp  <= {next_k == 5'd17, next_k == 5'd16, next_k == 5'd15};
         cur_shifts <= next_k < 5'd16 && SHIFT_AFTER[next_k[3:0]];
         if (promote_ready) reason[0] <= window_high[0];
         if (!promote_ready && cur_k == 5'd1) reason[1] <= window_high[65 - 36];
