@@ -188,3 +188,163 @@ the time, so the two runs do not share them exactly.
 - The routed delays of the crossings were not checked.
 - The spill rate with the quiet cycle and the new builder was not measured; the smoke cases check
   results, not rates.
+
+## Second pass: 166.7 MHz on every seed
+
+This pass starts from the RTL of ce0ab8b. We rebuilt the harness, `sdram.lpf`, `clocks_sdram.py`
+and the file list in a scratch folder from the commands above (the list names the files of
+`rtl/common`, `rtl/spill` and `rtl/sdram` and the two packages) and ran seeds 1 to 3 of both units
+on that RTL first. They gave the "after" figures of the first pass to the last digit, so the
+"before" rows below are those runs. Seeds 1 to 3 ran side by side, three processes at a time.
+
+We read the worst paths in a second run of each seed whose flip-flops keep their RTL names
+(`rename -wire` on the flip-flops before `abc9`). That run places differently, so its figures
+are not in the tables.
+
+### Cause
+
+In the SDRAM controller every seed's worst path started at `state`, went through the
+free-slot test (`state == RUN`, `issued`, `refresh_pending`, the held burst's settle test and the
+exclusions between flags) and ended in the next value of a bank wait or of `init_count`:
+
+```
+clk-to-q  0.46  0.46 Source u.state[0].Q
+logic     0.21  2.70 Source u.access_go_LUT4_Z.F
+logic     0.21  6.74 Source u.precharge_wait[8]_LUT4_B_Z_LUT4_B_Z_LUT4_Z_1.F
+setup     0.00  6.86 Source u.precharge_wait[10].DI
+1.71 ns logic, 5.15 ns routing
+```
+
+Once each command was one gate, the row compare behind the flags came next (`held_bank` through
+the bank multiplexer, the 13-bit compare and the wait tests into `held_any_go`, six levels), and
+so did `write_next` as the enable of the 32 `pin_dq` registers, which sit along the whole bank
+(0.88 ns logic, 5.39 ns routing).
+
+In the spill engine the worst paths ran from `room` and `cur_committed` through `build` and the
+window shift into the enable of `fetch_word` (six levels, 5.9 to 6.6 ns), from `cur_k` through the
+incrementer of `next_k` into the stamp (6.17 ns), and from a FIFO's held reset through the take
+select into `lane_take` and the take pointer (6.08 ns).
+
+### Fix
+
+SDRAM controller:
+
+- Each command is one gate on registers. `run_slot` says RUN with no command in the last cycle,
+  the held flags include `held_valid`, and the speculation flags include the held burst's bank and
+  a burst being accepted. The held flags exclude each other, and so do the two speculation flags,
+  so the priority chain is gone and `command_taken` is formed from the flags. The initialization
+  has its own flags, and entering INIT_PRECHARGE takes one cycle longer after power-up.
+- `held_select` is loaded with the burst at acceptance and `spec_select` with the speculation, so
+  both always match their bank, and every bank is tested before the select picks it.
+- The row compares are registered. `held_match`, `spec_match`, `next_match` and `held_spec_match`
+  follow each ACTIVE and each new speculation exactly, from compares made a cycle earlier on
+  registers that the quiet cycle keeps still. A newly accepted burst whose row differs from the
+  burst before it has no compare yet, so its READ, WRITE or PRECHARGE waits one cycle more. An
+  ACTIVE needs no compare and keeps its timing.
+- `pin_dq` is loaded every cycle. The data pins are driven only in the cycles after `write_next`.
+
+Spill engine:
+
+- `advance` (room is not zero) is a register of its own beside `room`.
+- The shift fetches without a look at `load_state`, because `fetch_more` is clear from LOAD_TAKE
+  to LOAD_SECOND.
+- LOAD_TAKE, LOAD_FIRST and LOAD_SECOND are also held as flags, and `fetch_word` holds the word
+  being fetched from LOAD_TAKE on, so the take, the block RAM enables and the read address no
+  longer decode `load_state`.
+- The stamp word is chosen by `cur_stamp`, a one-hot copy of `cur_k` at 15, 16 and 17.
+
+`spill_fifo.sv` is unchanged.
+
+### Results
+
+Fmax after routing. "Before" is the RTL of ce0ab8b, "after" the RTL of this pass.
+
+| Unit | Clock (aim) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| `spill_engine`, before | `sdram_clk` (166.7) | 169.09 MHz | 176.52 MHz | 157.11 MHz |
+| `spill_engine`, after | `sdram_clk` (166.7) | 180.93 MHz | 182.62 MHz | 184.47 MHz |
+| `spill_engine`, before | `core_clk` (100) | 159.62 MHz | 160.51 MHz | 170.97 MHz |
+| `spill_engine`, after | `core_clk` (100) | 177.15 MHz | 166.56 MHz | 173.70 MHz |
+| `sdram_ctrl`, before | `clk` (166.7) | 165.98 MHz | 155.64 MHz | 160.28 MHz |
+| `sdram_ctrl`, after | `clk` (166.7) | 172.86 MHz | 177.21 MHz | 176.55 MHz |
+
+Both units now meet the aim on seeds 1 to 3. From the logs of seed 3 after the change:
+
+```
+Info: Max frequency for clock '$glbnet$clk$TRELLIS_IO_IN': 176.55 MHz (PASS at 166.67 MHz)
+Info: 2.46 ns logic, 3.21 ns routing
+Info: Max frequency for clock  'core_clk': 173.70 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'sdram_clk': 184.47 MHz (PASS at 166.67 MHz)
+```
+
+| Step | `sdram_ctrl` `clk`, seeds 1 to 3 | `spill_engine` `sdram_clk`, seeds 1 to 3 |
+|---|---|---|
+| before | 166.0, 155.6, 160.3 MHz | 169.1, 176.5, 157.1 MHz |
+| one gate a command; `advance` registered, shift without `load_state` | 164.2, 160.8, 166.1 MHz | 162.1, 175.1, 164.6 MHz |
+| per-bank tests, exact selects, `pin_dq` without enable | 167.3, 169.5, 157.8 MHz | as above |
+| registered row compares, every new burst waits | 177.3, 173.2, 171.8 MHz | as above |
+| load flags and stamp select | as above | 180.9, 182.6, 184.5 MHz |
+| a new burst waits only on a row change (final) | 172.9, 177.2, 176.6 MHz | 180.9, 182.6, 184.5 MHz |
+
+We also kept one row for writes and one for reads, so that the first read after a write run would
+not wait either. The direction select sat in front of the compare, and the controller fell to
+162.0, 157.4 and 158.2 MHz, and with the next-row compare a cycle earlier to 159.9, 159.3 and
+174.6 MHz. We dropped it.
+
+| Resource (seed 1) | `spill_engine` before | after | `sdram_ctrl` harness before | after |
+|---|---|---|---|---|
+| LUT4 | 1,408 | 1,418 | 529 | 566 |
+| of which carry | 312 | 312 | 40 | 40 |
+| TRELLIS_COMB | 1,514 | 1,524 | 545 | 582 |
+| Flip-flops | 975 | 982 | 447 | 481 |
+| DP16KD | 4 | 4 | 0 | 0 |
+
+### SDRAM rate and device timing
+
+The waits, their loads and the timing parameters are unchanged, so every command keeps the
+device figures of the specification (SDRAM efficiency): tRP and tRCD 3 cycles, tWR 2 and tRFC 9,
+with tRAS 6, tRC 8, tRRD 2 and tMRD 2 as before. The testbench's SDRAM model checks tRCD, tRP,
+tRAS, tRC, tRRD, tWR, tRFC and tMRD on every command of the smoke set and reported no violation.
+The ports are unchanged.
+
+We measured the data rate in a throwaway testbench that drives the controller alone with the
+pattern of the burst arbiter: five bursts a record with an idle cycle between records, read runs
+of 90 bursts after two idle cycles, and the two pointers in the places given. Each run takes
+200,000 bursts, and the figure is the share of cycles that carry data, refresh included.
+
+| Traffic | Before | After |
+|---|---|---|
+| writes only | 98.20 % | 98.19 % |
+| 16 records written, 18 read, same bank, other rows | 96.94 % | 96.77 % |
+| 16 records written, 18 read, neighbouring banks | 96.93 % | 96.77 % |
+| 16 records written, 18 read, writes 100,000 words ahead | 96.94 % | 96.76 % |
+| 16 records written, 18 read, writes 3,000 words ahead | 96.91 % | 96.75 % |
+| 1 record written, 18 read, same bank, other rows | 96.30 % | 95.96 % |
+| 1 record written, 1 read, same bank, other rows | 73.77 % | 71.16 % |
+
+The loss is one cycle at each turn from writes to reads, because the first read burst has a row
+other than the last write, so it grows as the runs get shorter. Runs of one record each only
+occur under light load, when the drain sends short frames. The first version of the registered
+compares made every new burst wait and lost a cycle after each record (93.56 % with writes
+only), which is why the wait now depends on the row. The 70 % that the spill figures assume, and
+the 2.19 M records/s that follow from it, still hold in every case, with a wide margin for the
+long runs of a loaded log and by 1.2 points for runs of one record.
+
+### Testbench
+
+`make lint` is clean, and `make tb-smoke TB_JOBS=3` on the RTL of this pass passed 53 of 54 cases
+in 419 s. The one miss is the known `murphi_drain_mutation_free_at_send`.
+
+### What failed and what was not checked
+
+- The controller's rate is lower by about 0.17 points with long runs and by 2.6 points with runs
+  of one record, as above. The specification's efficiency table was not derived again for
+  this pass or the first one.
+- The rates come from a throwaway testbench with a simple model of the burst arbiter, not from the
+  spill engine, and no top-level run measures the spill or drain rate.
+- A one-row-a-direction version that would remove the turn cycle did not meet 166.7 MHz and was
+  not kept.
+- `burst_valid` now reaches the speculation flags in the cycle it rises. In the harness it comes
+  from a register, and in the chip from the spill engine's arbiter, which has not been timed
+  together with the controller.
+- nextpnr printed no hold result, and the routed delays of the crossings were not checked.
