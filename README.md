@@ -135,13 +135,14 @@ with the listed miss, all four planted bugs caught, synthesis and the device pac
   are not routed figures.
 - Placing and routing do not run in CI, because the chip does not route. Placement alone takes
   about 21 minutes.
-- Out of context, the lane now reaches 99.1 to 101.2 MHz against the 100 MHz aim on seeds 1 to 3
-  (runs/ooc-lane.md). Seed 1 misses by 0.09 ns on the S3 match path, and the ALU loop has 0.12 ns
-  of slack on the other two. The SDRAM
-  controller reaches 155.6 to 166.0 MHz, the Ethernet receive clock 152.6 to 163.4 MHz and the
-  spill engine 157.1 MHz on one of three seeds against the 166.7 MHz aim (runs/ooc-spill.md,
-  runs/ooc-eth.md). The parser (109 to 111 MHz since it captures from the current word only), the expression unit (104 to 107 MHz since its partial products moved into the multipliers) and the
-  drain controller meet their aims.
+- Out of context, two aims are missed on one seed each. The lane reaches 99.1 to 101.2 MHz against
+  the 100 MHz aim on seeds 1 to 3 (runs/ooc-lane.md), where seed 1 misses by 0.09 ns on the S3
+  match path and the ALU loop has 0.12 ns of slack on the other two. The Ethernet port's
+  `eth_tx_clk` reaches 157.4, 181.8 and 171.4 MHz against 166.7 MHz, missing on seed 1 by 0.35 ns,
+  while its `eth_rx_clk` now reaches 172.4 to 185.0 MHz (runs/ooc-eth.md). The SDRAM controller
+  (172.9 to 177.2 MHz) and the spill engine (180.9 to 184.5 MHz on `sdram_clk`) now meet 166.7 MHz
+  on every seed (runs/ooc-spill.md), and the parser (109 to 111 MHz), the expression unit (104 to
+  107 MHz) and the drain controller meet their aims.
 - Statistics counters, the flash updater and an MDIO master are not built. The flash pins are held
   inactive, `program_n` is released and MDC is held low.
 - Release checks not yet run: line coverage, the smoke test on the synthesized netlist, the
@@ -174,8 +175,14 @@ with the listed miss, all four planted bugs caught, synthesis and the device pac
   the FIFOs rely on, and the output register with clock enable of the expression unit's
   MULT18X18D, are taken from the cell documentation. No vendor simulation model is installed, so
   the netlist's block RAMs and multipliers were never simulated.
-- The SDRAM controller now leaves a cycle between commands. The efficiency that the spill figures
-  assume was not derived again for it, and no run measures the spill or drain rate.
+- The SDRAM controller leaves a cycle between commands and one more at each turn from writes to
+  reads. In a scratch rate bench, not in the tree, its efficiency fell from 73.77 % to 71.16 % on
+  runs of one record each and by 0.17 points on long runs, against the 70 % that the spill
+  figures assume (runs/ooc-spill.md). The specification's efficiency table was not derived again,
+  and no top-level run measures the spill or drain rate.
+- The Ethernet port's out-of-context figures move by up to 17 MHz with netlist changes that leave
+  the logic the same, and the harness rebuilt for its last pass did not reproduce the figures of
+  the pass before on the same RTL (runs/ooc-eth.md), so its passing seeds are not a margin.
 - `reset_ctrl` drops PLL A's lock, which resets `core_clk` and `sdram_clk` too, because `ctrl_clk`
   has no reset source of its own. A reset of `ctrl_clk` alone is not tested.
 - The testbench's access "in the first cycle after a reset" is sent in the frame that carries the

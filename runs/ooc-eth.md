@@ -125,6 +125,11 @@ seeds.
 the one miss being the known `murphi_drain_mutation_free_at_send`. `reset_eth_rx` passes in
 757.7 us of simulated time and `reset_eth_tx` in 592.3 us.
 
+The same set on the tree of 733e6de (this change on top of 3704801) gave register, event and
+record logs that are byte for byte those of 857d8ba in all 54 cases (159 files), reply times
+included. The port therefore moves in the same cycles as before on every case of the set, which
+is the comparison of old and new RTL that was run. It covers the set's stimulus only.
+
 ## Registered block RAM pass
 
 ### Results
