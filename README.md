@@ -72,11 +72,13 @@ ecppack, Verilator 5.046, Icarus Verilog 13, rumur from Debian and Python 3 with
 
 ## Status
 
-Figures below come from commit 8480fad (the RTL of this landing; the place-and-route settings of
-`syn/flow.mk` changed after it) and the runs in `runs/` that name their trees. `.ci/run` passed on
-a clean clone of 857d8ba, which has the RTL and flow of this landing, in 16 min 16 s with an empty
-HOME: 969 model and pinout tests, lint, the expression and parser benches, 53 of 54 smoke cases
-with the listed miss, all four planted bugs caught, synthesis and the device packing.
+The whole-chip placement and routing figures below come from commit 8480fad (runs/pnr-route.md).
+The Ethernet port, SDRAM controller and spill engine changed after it (runs/ooc-eth.md,
+runs/ooc-spill.md), and the synthesis and packing figures are those of a2400d8, which has the RTL
+and flow of this landing. Other figures come from the runs in `runs/` that name their trees.
+`.ci/run` passed on a clean clone of a2400d8 in 12 min 30 s with an empty HOME: 969 model and
+pinout tests, lint, the expression and parser benches, 53 of 54 smoke cases with the listed miss,
+all four planted bugs caught, synthesis and the device packing.
 
 ### Met
 
@@ -107,11 +109,11 @@ with the listed miss, all four planted bugs caught, synthesis and the device pac
   (runs/lane-sweep.md).
 - Planted bugs: all four rows of `tests/mutants/draws.csv` (three in the RTL, one in the
   constraints) are caught by `make test`.
-- The whole chip fits: 43,492 LUT4, 6,109 CCU2C, 876 TRELLIS_DPR16X4, 56,347 flip-flops, 193
-  DP16KD and 96 MULT18X18D, which nextpnr's packer counts as 63,194 TRELLIS_COMB (76 %) and
-  56,283 TRELLIS_FF (67 %). CI packs it into the device's cells on every run. The static placer
-  places it in 20 to 22 minutes on seeds 1 to 3 (runs/pnr-route.md, with a picture of the
-  placement).
+- The whole chip fits: 43,579 LUT4, 6,120 CCU2C, 876 TRELLIS_DPR16X4, 56,557 flip-flops, 193
+  DP16KD and 96 MULT18X18D at a2400d8, which nextpnr's packer counts as 63,313 TRELLIS_COMB
+  (76 %) and 56,493 TRELLIS_FF (68 %). CI packs it into the device's cells on every run. The
+  static placer placed the netlist of 8480fad (63,194 TRELLIS_COMB) in 20 to 22 minutes on seeds
+  1 to 3 (runs/pnr-route.md, with a picture of the placement).
 - Floorplan: each link's block RAMs and multipliers are fixed in the quarter next to its pins by
   the pre-place hook (specification, Floorplan), links 0 and 1 on the left and 2 and 3 on the
   right, as the architecture draws them.
@@ -128,7 +130,8 @@ with the listed miss, all four planted bugs caught, synthesis and the device pac
   row Y46, where the expression units and parsers of links 0 and 2 sit; the expression units'
   nets and the columns entering them carry 40 % of it (runs/pnr-route.md). Keeping a copy of the
   descriptor registers a link did not lower it, and moving the upper links' multipliers to row
-  Y10 lowered it by at most 6 % (34,448 on one seed).
+  Y10 lowered it by at most 6 % (34,448 on one seed). The netlist of a2400d8, 119 TRELLIS_COMB
+  larger, was not placed.
 - The placer's estimates on seeds 1 to 3 are 45.42 to 54.56 MHz for `core_clk` against 75 MHz,
   66.35 to 100.32 MHz for `sdram_clk`, 76.37 to 95.55 MHz for `eth_tx_clk` and 65.43 to 75.30 MHz
   for RXC against 125 MHz, and 84.90 MHz for one `link_clk` on seed 2 (runs/pnr-route.md). They
@@ -159,7 +162,7 @@ with the listed miss, all four planted bugs caught, synthesis and the device pac
 - The expression units hold their key and slot lanes in 56 DP16KD, which the budget table does
   not give them, so the chip uses 193 block RAMs against the budget's 142. The parsers,
   expression units, lanes, link receivers and spill path are over their LUT budgets, and the
-  chip's 63,194 TRELLIS_COMB after packing (from 43,492 LUT4, 6,109 CCU2C and 876 distributed
+  chip's 63,313 TRELLIS_COMB after packing (from 43,579 LUT4, 6,120 CCU2C and 876 distributed
   RAMs) compare with the requirements' estimate of 49,000.
 - Resident capacity under the seeded hash falls short of the required 1,024 groups per lane: full
   rate holds to about 560 groups (specification, Capacity), and direct mode holds 1,024 dense keys.
