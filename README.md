@@ -125,8 +125,8 @@ all four planted bugs caught, synthesis and the device packing.
   alternate weights fell to 37,228 overused wires on seed 2 by iteration 19 and then stayed
   between 36,603 and 37,550 up to iteration 28; with its default weights it turned back up after
   42,429 to 44,744 at iteration 7.
-  router1 was still lowering its count, slowly, with 40,110 of 322,411 arcs left after 11,275 s
-  on seed 2. The overuse is on the
+  router1 had 31,061 of 322,411 arcs left after 13,807 s on seed 2 and was taking off fewer than
+  one a second. The overuse is on the
   span-2 wires and the tile inputs, and peaks between the multiplier row Y34 and the block RAM
   row Y46, where the expression units and parsers of links 0 and 2 sit; the expression units'
   nets and the columns entering them carry 40 % of it (runs/pnr-route.md). Keeping a copy of the

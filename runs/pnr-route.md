@@ -66,12 +66,13 @@ router1, on the same placements, from 322,377 to 322,461 arcs:
 
 | Run | Arcs left | After |
 |---|---|---|
-| seed 1 | 83,544; 69,114; 40,539 | 5,160 s, with 1,000 arcs taking 30 s against 2 s at the start; 7,154 s; 13,687 s |
-| seed 2 | 93,398; 72,645; 40,110 | 2,764 s; 4,759 s; 11,275 s |
+| seed 1 | 83,544; 69,114; 40,539; 31,827 | 5,160 s, with 1,000 arcs taking 30 s against 2 s at the start; 7,154 s; 13,687 s; 16,199 s |
+| seed 2 | 93,398; 72,645; 40,110; 31,061 | 2,764 s; 4,759 s; 11,275 s; 13,807 s |
 | seed 3 | 99,090; 78,825 | 2,303 s; 4,295 s, then stopped to free the machine |
 
-On the analytic placement of b43a1f2 router1 had left 265,277 of 333,573 arcs after 8,362 s. The
-router1 runs were still running when this record was written.
+On the analytic placement of b43a1f2 router1 had left 265,277 of 333,573 arcs after 8,362 s. In
+the last 600 s before this record was written, seeds 1 and 2 took off fewer than 1.2 arcs a second,
+against about 6 an hour earlier, and they were still running.
 
 ## Where the overuse is
 
