@@ -71,7 +71,7 @@ router1, on the same placements, from 322,377 to 322,461 arcs:
 | seed 3 | 99,090; 78,825 | 2,303 s; 4,295 s, then stopped to free the machine |
 
 On the analytic placement of b43a1f2 router1 had left 265,277 of 333,573 arcs after 8,362 s. In
-the last 600 s before this record was written, seeds 1 and 2 took off fewer than 1.2 arcs a second,
+the last 600 s before this record was written, seeds 1 and 2 took off about one arc a second,
 against about 6 an hour earlier, and they were still running.
 
 ## Where the overuse is
