@@ -239,8 +239,10 @@ b43a1f2, 53 of 54 passing.
        alignment, the link would go down and train again, and a START in that window would report
        the link ``NOT_STARTED``.
      - minor
-     - Outside a scan a start word makes the receiver skip the page's remaining 1,028 words, and
-       alignment is lost only after four bad idle pairs in a row.
+     - None. A page outside a scan makes the link go down and train again, with no abort and no
+       discard, and it is up again within the re-lock time. A START in that window reports the
+       link ``NOT_STARTED``, and the host starts the scan again. Alignment is lost only after four
+       bad idle pairs in a row, so a single bit error in idle leaves the link up.
      - ``foreign_scan_pages`` (page between scans)
      - ``foreign_scan_pages`` passes at 002508c
    * - DR-24

@@ -183,8 +183,8 @@ The receiver treats a page as follows, in this order of checks:
    * - Condition
      - Outcome
    * - link not up, or no scan active on the link
-     - ready is low, so no page is expected. A start word makes the receiver skip the rest of the
-       page (1,028 words), and the link keeps its alignment.
+     - ready is low, so no page is expected. A page makes the link go down and train again, with
+       no abort and no discard.
    * - CRC fails
      - abort, cause ``CRC``
    * - ``format`` not 1, or reserved bits set
@@ -399,7 +399,8 @@ six slots, each a 72-bit value and a sticky overflow flag (504 bits).
 A marked contribution has the value zero, so it adds nothing to SUM and takes part in MIN and MAX
 as zero, and it sets the slot's flag. When a SUM or COUNT result would leave
 [-2^71, 2^71 - 1], the lane writes out the old entry as a record with reason ``OVERFLOW`` and
-starts the entry again from this row alone. Every partial is therefore exact.
+starts the entry again from this row alone. Every partial is therefore exact. A NONE slot's
+value and flag are zero in every record.
 
 Hash and index
 ~~~~~~~~~~~~~~
@@ -475,7 +476,9 @@ Register bus
 ------------
 
 Registers are 32 bits wide at byte addresses. Undefined addresses read zero and ignore writes,
-with status ``ADDRESS`` in the reply.
+with status ``ADDRESS`` in the reply. A write to an RO register is refused with status
+``READ_ONLY`` and changes nothing, and a read of a WO register (``CONTROL``, ``SOFT_RESET``,
+``STATS_CONTROL``, ``FLASH_COMMAND``) returns 0 with status ``OK``.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +510,7 @@ with status ``ADDRESS`` in the reply.
    * - 0x0018
      - ``SCAN_ID``
      - RW
-     - id of the next scan [15:0]
+     - id of the next scan [15:0], [31:16] read 0
    * - 0x001C
      - ``SOFT_RESET``
      - WO
@@ -516,11 +519,13 @@ with status ``ADDRESS`` in the reply.
    * - 0x0020 + 4N
      - ``LINK_STATUS[N]``
      - RO
-     - ``up`` [0], ``state`` [6:4], ``cause`` [11:8], ``relocks`` [31:16]
+     - ``up`` [0], ``state`` [6:4], ``cause`` [11:8], ``relocks`` [31:16]: the times the link
+       has come up again since the last ``ctrl_clk`` reset, not counting the first
    * - 0x0030 + 4N
      - ``LINK_DISCARDS[N]``
      - RO
-     - pages discarded for a foreign scan id
+     - pages discarded for a foreign scan id since the last ``ctrl_clk`` reset. START and
+       ``STATS_CONTROL.clear`` do not clear it.
    * - 0x0040
      - ``LOG_WRITE``
      - RO
@@ -532,19 +537,25 @@ with status ``ADDRESS`` in the reply.
    * - 0x0048
      - ``DRAIN_IDLE``
      - RW
-     - short-frame idle time in ``sdram_clk`` cycles, default 2,500 (20 us)
+     - short-frame idle time in ``sdram_clk`` cycles, default 2,500 (20 us). Any value is taken,
+       and with 0 a short frame leaves as soon as a record waits.
    * - 0x004C
      - ``DRAIN_TIMEOUT``
      - RW
-     - resend timeout in ``sdram_clk`` cycles, default 125,000 (1 ms)
+     - resend timeout in ``sdram_clk`` cycles, default 125,000 (1 ms). It must be at least 3. With
+       0, 1 or 2 the resend timer falls due again before a frame can start, and the drain stops
+       with the scan busy. A timeout shorter than an acknowledgement's round trip resends frames
+       whose acknowledgement is on its way.
    * - 0x0050, 0x0054
      - ``MAC_LOW``, ``MAC_HIGH``
      - RW
-     - card MAC address, default 02:43:48:4B:00:01
+     - card MAC address, default 02:43:48:4B:00:01. ``MAC_HIGH`` [15:0] holds the first two bytes
+       on the wire, the first in [15:8], and ``MAC_LOW`` the other four, the last in [7:0]
+       (defaults 0x0243 and 0x484B0001)
    * - 0x0058
      - ``IP_ADDRESS``
      - RW
-     - card IPv4 address, default 192.168.50.2
+     - card IPv4 address, first byte on the wire in [31:24], default 192.168.50.2 (0xC0A83202)
    * - 0x005C
      - ``UDP_PORTS``
      - RW
@@ -654,7 +665,11 @@ hold no register.
 written, waiting for its acknowledgement), 4 ``DONE``, 5 ``ABORTED``, 6 ``NOT_STARTED``.
 ``LINK_STATUS.cause`` codes: 0 none, 1 ``CRC``, 2 ``SEQUENCE``, 3 ``HEADER``, 4 ``CLOCK``,
 5 ``FRAMING``, 6 ``HOST``, 7 ``DOMAIN_RESET``. ``STATUS.error`` codes: 0 none, 1 ``BUSY``,
-2 ``DESCRIPTOR``.
+2 ``DESCRIPTOR``. ``STATUS.error`` gives the outcome of the last START, 0 when it was carried out,
+and ``clear_status`` also clears it. A START refused for ``BUSY`` is answered with status
+``BUSY``, and one refused for ``DESCRIPTOR`` with ``OK``. ``STATUS.abort_seen`` is set by every
+abort, those of a ``ctrl_clk`` reset included, and is cleared only by configuration and
+``clear_status``.
 
 The engine is busy while any link is ``ACTIVE``, ``FLUSHING`` or ``DRAINING``. START while busy, or while any
 shared domain is in reset, is refused with error ``BUSY``. START while idle clears every lane, starts every link that is up with
@@ -1141,7 +1156,8 @@ Register frames
 
 The host sends a request to the register port and the card answers from that port to the
 request's source address and port. Both have a 12-byte header followed by 1 to 32 operations of
-8 bytes.
+8 bytes. The card takes untagged Ethernet II frames addressed to its MAC address or to the
+broadcast address, carrying ARP or IPv4 without options or fragments, and drops any other frame.
 
 .. list-table::
    :header-rows: 1
@@ -1174,7 +1190,9 @@ reply.
 The card remembers the sequence number and reply of the last request it carried out. A request
 with that sequence number is answered with the stored reply and is not carried out again. Any other
 sequence number is carried out, so the host must not reuse the last one for a new request. A reply
-that is lost is recovered by repeating the request unchanged.
+that is lost is recovered by repeating the request unchanged. The reply to a write of
+``MAC_LOW``, ``MAC_HIGH``, ``IP_ADDRESS`` or ``UDP_PORTS`` may leave from the new address and
+port, so a host that misses it repeats the request to the new address and gets the stored reply.
 
 The request that carries START also sets the drain destination: its source MAC address, IPv4
 address and UDP port receive every drain frame until the next START.
@@ -1211,7 +1229,8 @@ drain port.
 
 An acknowledgement is 16 bytes, with bytes 8 to 15 zero. ``next_record`` says that the host holds
 every record before it. ``frame_sequence`` increases by one for every drain frame sent, resends
-included.
+included. A frame built while there is no drain destination is dropped, but it is counted in
+``COUNTER[65]`` or ``COUNTER[66]`` and takes a ``frame_sequence``.
 
 The card keeps three record pointers: write (``W``), acknowledged (``A``) and next to send (``S``),
 and the highest record ever sent plus one (``H``), with A <= S <= H <= W. Records from A to W occupy
@@ -1221,12 +1240,14 @@ the log.
 * A short frame with the W - S records from S is sent once W - S is between 1 and 17 and no record
   has been written for ``DRAIN_IDLE`` cycles.
 * An acknowledgement is taken only from the drain destination's IPv4 address and UDP port, and
-  only between frames, never while a frame is being read from the log.
+  only between frames, never while a frame is being read from the log. One that arrives while an
+  earlier one waits replaces it, and the earlier one is neither compared nor counted in
+  ``COUNTER[69]``.
 * An acknowledgement with A < ``next_record`` <= H sets A to ``next_record`` and raises S to A if S
   is below it. Any other acknowledgement, repeated, late or ahead of H, is counted in
   ``COUNTER[69]`` and ignored.
-* When A < H and A has not moved for ``DRAIN_TIMEOUT`` cycles, S returns to A and sending resumes
-  from there.
+* When A < H and ``DRAIN_TIMEOUT`` cycles have passed since A last moved, since A last equalled H
+  and since the last resend, S returns to A and sending resumes from there.
 * When W - A equals the log's capacity, no record is written until an acknowledgement frees space.
   The eviction FIFOs then fill and the lanes stop taking updates.
 

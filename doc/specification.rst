@@ -381,8 +381,8 @@ word address 20 x slot.
 512 columns, so a row holds 2 KB. We use bursts of 4 words, so a record is exactly 5 bursts, and
 map the word address as column [8:0], bank [10:9], row [23:11]. Consecutive 2 KB runs then fall in
 different banks, and the controller opens the next bank's row while it bursts in the current one.
-The assumed timings are tRP = tRCD = 3 cycles (24 ns), tWR = 2 cycles and tRFC = 9 cycles (72 ns),
-all assumed.
+The assumed timings are tRP = tRCD = 3 cycles (24 ns), tRAS = 6 cycles (48 ns), tRC = 8 cycles
+(64 ns), tWR = 2 cycles and tRFC = 9 cycles (72 ns), all assumed.
 
 The controller issues at most one command every two cycles and a READ or WRITE every 4 cycles, so
 a run of bursts moves one word a cycle. Every access moves 4 words, so the efficiency is 4 over the
@@ -541,8 +541,8 @@ Receiver rules
 Outside a page the receiver expects the idle pair. The receiver applies these rules, which settle
 the cases where a page is lost or arrives at the wrong time:
 
-* Outside a scan, a start word makes the receiver skip the next 1,028 words unread. A page of an
-  aborted scan that the board was already sending therefore leaves the link up.
+* Outside a scan, a page makes the link go down and train again, with no abort and no discard. It
+  is up again within the re-lock time.
 * While a scan is active, a word outside a page that is neither idle nor a start word aborts the
   link with cause ``FRAMING``. A start word received in error would otherwise leave the scan
   waiting for a page that has already gone by, for ever if it was the end-of-scan page. A bit
@@ -1230,7 +1230,8 @@ stayed, so old records would be read again and the scan would still report done 
      - power-up, PLL A lock, ``SOFT_RESET.sdram``
      - Every scan aborted. The eviction FIFOs, the drain frame FIFO and the acknowledgement
        handshake are reset on both sides. The SDRAM is initialized again without the power-up
-       wait. The log is emptied by setting A, S and H to W. W is cleared only at power-up, so no
+       wait, except that a reset before the first initialization has ended starts the 200 us
+       power-up wait again. The log is emptied by setting A, S and H to W. W is cleared only at power-up, so no
        ``record_sequence`` is reused, and after a ``DOMAIN_RESET`` abort the host takes its next
        expected record from ``LOG_ACKED``.
    * - ``ctrl_clk``
@@ -1371,14 +1372,15 @@ the sample.
    * - Total of 2,000 ps
      - 1,275 ps, margin 725 ps (362 ps a side)
 
-Static skew between pairs of up to 4 bits (8 ns) is taken up by bit slip and word alignment.
+Static skew between pairs of up to 3 bits (6 ns) is taken up by bit slip and word alignment.
 
 SDRAM
 ~~~~~
 
 Commands, addresses and write data leave through I/O output registers (ODDRX1F with both data
 inputs equal) on ``sdram_clk``. The clock pin is driven by an ODDRX1F on the shifted copy. Read
-data enter through IDDRX1F on ``sdram_clk``. For a READ issued at internal edge n, the data are
+data enter through the I/O cell's input register (IFS1P3DX) on ``sdram_clk``, because the packer
+refuses IDDRX1F on a bidirectional pin. For a READ issued at internal edge n, the data are
 captured at edge n + 4 (CAS latency 3, then one cycle of flight).
 
 .. list-table:: Assumed figures (ns)
@@ -1388,8 +1390,10 @@ captured at edge n + 4 (CAS latency 3, then one cycle of flight).
      - Value
    * - Register to pad
      - 1.5 to 3.0
-   * - Pad to register, register setup, register hold
-     - 0.8 to 1.5, 0.5, 0.5
+   * - Pad to register
+     - 0.8 to 1.5
+   * - Input register setup, hold (IFS1P3DX, Project Trellis timing database, speed grade 7)
+     - 0.378, 0.285
    * - Clock pin to data pin skew (outputs, board, PLL phase)
      - 0.5
    * - Board trace
@@ -1409,12 +1413,16 @@ captured at edge n + 4 (CAS latency 3, then one cycle of flight).
      - 1.83
      - 2.87
    * - Read, captured at edge n + 4
-     - 0.57
-     - 0.73
+     - 0.69
+     - 0.95
 
-The read window at the capturing register is 2.30 ns before setup and hold, which leaves 1.3 ns
-to place. The phase was chosen by scanning all 48 fine steps. 165 degrees gives 0.73 and 0.57
-instead, and we keep 172.5 degrees because setup on the write side also gains.
+The read window at the capturing register is 2.30 ns before setup and hold, which leaves 1.64 ns
+to place. The setup margin is 32 - 0.378 - (16 + 3.83 + 3.0 + 0.6 + 5.4 + 0.6 + 1.5) ns, from
+the clock pin's latest edge n + 2, tAC, the board and the pad, and the hold margin is
+(24 + 3.83 + 1.5 + 0.3 + 2.5 + 0.3 + 0.8) - 32 - 0.285 ns, from the earliest edge n + 3 and tOH.
+The phase was chosen by scanning all 48 fine steps with 0.5 ns of register setup and hold. With
+the input register's figures 165 degrees would give 0.86 and 0.78 instead. We keep 172.5 degrees,
+which leaves every margin above 0.65 ns and gives the write side more setup.
 
 RGMII
 ~~~~~
