@@ -260,6 +260,7 @@ module chilkoot_top
   logic [15:0]                 scan_id;
   logic [8:0]                  row_width;
   logic [3:0]                  link_host_abort;
+  logic [3:0]                  link_domain_abort;
 
   desc_t                       core_desc;
   logic                        lane_clear_start;
@@ -381,6 +382,7 @@ module chilkoot_top
     .scan_id           (scan_id),
     .row_width         (row_width),
     .link_host_abort   (link_host_abort),
+    .link_domain_abort (link_domain_abort),
     .core_clk          (core_clk),
     .core_reset        (core_reset),
     .core_desc         (core_desc),
@@ -446,6 +448,7 @@ module chilkoot_top
       .scan_id         (scan_id),
       .row_width       (row_width),
       .host_abort      (link_host_abort[i]),
+      .domain_abort    (link_domain_abort[i]),
       .status_up       (link_up[i]),
       .status_state    (link_state[i]),
       .status_cause    (link_cause[i]),

@@ -31,6 +31,7 @@ module scan_ctrl
   output logic [15:0]                 scan_id,           // quasi-static while scan_active
   output logic [8:0]                  row_width,         // quasi-static while scan_active
   output logic [3:0]                  link_host_abort,
+  output logic [3:0]                  link_domain_abort, // pulse: a busy link's scan is aborted by a domain reset
 
   // CORE_CLK
   input  logic                        core_clk,
@@ -378,13 +379,15 @@ module scan_ctrl
   // OUTPUTS
   always_ff @(posedge ctrl_clk or posedge ctrl_reset) begin
     if (ctrl_reset) begin
-      scan_active     <= '0;
-      link_host_abort <= '0;
-      busy            <= 1'b0;
+      scan_active       <= '0;
+      link_host_abort   <= '0;
+      link_domain_abort <= '0;
+      busy              <= 1'b0;
     end else begin
-      scan_active     <= link_running;
-      link_host_abort <= host_abort & link_running;
-      busy            <= link_busy != '0;
+      scan_active       <= link_running;
+      link_host_abort   <= host_abort & link_running;
+      link_domain_abort <= {4{domain_abort}} & link_busy;
+      busy              <= link_busy != '0;
     end
   end
 

@@ -12,6 +12,7 @@ module link_control #(
   input  logic [15:0] scan_id,
   input  logic [8:0]  row_width,
   input  logic        host_abort,
+  input  logic        domain_abort,       // pulse: a shared domain's reset has aborted the scan
   output logic        scan_request,       // to link_clk, level
   output logic        scan_running,       // started, no end-of-scan page and no abort yet
   output logic [15:0] active_id,          // quasi-static for link_clk
@@ -119,7 +120,8 @@ module link_control #(
       abort_cause = {1'b0, cause_seen};
     else if ((scan == PREPARE || scan == ACTIVE && !end_of_scan_seen) && (clock_lost || !running))
       abort_cause = CAUSE_CLOCK;
-    else if ((scan == PREPARE || scan == ACTIVE || scan == FLUSHING) && (soft_reset || core_reset_noticed))
+    else if ((scan == PREPARE || scan == ACTIVE || scan == FLUSHING)
+             && (soft_reset || core_reset_noticed || domain_abort))
       abort_cause = CAUSE_DOMAIN_RESET;
     else if ((scan == PREPARE || scan == ACTIVE) && (host_abort || !scan_active))
       abort_cause = CAUSE_HOST;
@@ -214,7 +216,9 @@ module link_control #(
   logic        drained;
   logic        releasing;
 
-  assign full_trigger = abort_now || soft_reset || core_reset_noticed;
+  // A domain reset also reaches a link whose scan is DRAINING, which this
+  // unit already counts as IDLE.
+  assign full_trigger = abort_now || soft_reset || core_reset_noticed || domain_abort;
   assign stopping     = full_trigger;
   assign drained      = write_gray_seen == read_gray_seen;
   assign releasing    = sequencer == RELEASE_LANE || sequencer == RELEASE_PAGE
