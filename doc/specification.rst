@@ -962,7 +962,9 @@ Periods: ``link_clk`` 8 ns, ``core_clk`` 13.33 ns, ``sdram_clk`` 8 ns, ``ctrl_cl
      - 20 ns
    * - ``x_link_event[i]``
      - ``link_clk[i]``, ``ctrl_clk``
-     - toggle handshake, quasi-static bus
+     - two-flop synchronizers on the end-of-scan and abort levels and on the discard toggle. The
+       cause is a quasi-static bus, set one ``link_clk`` cycle before the abort level rises,
+       read one ``ctrl_clk`` cycle after the level is seen, and held until it has been read.
      - end of scan seen, page discarded, abort and cause
      - 20 ns
    * - ``x_link_scan[i]``

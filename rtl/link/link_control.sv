@@ -27,7 +27,7 @@ module link_control #(
   // FROM LINK_CLK, unsynchronized
   input  logic        link_up,
   input  logic        link_aborted,
-  input  logic [2:0]  link_cause,         // settled one link_clk cycle before link_aborted rises
+  input  logic [2:0]  link_cause,         // set a link_clk cycle before link_aborted, held until read
   input  logic        link_end_of_scan,
   input  logic        link_discard_toggle,
   input  logic [1:0]  link_write_pointer_gray,
@@ -72,6 +72,7 @@ module link_control #(
   // SYNCHRONIZERS
   logic       up_seen;
   logic       aborted_seen;
+  logic       aborted_settled;
   logic [2:0] cause_seen;
   logic       end_of_scan_seen;
   logic       discard_seen;
@@ -98,6 +99,14 @@ module link_control #(
     .q({page_reset_seen, lane_reset_seen, core_reset_noticed, read_gray_seen})
   );
 
+  // The cause is a bus qualified by the abort level, so it is read a cycle
+  // after the level is seen. By then each cause bit has had a whole ctrl_clk
+  // period more than the level to arrive.
+  always_ff @(posedge ctrl_clk or posedge ctrl_reset) begin
+    if (ctrl_reset) aborted_settled <= 1'b0;
+    else            aborted_settled <= aborted_seen;
+  end
+
   // SCAN STATE
   typedef enum logic [2:0] {IDLE, PREPARE, ACTIVE, FLUSHING, ABORTED} scan_t;
 
@@ -116,7 +125,7 @@ module link_control #(
   // A clock lost after the end-of-scan page has arrived aborts nothing.
   always_comb begin
     abort_cause = '0;
-    if (scan == ACTIVE && aborted_seen)
+    if (scan == ACTIVE && aborted_settled)
       abort_cause = {1'b0, cause_seen};
     else if ((scan == PREPARE || scan == ACTIVE && !end_of_scan_seen) && (clock_lost || !running))
       abort_cause = CAUSE_CLOCK;
