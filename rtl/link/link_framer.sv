@@ -61,6 +61,7 @@ module link_framer (
   logic        decide;
   logic        stopped;               // set with cause, kept apart for a shorter path
   logic        framing_error;
+  logic [2:0]  unpaired;              // words since the last good idle pair, saturating
 
   // CRC NEXT STATE
   // Reflected CRC-32, word bit 0 first, which is byte order with each byte
@@ -152,6 +153,7 @@ module link_framer (
       discard_toggle     <= 1'b0;
       realign            <= 1'b0;
       framing_error      <= 1'b0;
+      unpaired           <= '0;
       page_write         <= 1'b0;
       page_index         <= '0;
       page_data          <= '0;
@@ -178,7 +180,12 @@ module link_framer (
         stopped          <= 1'b0;
       end
 
+      if (state != OUTSIDE || !live)  unpaired <= '0;
+      else if (unpaired != 3'd7)      unpaired <= unpaired + 1'b1;
+
       case (state)
+        // Outside a scan a bad word retrains the link only once eight words
+        // have passed without a good idle pair, so one bit error leaves it up.
         OUTSIDE: begin
           if (!live) begin
             if (is_low)       last_idle <= AFTER_LOW;
@@ -188,6 +195,7 @@ module link_framer (
             last_idle <= AFTER_HIGH;
           end else if (is_low && last_idle == AFTER_HIGH) begin
             last_idle <= AFTER_LOW;
+            unpaired  <= '0;
           end else if (is_start && last_idle == AFTER_LOW && !scan_open) begin
             // no page is expected, the header that follows forces retraining
             last_idle <= AFTER_PAGE;
@@ -196,7 +204,7 @@ module link_framer (
           end else if (scan_open) begin
             // a page that arrives with no free slot is also a framing error
             framing_error <= 1'b1;
-          end else begin
+          end else if (unpaired == 3'd7) begin
             realign <= 1'b1;
           end
         end
