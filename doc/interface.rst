@@ -1158,6 +1158,7 @@ The host sends a request to the register port and the card answers from that por
 request's source address and port. Both have a 12-byte header followed by 1 to 32 operations of
 8 bytes. The card takes untagged Ethernet II frames addressed to its MAC address or to the
 broadcast address, carrying ARP or IPv4 without options or fragments, and drops any other frame.
+A UDP datagram whose checksum is nonzero and wrong is dropped too.
 
 .. list-table::
    :header-rows: 1

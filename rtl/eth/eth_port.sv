@@ -69,9 +69,11 @@ module eth_port (
   // SETTINGS INTO THE ETHERNET DOMAINS
   // The handshakes repeat without pause, so a new value or a reset on
   // either side is picked up within one round trip. Each Ethernet domain
-  // keeps its own copy, cleared only by a ctrl_clk reset, so that the port
-  // answers in the first cycle after a reset of its own domain. The transmit
-  // copy changes only between frames, so no header mixes two settings.
+  // keeps its own copy, so that the port answers in the first cycle after a
+  // reset of its own domain. A ctrl_clk reset only marks the copy as not yet
+  // configured and leaves its value, because a frame under way still reads
+  // it. The transmit copy changes only between frames, so no header mixes
+  // two settings.
   localparam int NETWORK     = 48 + 32 + 16 + 16;
   localparam int RX_SETTINGS = NETWORK + 1 + 32 + 16;
   localparam int TX_SETTINGS = NETWORK + 1 + 48 + 32 + 16;
@@ -137,13 +139,12 @@ module eth_port (
   );
 
   always_ff @(posedge eth_rx_clk or posedge rx_side_settings_reset) begin
-    if (rx_side_settings_reset) begin
-      rx_configured <= 1'b0;
-      rx_settings   <= '0;
-    end else if (rx_settings_valid) begin
-      rx_configured <= 1'b1;
-      rx_settings   <= rx_settings_bus;
-    end
+    if (rx_side_settings_reset) rx_configured <= 1'b0;
+    else if (rx_settings_valid) rx_configured <= 1'b1;
+  end
+
+  always_ff @(posedge eth_rx_clk) begin
+    if (rx_settings_valid) rx_settings <= rx_settings_bus;
   end
 
   // The handshake output holds its last value, so the copy can take it in
@@ -156,13 +157,12 @@ module eth_port (
   end
 
   always_ff @(posedge eth_tx_clk or posedge tx_side_settings_reset) begin
-    if (tx_side_settings_reset) begin
-      tx_configured <= 1'b0;
-      tx_settings   <= '0;
-    end else if (tx_settings_held && tx_idle) begin
-      tx_configured <= 1'b1;
-      tx_settings   <= tx_settings_bus;
-    end
+    if (tx_side_settings_reset)           tx_configured <= 1'b0;
+    else if (tx_settings_held && tx_idle) tx_configured <= 1'b1;
+  end
+
+  always_ff @(posedge eth_tx_clk) begin
+    if (tx_settings_held && tx_idle) tx_settings <= tx_settings_bus;
   end
 
   logic        rx_dest_valid;

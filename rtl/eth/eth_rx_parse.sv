@@ -105,6 +105,19 @@ module eth_rx_parse
   logic [10:0] payload_left;      // UDP payload bytes still to come
   logic        payload_started;
 
+  logic        byte_odd;          // the byte has an odd index, the low byte of a 16-bit word
+  logic        udp_summed;        // bytes 26 onwards, the pseudo-header addresses and the datagram
+  logic [17:0] udp_sum_high;      // bytes of even index
+  logic [17:0] udp_sum_low;       // bytes of odd index
+  logic [26:0] udp_total;
+  logic [16:0] udp_fold;
+  logic        udp_sum_ok;
+  logic        udp_unchecked;     // the checksum field is zero
+  logic [2:0]  end_delay;         // frame end, waiting for the UDP sum
+  logic        end_register_open;
+  logic        end_register_good;
+  logic        end_ack;
+
   // Each range is a 64-bit table looked up by the present index, one table
   // for the case that a byte arrives and one for the case that none does,
   // so no adder or magnitude compare sits in front of the flags. A frame
@@ -171,6 +184,23 @@ module eth_rx_parse
     end
   end
 
+  // UDP CHECKSUM
+  // The byte sums settle one cycle after the last byte of the datagram, and
+  // the end-around fold takes three more, so the frame's outcome is given
+  // three cycles after the frame end. The next frame is at least 20 bytes
+  // away.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      udp_total  <= '0;
+      udp_fold   <= '0;
+      udp_sum_ok <= 1'b0;
+    end else begin
+      udp_total  <= {1'b0, udp_sum_high, 8'h00} + {9'd0, udp_sum_low};
+      udp_fold   <= {1'b0, udp_total[15:0]} + {6'd0, udp_total[26:16]};
+      udp_sum_ok <= udp_fold == 17'h0_FFFF || udp_fold == 17'h1_FFFE;
+    end
+  end
+
   assign at_payload   = payload_started || (in_header && position[42]);
   assign header_ahead = in_first || in_header;
 
@@ -225,6 +255,15 @@ module eth_rx_parse
       arp_valid        <= 1'b0;
       arp_mac          <= '0;
       arp_ip           <= '0;
+      byte_odd         <= 1'b0;
+      udp_summed       <= 1'b0;
+      udp_sum_high     <= '0;
+      udp_sum_low      <= '0;
+      udp_unchecked    <= 1'b0;
+      end_delay        <= '0;
+      end_register_open <= 1'b0;
+      end_register_good <= 1'b0;
+      end_ack          <= 1'b0;
     end else begin
       register_valid <= 1'b0;
       register_first <= 1'b0;
@@ -245,6 +284,7 @@ module eth_rx_parse
         else if (&index)         in_header <= 1'b0;
         if (datagram_left != '0) datagram_left <= datagram_left - 1'b1;
         datagram_done <= datagram_left <= 11'd1;
+        byte_odd      <= in_first || !byte_odd;
 
         if (in_first) begin
           ethertype_ok    <= 1'b1;
@@ -266,6 +306,15 @@ module eth_rx_parse
           datagram_done   <= 1'b0;
           target_match    <= 1'b0;
           checksum        <= '0;
+          udp_summed      <= 1'b0;
+          udp_sum_high    <= '0;
+          udp_sum_low     <= 18'(PROTOCOL_UDP);
+        end
+
+        // The UDP length is added twice, once for the pseudo-header.
+        if (udp_summed && !datagram_done) begin
+          if (byte_odd) udp_sum_low  <= udp_sum_low + (in_header && position[39] ? 18'(in_data) << 1 : 18'(in_data));
+          else          udp_sum_high <= udp_sum_high + (in_header && position[38] ? 18'(in_data) << 1 : 18'(in_data));
         end
 
         // FIELD LOADS
@@ -312,6 +361,7 @@ module eth_rx_parse
               total_bad         <= {previous, in_data} > 16'd1500 || {previous, in_data} < 16'd28;
             end
             if (position[18] && total_bad) length_ok <= 1'b0;
+            if (position[25]) udp_summed <= 1'b1;
             if (position[34]) begin
               source_port[15:8] <= in_data;
               checksum_fold     <= {1'b0, checksum[15:0]} + {13'd0, checksum[19:16]};
@@ -331,6 +381,8 @@ module eth_rx_parse
               if (!register_port_seen && !drain_port_seen) port_ok <= 1'b0;
             end
             if (position[40] && udp_mismatch) length_ok <= 1'b0;
+            if (position[40]) udp_unchecked <= in_flags.zero;
+            if (position[41] && !in_flags.zero) udp_unchecked <= 1'b0;
 
             // DRAIN PORT
             if (to_drain) begin
@@ -360,19 +412,28 @@ module eth_rx_parse
       end
 
       // FRAME END
-      // The datagram must be whole; Ethernet padding after it is ignored.
+      // The datagram must be whole; Ethernet padding after it is ignored. A
+      // nonzero UDP checksum that does not add up discards the datagram.
+      end_delay <= {end_delay[1:0], end_valid};
+
       if (end_valid) begin
-        index         <= '0;
-        position      <= 64'd1;
-        in_header     <= 1'b0;
-        register_end  <= register_open;
-        register_good <= end_good && ok && datagram_done && !is_arp;
-        register_open <= 1'b0;
+        index             <= '0;
+        position          <= 64'd1;
+        in_header         <= 1'b0;
+        register_open     <= 1'b0;
+        end_register_open <= register_open;
+        end_register_good <= end_good && ok && datagram_done && !is_arp;
+        end_ack           <= end_good && ok && ack_ok && !is_arp && to_drain && datagram_done && payload_started;
 
         if (end_good && ok && is_arp && arp_complete && target_match) begin
           arp_valid <= 1'b1;
         end
-        if (end_good && ok && ack_ok && !is_arp && to_drain && datagram_done && payload_started) begin
+      end
+
+      if (end_delay[2]) begin
+        register_end  <= end_register_open;
+        register_good <= end_register_good && (udp_unchecked || udp_sum_ok);
+        if (end_ack && (udp_unchecked || udp_sum_ok)) begin
           ack_valid       <= 1'b1;
           ack_next_record <= next_record;
         end
