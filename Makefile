@@ -15,6 +15,7 @@ include tests/parse/parse.mk
 include tests/ctrl/stats.mk
 include tests/mdio/mdio.mk
 include tests/flash/flash.mk
+include tests/link/link.mk
 include tests/release/release.mk
 include tests/rate/rate.mk
 
@@ -25,7 +26,7 @@ include tests/rate/rate.mk
 test:
 	mkdir -p $(BUILD); $(MAKE) --no-print-directory device-pack > $(BUILD)/test-synth.log 2>&1 & synth=$$!; \
 	  $(MAKE) --no-print-directory pytest pinout lint expr-bench parse-bench stats-bench mdio-bench \
-	    flash-bench tb-smoke mutants; status=$$?; \
+	    flash-bench tb-smoke mutants link-cause-bench; status=$$?; \
 	  wait $$synth; synth_status=$$?; tail -n 24 $(BUILD)/test-synth.log; \
 	  if [ $$synth_status -ne 0 ]; then echo "synthesis or device packing failed"; exit 1; fi; \
 	  exit $$status

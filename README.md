@@ -34,6 +34,7 @@ carries the register bus.
 | `tests/parse/` | row parser and filter bench on model vectors |
 | `tests/cases/` | generated test inputs with expected results (`make cases` regenerates the model's) |
 | `tests/ctrl/`, `tests/mdio/`, `tests/flash/` | benches of the statistics unit, the MDIO master and the flash updater |
+| `tests/link/` | bench of the link control unit: the abort cause across `link_clk` to `ctrl_clk` (Icarus) |
 | `tests/rate/` | rate tests at full length and the SDRAM efficiency bench |
 | `tests/release/` | release checks: line coverage, netlist smoke test, four-state run |
 | `tests/mutants/draws.csv` | planted-bug table, drawn by `scripts/plant_bugs.py` |
@@ -49,8 +50,8 @@ make test
 
 It lints the RTL, runs the model and pinout tests, the pinout check, the expression-unit,
 parser, statistics, MDIO and flash-updater benches, the testbench smoke set (every top-level case,
-in parallel) and the planted bugs of `tests/mutants/draws.csv` in copies of the tree, and
-synthesizes the whole design beside them.
+in parallel), the planted bugs of `tests/mutants/draws.csv` in copies of the tree and the link
+cause bench, and synthesizes the whole design beside them.
 After synthesis, `make device-pack` maps the netlist onto the device's cells with nextpnr's packer
 under the frozen constraints, and `scripts/pnr_summary.py --packed` fails the test if any resource
 exceeds the device or the packer's report or log is incomplete. Placing and routing the whole
@@ -71,6 +72,7 @@ target; timing sign-off is `make pnr` and `make signoff`, which fail on any miss
 | `make ooc UNIT=<module>` | one unit out of context, a third above its clock |
 | `make area` | synthesis with the hierarchy kept, each budget-table unit against its budget |
 | `make stats-bench`, `make mdio-bench`, `make flash-bench` | the statistics unit, MDIO master and flash updater in their own benches |
+| `make link-cause-bench` | every link abort cause through the link control unit, over 40 phases of `ctrl_clk` and 7 patterns of routing delay within the crossing's bound (a few seconds) |
 | `make rate-tests`, `make sdram-bench` | the rate tests at full length (outside CI, about an hour), and the SDRAM efficiency bench |
 | `make coverage`, `make netlist-smoke`, `make fourstate` | release checks: line coverage, the smoke test on the synthesized netlist, the four-state run in Icarus (outside CI) |
 | `make images` | field image, golden image and the boot sector's jump command from a signed-off routed seed |
@@ -194,6 +196,12 @@ smoke cases with the listed miss, all four planted bugs caught, synthesis and th
 - Known miss `murphi_drain_mutation_free_at_send`: the trace needs a full log, which no smoke run
   can fill. It passes in the rate harness from a log preloaded to 3 records short of full
   (runs/rate-tests.md), and stays a miss in the smoke set.
+- Known miss `make link-cause-bench`: the link control unit passes the abort and its cause
+  through independent two-flop synchronizers, not the toggle handshake of the crossing table, and
+  takes the cause in the first `ctrl_clk` cycle in which the abort is seen. With routing delays
+  inside the crossing's 20 ns bound, 40 of its 1,120 runs report the wrong cause (`HEADER` as
+  `CRC` or `SEQUENCE`, `FRAMING` as `CRC` or `CLOCK`), so `make test` fails until the crossing is
+  mended. The bench runs last in `make test`, so it hides no other check.
 - The drain of the rate case `evict_q1` averages 1.397 M records/s against about 1.4 M, because
   the bench's host polls the link status every 5 us over the same transmitter. While a drain frame
   waits, the spill engine ends a write run after one record, so with reads always waiting writes
