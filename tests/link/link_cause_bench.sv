@@ -196,6 +196,22 @@ module link_cause_bench;
   always @(posedge ctrl_clk)
     if (raised && first_edge < 0.0) first_edge = $realtime;
 
+  // UNKNOWN OUTPUTS
+  // An input left floating (a port that this bench does not connect) shows up
+  // here rather than as a silently untaken branch.
+  bit    watch = 1'b0;
+  string unknown;
+
+  always @(negedge ctrl_clk) begin
+    if (watch && unknown == "" && $isunknown({scan_request, scan_running, active_id, max_rows,
+        monitor_restart, lane_reset_request, page_reset_request, link_reset_request,
+        gearing_reset_request, eclk_stop, divider_reset, running, stopping, status_up,
+        status_state, status_cause, status_relocks, status_discards}))
+      unknown = $sformatf("unknown output at %0t ns: stopping %b running %b state %b cause %b requests %b%b%b%b",
+                          $realtime, stopping, running, status_state, status_cause, lane_reset_request,
+                          page_reset_request, link_reset_request, gearing_reset_request);
+  end
+
   // RUN
   int runs = 0;
   int failures = 0;
@@ -234,6 +250,8 @@ module link_cause_bench;
 
     // restart ctrl_clk at the new phase with the unit in reset
     ctrl_reset     = 1'b1;
+    watch          = 1'b0;
+    unknown        = "";
     scan_active    = 1'b0;
     cause_source   = '0;
     aborted_source = 1'b0;
@@ -245,6 +263,7 @@ module link_cause_bench;
     ctrl_enable = 1'b1;
     repeat (2) @(negedge ctrl_clk);
     ctrl_reset = 1'b0;
+    watch      = 1'b1;
 
     // reset sequencer to RUN
     wait_for(200, RUNNING, timed_out);
@@ -301,6 +320,7 @@ module link_cause_bench;
         ok = 1'b0;
       end
     end
+    if (unknown != "") fail(code, phase, unknown);
   endtask
 
   // SWEEP
