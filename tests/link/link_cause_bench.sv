@@ -73,6 +73,7 @@ module link_cause_bench;
     .scan_id                (16'h51A7),
     .row_width              (9'd16),
     .host_abort             (1'b0),
+    .domain_abort           (1'b0),
     .scan_request           (scan_request),
     .scan_running           (scan_running),
     .active_id              (active_id),

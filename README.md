@@ -196,12 +196,6 @@ smoke cases with the listed miss, all four planted bugs caught, synthesis and th
 - Known miss `murphi_drain_mutation_free_at_send`: the trace needs a full log, which no smoke run
   can fill. It passes in the rate harness from a log preloaded to 3 records short of full
   (runs/rate-tests.md), and stays a miss in the smoke set.
-- Known miss `make link-cause-bench`: the link control unit passes the abort and its cause
-  through independent two-flop synchronizers, not the toggle handshake of the crossing table, and
-  takes the cause in the first `ctrl_clk` cycle in which the abort is seen. With routing delays
-  inside the crossing's 20 ns bound, 40 of its 1,120 runs report the wrong cause (`HEADER` as
-  `CRC` or `SEQUENCE`, `FRAMING` as `CRC` or `CLOCK`), so `make test` fails until the crossing is
-  mended. The bench runs last in `make test`, so it hides no other check.
 - The drain of the rate case `evict_q1` averages 1.397 M records/s against about 1.4 M, because
   the bench's host polls the link status every 5 us over the same transmitter. While a drain frame
   waits, the spill engine ends a write run after one record, so with reads always waiting writes
