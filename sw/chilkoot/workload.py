@@ -423,6 +423,57 @@ def dr11_cases():
     return [("dr11", "factor", build_case("factor", description, desc, per_link, 0x0B01))]
 
 
+# ABORT BY A DOMAIN RESET
+def domain_abort_descriptor():
+    return Descriptor(row_width=16, key_fields=[(0, 3)], columns=[Field(4, 4, True), Field(8, 8, False)],
+                      slots=[Slot("SUM", "c0"), Slot("MAX", "c1"), Slot("COUNT")])
+
+
+def domain_abort_rows(rng, keys):
+    return [RowWriter(16).put(0, 3, key).put(4, 4, rng.randrange(-10 ** 9, 10 ** 9 + 1), True)
+            .put(8, 8, rng.randrange(1 << 64)).bytes() for key in keys]
+
+
+def domain_abort_cases():
+    desc = domain_abort_descriptor()
+    layout = ("16-byte rows: key of 3 bytes at byte 0, c0 a signed 4-byte column at byte 4, c1 an "
+              "unsigned 8-byte column at byte 8. Slots SUM c0, MAX c1, COUNT, truth table 0xFFFF, "
+              "seeded hash.")
+    rng = random.Random(0xF1A)
+    rows = domain_abort_rows(rng, range(1000, 1512))
+    cases = [("domain_abort", "distinct_keys", build_case("distinct_keys", (
+        "512 rows on link 0 with the 512 keys 1,000 to 1,511 in ascending order, in two full pages "
+        "and an empty end-of-scan page. Every key flushes, and the keys that collide evict, so "
+        "records wait in the eviction path while the SDRAM is not ready. " + layout),
+        desc, [rows], 0x006F, empty_end=True))]
+
+    keys = [n % 3 for n in range(20)]
+    rng.shuffle(keys)
+    rows = domain_abort_rows(rng, keys)
+    cases.append(("domain_abort", "three_keys", build_case("three_keys", (
+        "20 rows on link 0 with the keys 0 to 2 in one end-of-scan page, so the lane writes three "
+        "FLUSH records and an END record. None of its keys is a key of distinct_keys. " + layout),
+        desc, [rows], 0x00DE, expect_no_eviction=True)))
+
+    rows = [domain_abort_rows(rng, [rng.randrange(2000) for _ in range(800)]),
+            domain_abort_rows(rng, [rng.randrange(300) for _ in range(800)])]
+    cases.append(("domain_abort", "busy_links", build_case("busy_links", (
+        "800 rows on each of links 0 and 1 in four pages, with random keys below 2,000 on link 0 and "
+        "below 300 on link 1. While the SDRAM is not ready, link 0's evictions fill its eviction FIFO "
+        "before its last page, and link 1's flush fills its own. " + layout), desc, rows, 0x003D)))
+
+    keys = [60_000 + n % 50 for n in range(100)]
+    rows = []
+    for _ in range(2):
+        rng.shuffle(keys)
+        rows.append(domain_abort_rows(rng, keys))
+    cases.append(("domain_abort", "fresh_keys", build_case("fresh_keys", (
+        "100 rows on each of links 0 and 1 with the keys 60,000 to 60,049, two rows a key, in one "
+        "end-of-scan page. No key is a key of busy_links. " + layout),
+        desc, rows, 0x003E, expect_no_eviction=True)))
+    return cases
+
+
 # RATE SWEEP
 def sweep_descriptor():
     value = Field(4, 4, True)
@@ -526,6 +577,7 @@ GENERATORS = {
     "dr1": dr1_cases,
     "dr11": dr11_cases,
     "sweep": sweep_cases,
+    "domain_abort": domain_abort_cases,
 }
 
 

@@ -44,6 +44,10 @@ REQUIRED = [
     "sweep/dense_1024.json",
     "sweep/hot_below.json",
     "sweep/hot_above.json",
+    "domain_abort/distinct_keys.json",
+    "domain_abort/three_keys.json",
+    "domain_abort/busy_links.json",
+    "domain_abort/fresh_keys.json",
 ]
 
 GENERATOR = "python3 -m chilkoot.workload --out tests/cases"
