@@ -691,6 +691,12 @@ module host (
       "wait_records": wait_count(1'b1, int'(number(tokens[1])), number(tokens[2]));
       "wait_sdram": wait_sdram(number(tokens[1]));
       "wait_frames": wait_count(1'b0, int'(number(tokens[1])), number(tokens[2]));
+      "sdram_waiting": if (sdram_ready)
+                         error($sformatf("host: the SDRAM was initialized before %s, so no record waits for it", tokens[1]));
+      "note": note(tokens[1], 24'(number(tokens[2])));
+      "idle_fault": idle_fault(int'(number(tokens[1])), int'(number(tokens[2])), 32'(number(tokens[3])));
+      "steady": steady(tokens[1], 24'(number(tokens[2])), 32'(number(tokens[3])), number(tokens[4]));
+      "wait_relock": wait_relock(tokens[1], int'(number(tokens[2])), number(tokens[3]));
       "bad_frames": bad_frames_allowed = int'(number(tokens[1]));
       "count": count(tokens[1], int'(number(tokens[2])));
       "mark": event_line($sformatf("mark %s %0.3f", tokens[1], $realtime));
@@ -1016,6 +1022,83 @@ module host (
     deadline = $realtime + timeout_us * 1000.0;
     while (!sdram_ready && $realtime < deadline) #(1000.0);
     if (!sdram_ready) error($sformatf("host: SDRAM not initialized after %0d us", timeout_us));
+  endtask
+
+  // IDLE FAULTS AND LINK STATUS OVER TIME
+  logic [31:0] noted [int];
+
+  task automatic note(string label, logic [23:0] address);
+    logic [31:0] data;
+    int status;
+    read_one(label, address, data, status);
+    if (status == 0) noted[int'(address)] = data;
+    else error($sformatf("host: %s: register 0x%03x answered status %0d", label, address, status));
+  endtask
+
+  // The board flips the mask's bits in IDLE_HIGH of its next idle pairs. The
+  // task returns once the last of them is planned, a few words ahead of the pins.
+  task automatic idle_fault(int link, int pairs, logic [31:0] mask);
+    realtime deadline;
+    idle_fault_mask[link] = mask;
+    idle_faults[link] = pairs;
+    deadline = $realtime + 20000.0 + pairs * 16.0;
+    while (idle_faults[link] > 0 && $realtime < deadline) #(8.0);
+    if (idle_faults[link] > 0) begin
+      error($sformatf("host: board %0d sent %0d of %0d faulty idle pairs in 20 us", link, pairs - idle_faults[link],
+                      pairs));
+      idle_faults[link] = 0;
+    end
+    event_line($sformatf("host idle_fault %0.3f link %0d pairs %0d mask %08x", $realtime, link, pairs, mask));
+  endtask
+
+  // Poll a register for a time. The bits of the mask must keep the value
+  // that note read.
+  task automatic steady(string label, logic [23:0] address, logic [31:0] mask, longint duration_us);
+    realtime begin_time;
+    logic [31:0] data;
+    int status;
+    if (!noted.exists(int'(address))) begin
+      error($sformatf("script: steady %s before a note of register 0x%03x", label, address));
+      return;
+    end
+    begin_time = $realtime;
+    forever begin
+      read_one(label, address, data, status);
+      if (status == 0 && ((data ^ noted[int'(address)]) & mask) != 0) begin
+        error($sformatf("host: %s: register 0x%03x reads 0x%08x %0.1f us in, 0x%08x before (mask 0x%08x)", label,
+                        address, data, ($realtime - begin_time) / 1000.0, noted[int'(address)], mask));
+        break;
+      end
+      if ($realtime - begin_time >= duration_us * 1000.0) break;
+      #(2000.0);
+    end
+  endtask
+
+  // Poll until the link is up with relocks past the value that note read.
+  task automatic wait_relock(string label, int link, longint timeout_us);
+    logic [23:0] address;
+    realtime begin_time;
+    logic [31:0] data;
+    int status;
+    bit done;
+    address = ADDRESS_LINK_STATUS + 4 * link;
+    if (!noted.exists(int'(address))) begin
+      error($sformatf("script: wait_relock %s before a note of LINK_STATUS[%0d]", label, link));
+      return;
+    end
+    begin_time = $realtime;
+    forever begin
+      read_one(label, address, data, status);
+      done = status == 0 && data[0] && data[31:16] != noted[int'(address)][31:16];
+      if (done || $realtime - begin_time >= timeout_us * 1000.0) break;
+      #(2000.0);
+    end
+    if (done)
+      event_line($sformatf("host relocked %0.3f link %0d relocks %0d after %0.1f us", $realtime, link, data[31:16],
+                           ($realtime - begin_time) / 1000.0));
+    else
+      error($sformatf("host: %s: LINK_STATUS[%0d] reads up %0d and relocks %0d after %0d us, relocks %0d before, so the link did not train again",
+                      label, link, data[0], data[31:16], timeout_us, noted[int'(address)][31:16]));
   endtask
 
   task automatic wait_count(bit records, int count, longint timeout_us);

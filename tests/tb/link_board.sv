@@ -201,6 +201,11 @@ module link_board #(
   function automatic logic [31:0] idle_word();
     logic [31:0] word;
     word = idle_high_next ? IDLE_HIGH : IDLE_LOW;
+    if (idle_high_next && idle_faults[LINK] > 0) begin
+      word ^= idle_fault_mask[LINK];
+      idle_faults[LINK]--;
+      event_line($sformatf("board %0d idle_fault %0.3f %08x", LINK, next_bit, word));
+    end
     if (!idle_high_next) idle_pairs++;
     idle_high_next = !idle_high_next;
     return word;

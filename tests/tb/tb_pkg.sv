@@ -18,6 +18,8 @@ package tb_pkg;
   bit      scan_started [int];                            // scan ids the host has started, for the boards
   bit      sdram_ready = 1'b0;                            // the SDRAM model has seen its initialization
   int      run_log = 0;                            // file handle of events.log
+  int      idle_faults [LINKS] = '{0, 0, 0, 0};           // idle pairs still to be sent with a fault
+  logic [31:0] idle_fault_mask [LINKS] = '{0, 0, 0, 0};  // bits flipped in IDLE_HIGH of each such pair
 
   // PHY MANAGEMENT AND FLASH STATE SHARED WITH THE SCRIPT
   bit      phy_link = 1'b0;                        // BMSR link status of the PHY model
