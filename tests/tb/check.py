@@ -231,6 +231,30 @@ def check_lane_trace(trace, records, messages):
         messages.append(f"lane trace: records {have} differ from the model trace's {want}")
 
 
+def check_leftovers(entries, records, messages):
+    # [link, scan ids allowed, aborted scan id, lowest and highest key of the
+    # aborted scan]. An aborted scan's record is found by its key, because it
+    # may carry any scan id.
+    for link, allowed, aborted, low, high in entries:
+        mine = [r for r in records if r.link == link]
+        leftover = [r for r in mine if r.reason != "END" and low <= r.key <= high]
+        if leftover:
+            reasons = Counter(r.reason for r in leftover)
+            stamps = Counter(r.scan_id for r in leftover)
+            messages.append(f"link {link} drained {len(leftover)} records with keys of the aborted scan "
+                            f"0x{aborted:04x} (0x{min(r.key for r in leftover):x} to "
+                            f"0x{max(r.key for r in leftover):x}): "
+                            + ", ".join(f"{count} {reason}" for reason, count in sorted(reasons.items()))
+                            + "; stamped " + ", ".join(f"0x{scan_id:04x} ({count})"
+                                                      for scan_id, count in sorted(stamps.items())))
+        counted = {id(r) for r in leftover}
+        stray = Counter((r.scan_id, r.reason) for r in mine if r.scan_id not in allowed and id(r) not in counted)
+        if stray:
+            messages.append(f"link {link} drained {sum(stray.values())} other records of scans it may not carry: "
+                            + ", ".join(f"{count} {reason} of 0x{scan_id:04x}"
+                                        for (scan_id, reason), count in sorted(stray.items())))
+
+
 def check_sequence(records, resyncs, messages):
     jumps = {index: (old, new) for index, old, new in resyncs}
     for index in range(1, len(records)):
@@ -768,6 +792,8 @@ def check_run(folder):
             check_mdio(extra, events, messages, notes)
         if "train" in extra:
             check_train(extra, replies, events, messages, notes)
+        if "leftovers" in extra:
+            check_leftovers(extra["leftovers"], records, messages)
         if "lane_trace" in extra:
             check_lane_trace(extra["lane_trace"], records, messages)
         if extra.get("no_drain_frames") and frames:

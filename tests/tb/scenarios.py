@@ -671,6 +671,113 @@ def reset_link(seed):
                       "on all four links.")
 
 
+def flushing_reset(name, seed, domain):
+    # Link 0 alone starts within the SDRAM's power-up wait, so its records wait
+    # in the eviction path and the lane stays FLUSHING. A reset of a shared
+    # domain then aborts it, and the next scan's records must be its own alone.
+    boards = new_boards(name, seed)
+    others = {link: "NOT_STARTED" for link in range(1, LINKS)}
+    aborted = Scan(111, load("domain_abort/distinct_keys.json"), "scan1",
+                   outcome={0: "ABORTED:DOMAIN_RESET", **others}, accepted={0: 3})
+    following = Scan(222, load("domain_abort/three_keys.json"), "scan2", outcome=others)
+    boards[0].pages += aborted.pages(0) + following.pages(0)
+    status = f"0x{ADDRESS_LINK_STATUS:x}"
+    script = Script()
+    script.add(*[f"clock {link} off" for link in range(1, LINKS)], "arp", "wait_up 0x1 600")
+    script.configure(aborted, extra=[f"w:0x{ADDRESS_DRAIN_IDLE:x}=200"])
+    script.start(aborted, mask=0x1)
+    script.add(f"wait_field flushing {status} 4 7 2 200", "sdram_waiting the_reset", f"note before_reset {status}")
+    if domain == "eth_tx":
+        script.add("bad_frames 4")
+    bits = {"sdram": SOFT_SDRAM, "eth_tx": SOFT_ETH_TX, "eth_rx": SOFT_ETH_RX}[domain]
+    script.add(f"soft_reset reset 0x{bits:x} 0x1 0 {probe_operations(0x5A1)}", f"wait_end {aborted.label} 200")
+    script.configure(following)
+    script.add("wait_relock relock 0 100", "resync", "sdram_waiting scan_222")
+    script.start(following, mask=0x1)
+    script.finish(following)
+    return Scenario(name, "Link 0 alone runs scan 111 (512 rows, keys 1,000 to 1,511) from within the SDRAM's "
+                    f"power-up wait and waits FLUSHING with records in its eviction path. SOFT_RESET.{domain} "
+                    "aborts it with DOMAIN_RESET, and the link must train again (relocks counts up) before "
+                    "scan 222 (20 rows, keys 0 to 2) starts. Link 0's drained records must be scan 222's three "
+                    "FLUSH records and its END record, with no record of scan 111 under any scan id.",
+                    boards, script, [aborted, following], busy_labels=["reset"],
+                    extra={"leftovers": [[0, [following.scan_id], aborted.scan_id, 1000, 1511]]})
+
+
+def reset_sdram_flushing(seed):
+    return flushing_reset("reset_sdram_flushing", seed, "sdram")
+
+
+def reset_eth_tx_flushing(seed):
+    return flushing_reset("reset_eth_tx_flushing", seed, "eth_tx")
+
+
+def reset_eth_rx_flushing(seed):
+    return flushing_reset("reset_eth_rx_flushing", seed, "eth_rx")
+
+
+def reset_sdram_full_fifos(seed):
+    # SOFT_RESET.sdram comes 45 us after START's reply, when both links wait
+    # FLUSHING on full eviction FIFOs.
+    name = "reset_sdram_full_fifos"
+    boards = new_boards(name, seed)
+    others = {link: "NOT_STARTED" for link in range(2, LINKS)}
+    aborted = Scan(61, load("domain_abort/busy_links.json"), "scan1",
+                   outcome={0: "ABORTED:DOMAIN_RESET", 1: "ABORTED:DOMAIN_RESET", **others})
+    following = Scan(62, load("domain_abort/fresh_keys.json"), "scan2", outcome=others)
+    for link in range(2):
+        boards[link].pages += aborted.pages(link) + following.pages(link)
+    script = Script()
+    script.add(*[f"clock {link} off" for link in range(2, LINKS)], "arp", "wait_up 0x3 600")
+    script.configure(aborted, extra=[f"w:0x{ADDRESS_DRAIN_IDLE:x}=200"])
+    script.start(aborted, mask=0x3)
+    script.add("delay 45", "sdram_waiting the_reset",
+               *[f"note before_reset_{link} 0x{ADDRESS_LINK_STATUS + 4 * link:x}" for link in range(2)],
+               f"soft_reset reset 0x{SOFT_SDRAM:x} 0x3 0 {probe_operations(0x5A2)}", f"wait_end {aborted.label} 200")
+    script.configure(following)
+    script.add("wait_relock relock_0 0 100", "wait_relock relock_1 1 100", "resync", "sdram_waiting scan_62")
+    script.start(following, mask=0x3)
+    script.finish(following)
+    checks = [[f"before_reset_{link}", ADDRESS_LINK_STATUS + 4 * link, 4, 7, 2,
+               f"LINK_STATUS[{link}].state before SOFT_RESET.sdram"] for link in range(2)]
+    return Scenario(name, "Links 0 and 1 run scan 61 (800 rows each, keys below 2,000 and below 300) from within "
+                    "the SDRAM's power-up wait, and 45 us after START both wait FLUSHING on full eviction FIFOs. "
+                    "SOFT_RESET.sdram aborts both with DOMAIN_RESET, both train again, and scan 62 (keys 60,000 "
+                    "to 60,049) must drain its own records alone, with no record of scan 61 under any scan id.",
+                    boards, script, [aborted, following], busy_labels=["reset"],
+                    extra={"leftovers": [[0, [following.scan_id], aborted.scan_id, 0, 1999],
+                                         [1, [following.scan_id], aborted.scan_id, 0, 299]],
+                           "expect_registers": checks})
+
+
+def idle_bit_error(seed):
+    name = "idle_bit_error"
+    boards = new_boards(name, seed)
+    scan = Scan(0x2D01, load("dr5_structured/dr5_structured.json"), "scan1",
+                outcome={link: "NOT_STARTED" for link in range(1, LINKS)})
+    boards[0].pages += scan.pages(0)
+    status = f"0x{ADDRESS_LINK_STATUS:x}"
+    script = Script()
+    script.add(*[f"clock {link} off" for link in range(1, LINKS)], "arp", "wait_up 0x1 600")
+
+    # One IDLE_HIGH arrives as 0xFFFEFFFF, the pairs around it are clean
+    script.add(f"note single_before {status}", "idle_fault 0 1 0x10000", f"steady single_after {status} 0xffff0001 100")
+    script.add("wait_sdram 400")
+    script.configure(scan)
+    script.start(scan, mask=0x1)
+    script.finish(scan)
+
+    # Ten bad pairs in a row
+    script.add(f"note ten_before {status}", "idle_fault 0 10 0x10000", "wait_relock ten_relock 0 100")
+    checks = [["single_before", ADDRESS_LINK_STATUS, 0, 1, 1, "LINK_STATUS[0].up before the bit error"],
+              ["ten_before", ADDRESS_LINK_STATUS, 0, 1, 1, "LINK_STATUS[0].up before the ten bad pairs"]]
+    return Scenario(name, "Outside a scan, link 0's board sends one idle word with one bit flipped (0xFFFEFFFF "
+                    "for IDLE_HIGH) between clean idle pairs. LINK_STATUS[0].up stays 1 and relocks does not move "
+                    "for 100 us, and a scan then runs on link 0. Ten bad idle pairs in a row afterwards take the "
+                    "link down, and it trains again within 100 us.",
+                    boards, script, [scan], extra={"expect_registers": checks})
+
+
 def descriptor_refused(seed):
     # Each refused descriptor is Query 1's with a single source moved off the
     # chain, or a single field moved off its alignment, both of which earlier rules
@@ -764,6 +871,11 @@ FIXED = {
     "reset_eth_rx": reset_eth_rx,
     "reset_link": reset_link,
     "descriptor_refused": descriptor_refused,
+    "reset_sdram_flushing": reset_sdram_flushing,
+    "reset_eth_tx_flushing": reset_eth_tx_flushing,
+    "reset_eth_rx_flushing": reset_eth_rx_flushing,
+    "reset_sdram_full_fifos": reset_sdram_full_fifos,
+    "idle_bit_error": idle_bit_error,
 }
 
 
