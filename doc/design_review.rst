@@ -168,8 +168,11 @@ b43a1f2, 53 of 54 passing.
      - serious
      - A reset of any shared domain alone aborts every active scan with cause ``DOMAIN_RESET`` and
        resets both sides of every crossing with a side in that domain.
-     - ``reset_core``, ``reset_sdram``, ``reset_ctrl``, ``reset_eth_tx``, ``reset_eth_rx``
-     - ``reset_core``, ``reset_sdram``, ``reset_ctrl``, ``reset_eth_tx`` and ``reset_eth_rx`` pass at 002508c; ``reset_ctrl`` drops PLL A's lock, which resets core_clk and sdram_clk too, because ctrl_clk alone has no reset source
+     - ``reset_core``, ``reset_sdram``, ``reset_ctrl``, ``reset_eth_tx``, ``reset_eth_rx``;
+       ``reset_sdram_flushing``, ``reset_eth_tx_flushing``, ``reset_eth_rx_flushing`` and
+       ``reset_sdram_full_fifos`` (a link FLUSHING with records in its eviction path, then the next
+       scan)
+     - ``reset_core``, ``reset_sdram``, ``reset_ctrl``, ``reset_eth_tx`` and ``reset_eth_rx`` pass at 002508c; ``reset_ctrl`` drops PLL A's lock, which resets core_clk and sdram_clk too, because ctrl_clk alone has no reset source. The four cases with a FLUSHING link fail at 5d66089 and are listed misses: the link is not reset and does not train again, and the aborted scan's partials drain after the abort, some under the next scan's id
    * - DR-16
      - A link aborts with records still in its eviction FIFO (up to 32, longer if the log is full)
        and the host writes START at once. A scan id loaded into the spill engine at START would
@@ -241,8 +244,10 @@ b43a1f2, 53 of 54 passing.
      - minor
      - Outside a scan a start word makes the receiver skip the page's remaining 1,028 words, and
        alignment is lost only after four bad idle pairs in a row.
-     - ``foreign_scan_pages`` (page between scans)
-     - ``foreign_scan_pages`` passes at 002508c
+     - ``foreign_scan_pages`` (page between scans), ``idle_bit_error`` (one bad idle word, then
+       ten bad pairs)
+     - ``foreign_scan_pages`` passes at 002508c. ``idle_bit_error`` fails at 5d66089 and is a listed
+       miss, because one bad idle word takes the link down
    * - DR-24
      - Both links end cleanly, and the host acknowledges the frame that holds both ``END``
        records. Both links go ``DONE``, no further frame is sent, and a host that waits for the

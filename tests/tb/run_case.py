@@ -78,11 +78,20 @@ def report(outcome, stream=sys.stdout):
     stream.flush()
 
 
+DOMAIN_ABORT_MISS = ("a reset of a shared domain alone does not assert the per-link resets of a FLUSHING link, so "
+                     "the link does not train again and its lane goes on flushing the aborted scan into the log")
+
 # Cases that fail for a reason recorded here. They still run, and a listed case that passes fails
 # the run, so the list cannot go stale.
 KNOWN_MISSES = {
     "murphi_drain_mutation_free_at_send": "the trace needs a full log, and the card's log of 838,860 "
                                           "records cannot be filled in a top-level run",
+    "reset_sdram_flushing": DOMAIN_ABORT_MISS,
+    "reset_eth_tx_flushing": DOMAIN_ABORT_MISS,
+    "reset_eth_rx_flushing": DOMAIN_ABORT_MISS,
+    "reset_sdram_full_fifos": DOMAIN_ABORT_MISS,
+    "idle_bit_error": "outside a scan the receiver realigns on the first bad idle word, so a single bit error "
+                      "takes the link down",
 }
 
 

@@ -116,8 +116,8 @@ smoke cases with the listed miss, all four planted bugs caught, synthesis and th
   field image installed, checked and committed against an SPI flash model that fails on any
   write to the golden region, the updater's refusals, a reset in the middle of programming, MDIO
   frames against a Clause 22 PHY model, the clock status, a clear in mid-scan, `SOFT_RESET.ctrl`
-  in mid-traffic, and accesses as soon after a reset as the register server allows. The one miss
-  is listed below.
+  in mid-traffic, and accesses as soon after a reset as the register server allows. The misses
+  are listed below.
 - Unit benches: the expression unit matches the model's vectors (3,297 rows with stalls, gaps and
   resets), the parser and filter match them on 7,738 rows and 1,271 end markers, checking every
   row in flight at each of 50 resets, the lane matches the model on 240 random streams and the
@@ -194,6 +194,15 @@ smoke cases with the listed miss, all four planted bugs caught, synthesis and th
 - Known miss `murphi_drain_mutation_free_at_send`: the trace needs a full log, which no smoke run
   can fill. It passes in the rate harness from a log preloaded to 3 records short of full
   (runs/rate-tests.md), and stays a miss in the smoke set.
+- Known misses `reset_sdram_flushing`, `reset_eth_tx_flushing`, `reset_eth_rx_flushing` and
+  `reset_sdram_full_fifos`: a reset of `sdram_clk`, `eth_tx_clk` or `eth_rx_clk` alone turns a
+  FLUSHING link into `ABORTED` with cause `DOMAIN_RESET` but does not assert the link's own
+  resets. The link does not train again, and its lane goes on flushing the aborted scan into the
+  log, where the records take the next scan's id, zero or the aborted scan's own id. The host adds
+  those under the next scan's id into that scan's totals.
+- Known miss `idle_bit_error`: outside a scan a single bit error in an idle word takes the link
+  down, and it trains again. The interface allows that only after four bad idle pairs in a row,
+  so a START in that time would leave the link `NOT_STARTED`.
 - The drain of the rate case `evict_q1` averages 1.397 M records/s against about 1.4 M, because
   the bench's host polls the link status every 5 us over the same transmitter. While a drain frame
   waits, the spill engine ends a write run after one record, so with reads always waiting writes
