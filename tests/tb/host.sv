@@ -692,7 +692,8 @@ module host (
       "wait_sdram": wait_sdram(number(tokens[1]));
       "wait_frames": wait_count(1'b0, int'(number(tokens[1])), number(tokens[2]));
       "sdram_waiting": if (sdram_ready)
-                         error($sformatf("host: the SDRAM was initialized before %s, so no record waits for it", tokens[1]));
+                         error($sformatf("host: the SDRAM was initialized before %s, so no record waits for it",
+                                         tokens[1]));
       "note": note(tokens[1], 24'(number(tokens[2])));
       "idle_fault": idle_fault(int'(number(tokens[1])), int'(number(tokens[2])), 32'(number(tokens[3])));
       "steady": steady(tokens[1], 24'(number(tokens[2])), 32'(number(tokens[3])), number(tokens[4]));
@@ -1097,8 +1098,9 @@ module host (
       event_line($sformatf("host relocked %0.3f link %0d relocks %0d after %0.1f us", $realtime, link, data[31:16],
                            ($realtime - begin_time) / 1000.0));
     else
-      error($sformatf("host: %s: LINK_STATUS[%0d] reads up %0d and relocks %0d after %0d us, relocks %0d before, so the link did not train again",
-                      label, link, data[0], data[31:16], timeout_us, noted[int'(address)][31:16]));
+      error({$sformatf("host: %s: LINK_STATUS[%0d] reads up %0d and relocks %0d after %0d us, ", label, link,
+                       data[0], data[31:16], timeout_us),
+             $sformatf("relocks %0d before, so the link did not train again", noted[int'(address)][31:16])});
   endtask
 
   task automatic wait_count(bit records, int count, longint timeout_us);
