@@ -154,14 +154,16 @@ module host (
   // RECEIVE
   // Every frame from the card is checked down to its UDP header. Frames cut by
   // a reset of the transmit side are allowed only while bad_frames_allowed > 0.
+  // A cut frame fails its framing or FCS, so a whole frame with a wrong address
+  // or checksum is never allowed.
   int      bad_frames_allowed = 0;
   int      frames_received = 0;
   bit      arp_answered = 1'b0;
   bytes_t  replies [int unsigned];
   realtime reply_time [int unsigned];
 
-  function automatic void reject(string message);
-    if (bad_frames_allowed > 0) begin
+  function automatic void reject(string message, bit cut = 1'b0);
+    if (cut && bad_frames_allowed > 0) begin
       bad_frames_allowed--;
       event_line($sformatf("host bad_frame_allowed %0.3f %s", $realtime, message));
     end else begin
@@ -184,19 +186,21 @@ module host (
     int length;
     logic [15:0] kind;
     if (frame.size() == 0) begin
-      reject("bad preamble, SFD or TX_ER");
+      reject("bad preamble, SFD or TX_ER", 1'b1);
       return;
     end
     length = frame.size();
     if (length < 64) begin
-      reject($sformatf("runt of %0d bytes", length));
+      reject($sformatf("runt of %0d bytes", length), 1'b1);
       return;
     end
     if (crc32(frame, 0, length - 4) != get(frame, length - 4, 4, 0)) begin
-      reject($sformatf("FCS error in a frame of %0d bytes", length));
+      reject($sformatf("FCS error in a frame of %0d bytes", length), 1'b1);
       return;
     end
-    if (get(frame, 0, 6, 1) != HOST_MAC && get(frame, 0, 6, 1) != BROADCAST) begin
+
+    // Every frame answers the host, so none is broadcast.
+    if (get(frame, 0, 6, 1) != HOST_MAC) begin
       reject($sformatf("destination MAC %012x", get(frame, 0, 6, 1)));
       return;
     end
