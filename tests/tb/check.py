@@ -704,6 +704,44 @@ def check_train(extra, replies, events, messages, notes):
                                 f"NOT_STARTED expected")
 
 
+# ARP REPLIES AROUND A RESET
+ARP_WIRE_NS = 72 * 8.0      # preamble, 60 bytes and FCS
+ARP_FIRST_BYTE = -24        # a reply chosen before the reset may wait out the gap before its preamble
+ARP_LAST_BYTE = 16          # the card's own addresses start at byte 22, and the transmitter fetches ahead
+
+
+def check_arp_bursts(labels, events, messages, notes):
+    # The byte of the next ARP reply on the wire as ctrl_clk's reset asserted,
+    # in each burst, negative in the preamble or before it. At least one reply
+    # must have had its sender fields still to send, or the case tested nothing.
+    resets = [event_time(f, 3) for f in events if len(f) == 4 and f[:3] == ["reset", "ctrl", "1"]]
+    ends = [event_time(f, 2) for f in events if len(f) == 3 and f[:2] == ["host", "arp_frame"]]
+    covered = 0
+    for label in labels:
+        begin = [f for f in events if len(f) == 5 and f[:3] == ["host", "arp_burst", label]]
+        end = [f for f in events if len(f) == 5 and f[:3] == ["host", "arp_burst_end", label]]
+        if not begin or not end:
+            raise CheckError(f"no ARP burst {label} in events.log")
+        start, stop = event_time(begin[0], 3), event_time(end[0], 3)
+        inside = [time for time in resets if start <= time <= stop]
+        if len(inside) != 1:
+            messages.append(f"{label}: {len(inside)} resets of ctrl_clk during the ARP burst, one expected")
+            continue
+        reset = inside[0]
+        later = [time for time in ends if time > reset]
+        byte = int((reset - later[0] + ARP_WIRE_NS) // 8) - 8 if later else None
+        answered = f"{end[0][4]} of {begin[0][4]} requests answered"
+        if byte is None or byte < ARP_FIRST_BYTE:
+            notes.append(f"{label}: ctrl_clk reset at {reset / 1000:.3f} us between ARP replies, {answered}")
+            continue
+        notes.append(f"{label}: ctrl_clk reset at {reset / 1000:.3f} us at byte {byte} of an ARP reply, {answered}")
+        if byte < ARP_LAST_BYTE:
+            covered += 1
+    if not covered:
+        messages.append(f"in no ARP burst did ctrl_clk's reset assert between bytes {ARP_FIRST_BYTE} and "
+                        f"{ARP_LAST_BYTE - 1} of a reply, so the case did not test a reset in a reply's header")
+
+
 def check_run(folder):
     folder = Path(folder)
     expectation = json.loads((folder / "expect.json").read_text())
@@ -768,6 +806,8 @@ def check_run(folder):
             check_mdio(extra, events, messages, notes)
         if "train" in extra:
             check_train(extra, replies, events, messages, notes)
+        if "arp_bursts" in extra:
+            check_arp_bursts(extra["arp_bursts"], events, messages, notes)
         if "lane_trace" in extra:
             check_lane_trace(extra["lane_trace"], records, messages)
         if extra.get("no_drain_frames") and frames:

@@ -159,6 +159,7 @@ module host (
   int      bad_frames_allowed = 0;
   int      frames_received = 0;
   bit      arp_answered = 1'b0;
+  int      arp_replies = 0;
   bytes_t  replies [int unsigned];
   realtime reply_time [int unsigned];
 
@@ -199,6 +200,9 @@ module host (
       return;
     end
 
+    // ARP frames are logged before their checks, for the timing of the ARP bursts
+    if (get(frame, 12, 2, 1) == 16'h0806) event_line($sformatf("host arp_frame %0.3f", $realtime));
+
     // Every frame answers the host, so none is broadcast.
     if (get(frame, 0, 6, 1) != HOST_MAC) begin
       reject($sformatf("destination MAC %012x", get(frame, 0, 6, 1)));
@@ -225,6 +229,7 @@ module host (
       if (get(frame, 28, 4, 1) == card_ip && get(frame, 22, 6, 1) == card_mac
           && get(frame, 32, 6, 1) == HOST_MAC && get(frame, 38, 4, 1) == HOST_IP) begin
         arp_answered = 1'b1;
+        arp_replies++;
         event_line($sformatf("host arp_reply %0.3f", $realtime));
       end else begin
         reject("ARP reply with wrong addresses");
@@ -672,6 +677,7 @@ module host (
     case (name)
       "arp": arp();
       "request": transact(tokens[1], operation_list(2), results);
+      "arp_burst": arp_burst(tokens[1], number(tokens[2]), number(tokens[3]), number(tokens[4]));
       "start": start(tokens[1], int'(number(tokens[2])), int'(number(tokens[3])), operation_list(4));
       "repeat": repeat_last(tokens[1]);
       "wait_up": wait_up(int'(number(tokens[1])), number(tokens[2]));
@@ -716,17 +722,21 @@ module host (
     endcase
   endtask
 
-  task automatic arp();
+  function automatic bytes_t arp_request();
     bytes_t payload;
-    bytes_t frame;
-    realtime deadline;
     put(payload, 48'h0001_0800_0604, 6, 1);
     put(payload, 16'd1, 2, 1);
     put(payload, HOST_MAC, 6, 1);
     put(payload, HOST_IP, 4, 1);
     put(payload, 48'h0, 6, 1);
     put(payload, card_ip, 4, 1);
-    frame = ethernet(BROADCAST, HOST_MAC, 16'h0806, payload);
+    return ethernet(BROADCAST, HOST_MAC, 16'h0806, payload);
+  endfunction
+
+  task automatic arp();
+    bytes_t frame;
+    realtime deadline;
+    frame = arp_request();
     arp_answered = 1'b0;
     for (int tries = 0; tries < 5 && !arp_answered; tries++) begin
       send(frame);
@@ -734,6 +744,37 @@ module host (
       while (!arp_answered && $realtime < deadline) #(200.0);
     end
     if (!arp_answered) error("host: the card did not answer ARP for its address");
+  endtask
+
+  // ARP requests back to back, from from_us to to_us after the last SOFT_RESET
+  // frame was handed to the PHY and shifted by shift_ns, so that the card's
+  // replies are on the wire when a reset comes. Every reply is checked as it
+  // arrives. A request that falls in the reset may go unanswered.
+  localparam realtime ARP_FRAME_TIME = 84 * 8.0;    // 64 bytes, preamble and gap
+
+  task automatic arp_burst(string label, longint from_us, longint to_us, longint shift_ns);
+    bytes_t frame;
+    realtime begin_at;
+    int count;
+    int answered;
+    if (soft_reset_sent < 0.0) begin
+      error($sformatf("script: ARP burst %s without a SOFT_RESET before it", label));
+      return;
+    end
+    begin_at = soft_reset_sent + from_us * 1000.0 + shift_ns;
+    if ($realtime > begin_at) begin
+      error($sformatf("script: ARP burst %s is due at %0.3f ns, %0.3f ns ago", label, begin_at, $realtime - begin_at));
+      return;
+    end
+    #(begin_at - $realtime);
+    frame = arp_request();
+    count = int'((to_us - from_us) * 1000.0 / ARP_FRAME_TIME);
+    answered = arp_replies;
+    for (int i = 0; i < count; i++) send(frame);
+    event_line($sformatf("host arp_burst %s %0.3f %0d", label, $realtime, count));
+    while (phy.to_card.size() > 0) #(100.0);
+    #(5000.0);
+    event_line($sformatf("host arp_burst_end %s %0.3f %0d", label, $realtime, arp_replies - answered));
   endtask
 
   // While a shared domain is still in reset, START is refused with BUSY and
@@ -918,6 +959,8 @@ module host (
     end
   endtask
 
+  realtime soft_reset_sent = -1.0;
+
   // SOFT_RESET and the reads behind it go in one frame, so the first access
   // after the reset comes within a few register cycles of its release, and
   // follow frames go back to back behind it, so that frames are on the wire
@@ -934,6 +977,7 @@ module host (
     operations.push_back(operation);
     foreach (probe[i]) operations.push_back(probe[i]);
     first = request_sequence;
+    soft_reset_sent = $realtime;
     for (int i = 0; i <= follow; i++) begin
       bytes_t frame;
       frame = request_frame(request_sequence, i == 0 ? operations : probe);

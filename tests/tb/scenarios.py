@@ -770,7 +770,8 @@ FIXED = {
 def names():
     from control import CASES as CONTROL
     from murphi import murphi_names
-    return list(FIXED) + murphi_names() + list(CONTROL)
+    from network import CASES as NETWORK
+    return list(FIXED) + murphi_names() + list(CONTROL) + list(NETWORK)
 
 
 def long_names():
@@ -784,5 +785,8 @@ def build(name, seed):
         return FIXED[name](seed)
     if name in CONTROL:
         return CONTROL[name](seed)
+    from network import CASES as NETWORK
+    if name in NETWORK:
+        return NETWORK[name](seed)
     from murphi import murphi_case
     return murphi_case(name, seed)
