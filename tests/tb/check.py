@@ -43,7 +43,7 @@ def read_records(path, sent=None, acks=None):
                 resyncs.append((len(records), int(fields[1]), int(fields[2])))
             elif kind == "ack" and len(fields) == 4:
                 acks.append((int(fields[1]), float(fields[2]), fields[3] == "1"))
-            elif kind == "ack_lost" and len(fields) == 3:
+            elif kind in ("ack_lost", "ack_spoiled") and len(fields) == 3:
                 pass
             elif kind == "sent" and len(fields) == 5:
                 sent.append((int(fields[1]), int(fields[2]), int(fields[3]), float(fields[4])))

@@ -151,6 +151,21 @@ module host (
     phy.to_card.push_back(frame);
   endfunction
 
+  // The UDP checksum of a frame from udp() left out (none) or with one bit
+  // flipped, and the FCS formed again, so that only the UDP checksum is wrong.
+  // A flip that gives 0 would read as no checksum, so it is refused.
+  function automatic bytes_t udp_checksum_changed(bytes_t frame, input bit none, input int flip);
+    logic [15:0] check;
+    logic [31:0] fcs;
+    check = none ? 16'h0000 : 16'(get(frame, 40, 2, 1)) ^ (16'h0001 << flip);
+    if (!none && check == 16'h0000) error($sformatf("host: flipping bit %0d of the UDP checksum gives 0", flip));
+    frame[40] = check[15:8];
+    frame[41] = check[7:0];
+    fcs = crc32(frame, 0, frame.size() - 4);
+    for (int i = 0; i < 4; i++) frame[frame.size() - 4 + i] = fcs[8 * i +: 8];
+    return frame;
+  endfunction
+
   // RECEIVE
   // Every frame from the card is checked down to its UDP header. Frames cut by
   // a reset of the transmit side are allowed only while bad_frames_allowed > 0.
@@ -515,7 +530,7 @@ module host (
 
   // One request, repeated unchanged until its reply comes back.
   task automatic transact(input string label, input operation_t operations [$], output result_t results [$],
-                          input int unsigned reuse = 0);
+                          input int unsigned reuse = 0, input bit no_checksum = 1'b0);
     bytes_t frame;
     int unsigned serial;
     realtime sent;
@@ -528,6 +543,7 @@ module host (
       request_sequence++;
     end
     frame = request_frame(serial, operations);
+    if (no_checksum) frame = udp_checksum_changed(frame, 1'b1, 0);
     results = {};
     done = 1'b0;
     tries = 0;
@@ -677,6 +693,10 @@ module host (
     case (name)
       "arp": arp();
       "request": transact(tokens[1], operation_list(2), results);
+      "request_no_checksum": transact(tokens[1], operation_list(2), results, 0, 1'b1);
+      "request_spoiled": request_spoiled(tokens[1], int'(number(tokens[2])), number(tokens[3]), operation_list(4));
+      "ack_spoiled": ack_checked(tokens[1], 1'b0, int'(number(tokens[2])));
+      "ack_no_checksum": ack_checked(tokens[1], 1'b1, 0);
       "arp_burst": arp_burst(tokens[1], number(tokens[2]), number(tokens[3]), number(tokens[4]));
       "start": start(tokens[1], int'(number(tokens[2])), int'(number(tokens[3])), operation_list(4));
       "repeat": repeat_last(tokens[1]);
@@ -1047,6 +1067,64 @@ module host (
     operation.data = mask << 4;
     operations.push_back(operation);
     transact(label, operations, results);
+  endtask
+
+  // A request whose UDP checksum has one bit flipped must get no reply. The
+  // script reads back what it would have written.
+  task automatic request_spoiled(string label, int flip, longint wait_us, operation_t operations [$]);
+    bytes_t frame;
+    int unsigned serial;
+    realtime sent;
+    serial = request_sequence;
+    request_sequence++;
+    frame = request_frame(serial, operations);
+    frame = udp_checksum_changed(frame, 1'b0, flip);
+    replies.delete(serial);
+    sent = $realtime;
+    send(frame);
+    event_line($sformatf("host udp_checksum_spoiled %s %0d %0.3f bit %0d", label, serial, sent, flip));
+    #(wait_us * 1000.0);
+    if (replies.exists(serial)) begin
+      log_reply(label, serial, 1, sent, reply_time[serial], replies[serial]);
+      error($sformatf("host: the request %s, whose UDP checksum has bit %0d flipped, was answered", label, flip));
+    end
+  endtask
+
+  // An acknowledgement of every record the host holds, with one bit of its
+  // UDP checksum flipped or with no checksum, between two reads of LOG_ACKED.
+  // A flipped one must leave LOG_ACKED where it was, and one without a
+  // checksum must move it. The script pauses the host's own acknowledgements
+  // first, so that something is left to acknowledge.
+  task automatic ack_checked(string label, bit none, int flip);
+    logic [31:0] acked_first;
+    logic [31:0] acked_then;
+    int status;
+    int unsigned value;
+    bytes_t payload;
+    bytes_t frame;
+    read_one({label, "_before"}, ADDRESS_LOG_ACKED, acked_first, status);
+    value = next_record;
+    if (status != 0 || acked_first == value) begin
+      error($sformatf("host: %s: LOG_ACKED reads %0d (status %0d) with %0d records held, nothing to acknowledge",
+                      label, acked_first, status, value));
+      return;
+    end
+    payload = ack_payload(value);
+    frame = udp(HOST_MAC, HOST_IP, HOST_PORT, drain_port, payload);
+    frame = udp_checksum_changed(frame, none, flip);
+    send(frame);
+    if (none) $fdisplay(record_log, "ack %0d %0.3f 0", value, $realtime);
+    else      $fdisplay(record_log, "ack_spoiled %0d %0.3f", value, $realtime);
+    #(20000.0);
+    read_one({label, "_after"}, ADDRESS_LOG_ACKED, acked_then, status);
+    if (status != 0)
+      error($sformatf("host: %s: LOG_ACKED read answered with status %0d", label, status));
+    else if (!none && acked_then != acked_first)
+      error($sformatf("host: LOG_ACKED moved from %0d to %0d on an acknowledgement of %0d, UDP checksum bit %0d flipped",
+                      acked_first, acked_then, value, flip));
+    else if (none && acked_then != value)
+      error($sformatf("host: LOG_ACKED reads %0d after an acknowledgement of %0d without a UDP checksum, from %0d",
+                      acked_then, value, acked_first));
   endtask
 
   // An acknowledgement carrying a register's value, such as LOG_WRITE.
