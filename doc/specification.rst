@@ -1278,9 +1278,10 @@ that the host is never cut off:
   of ``ctrl_clk`` and nothing else.
 * The card's MAC, IP address, UDP ports and drain settings are set only at configuration. A reset
   that took them back to their defaults would leave a host that had moved the card unable to
-  reach it. The Ethernet domains' copies of the network settings are reset with ``ctrl_clk`` and
-  delivered again by their handshakes within a microsecond, and frames that arrive before then
-  are dropped.
+  reach it. The Ethernet domains' copies of the network settings are marked unconfigured by a
+  reset of ``ctrl_clk`` but keep their values, so a frame already being sent keeps the card's
+  addresses. The handshakes deliver them again within a microsecond, and frames that arrive
+  before then are dropped and none is sent.
 * The descriptor, ``SCAN_ID`` and ``SCRATCH`` return to zero as at power-up, since every scan
   has been aborted and the host starts the next one from a known state.
 

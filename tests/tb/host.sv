@@ -151,17 +151,35 @@ module host (
     phy.to_card.push_back(frame);
   endfunction
 
+  // The UDP checksum of a frame from udp() left out (none) or with one bit
+  // flipped, and the FCS formed again, so that only the UDP checksum is wrong.
+  // A flip that gives 0 would read as no checksum, so it is refused.
+  function automatic bytes_t udp_checksum_changed(bytes_t frame, input bit none, input int flip);
+    logic [15:0] check;
+    logic [31:0] fcs;
+    check = none ? 16'h0000 : 16'(get(frame, 40, 2, 1)) ^ (16'h0001 << flip);
+    if (!none && check == 16'h0000) error($sformatf("host: flipping bit %0d of the UDP checksum gives 0", flip));
+    frame[40] = check[15:8];
+    frame[41] = check[7:0];
+    fcs = crc32(frame, 0, frame.size() - 4);
+    for (int i = 0; i < 4; i++) frame[frame.size() - 4 + i] = fcs[8 * i +: 8];
+    return frame;
+  endfunction
+
   // RECEIVE
   // Every frame from the card is checked down to its UDP header. Frames cut by
   // a reset of the transmit side are allowed only while bad_frames_allowed > 0.
+  // A cut frame fails its framing or FCS, so a whole frame with a wrong address
+  // or checksum is never allowed.
   int      bad_frames_allowed = 0;
   int      frames_received = 0;
   bit      arp_answered = 1'b0;
+  int      arp_replies = 0;
   bytes_t  replies [int unsigned];
   realtime reply_time [int unsigned];
 
-  function automatic void reject(string message);
-    if (bad_frames_allowed > 0) begin
+  function automatic void reject(string message, bit cut = 1'b0);
+    if (cut && bad_frames_allowed > 0) begin
       bad_frames_allowed--;
       event_line($sformatf("host bad_frame_allowed %0.3f %s", $realtime, message));
     end else begin
@@ -184,19 +202,24 @@ module host (
     int length;
     logic [15:0] kind;
     if (frame.size() == 0) begin
-      reject("bad preamble, SFD or TX_ER");
+      reject("bad preamble, SFD or TX_ER", 1'b1);
       return;
     end
     length = frame.size();
     if (length < 64) begin
-      reject($sformatf("runt of %0d bytes", length));
+      reject($sformatf("runt of %0d bytes", length), 1'b1);
       return;
     end
     if (crc32(frame, 0, length - 4) != get(frame, length - 4, 4, 0)) begin
-      reject($sformatf("FCS error in a frame of %0d bytes", length));
+      reject($sformatf("FCS error in a frame of %0d bytes", length), 1'b1);
       return;
     end
-    if (get(frame, 0, 6, 1) != HOST_MAC && get(frame, 0, 6, 1) != BROADCAST) begin
+
+    // ARP frames are logged before their checks, for the timing of the ARP bursts
+    if (get(frame, 12, 2, 1) == 16'h0806) event_line($sformatf("host arp_frame %0.3f", $realtime));
+
+    // Every frame answers the host, so none is broadcast.
+    if (get(frame, 0, 6, 1) != HOST_MAC) begin
       reject($sformatf("destination MAC %012x", get(frame, 0, 6, 1)));
       return;
     end
@@ -221,6 +244,7 @@ module host (
       if (get(frame, 28, 4, 1) == card_ip && get(frame, 22, 6, 1) == card_mac
           && get(frame, 32, 6, 1) == HOST_MAC && get(frame, 38, 4, 1) == HOST_IP) begin
         arp_answered = 1'b1;
+        arp_replies++;
         event_line($sformatf("host arp_reply %0.3f", $realtime));
       end else begin
         reject("ARP reply with wrong addresses");
@@ -506,7 +530,7 @@ module host (
 
   // One request, repeated unchanged until its reply comes back.
   task automatic transact(input string label, input operation_t operations [$], output result_t results [$],
-                          input int unsigned reuse = 0);
+                          input int unsigned reuse = 0, input bit no_checksum = 1'b0);
     bytes_t frame;
     int unsigned serial;
     realtime sent;
@@ -519,6 +543,7 @@ module host (
       request_sequence++;
     end
     frame = request_frame(serial, operations);
+    if (no_checksum) frame = udp_checksum_changed(frame, 1'b1, 0);
     results = {};
     done = 1'b0;
     tries = 0;
@@ -668,6 +693,11 @@ module host (
     case (name)
       "arp": arp();
       "request": transact(tokens[1], operation_list(2), results);
+      "request_no_checksum": transact(tokens[1], operation_list(2), results, 0, 1'b1);
+      "request_spoiled": request_spoiled(tokens[1], int'(number(tokens[2])), number(tokens[3]), operation_list(4));
+      "ack_spoiled": ack_checked(tokens[1], 1'b0, int'(number(tokens[2])));
+      "ack_no_checksum": ack_checked(tokens[1], 1'b1, 0);
+      "arp_burst": arp_burst(tokens[1], number(tokens[2]), number(tokens[3]), number(tokens[4]));
       "start": start(tokens[1], int'(number(tokens[2])), int'(number(tokens[3])), operation_list(4));
       "repeat": repeat_last(tokens[1]);
       "wait_up": wait_up(int'(number(tokens[1])), number(tokens[2]));
@@ -719,17 +749,21 @@ module host (
     endcase
   endtask
 
-  task automatic arp();
+  function automatic bytes_t arp_request();
     bytes_t payload;
-    bytes_t frame;
-    realtime deadline;
     put(payload, 48'h0001_0800_0604, 6, 1);
     put(payload, 16'd1, 2, 1);
     put(payload, HOST_MAC, 6, 1);
     put(payload, HOST_IP, 4, 1);
     put(payload, 48'h0, 6, 1);
     put(payload, card_ip, 4, 1);
-    frame = ethernet(BROADCAST, HOST_MAC, 16'h0806, payload);
+    return ethernet(BROADCAST, HOST_MAC, 16'h0806, payload);
+  endfunction
+
+  task automatic arp();
+    bytes_t frame;
+    realtime deadline;
+    frame = arp_request();
     arp_answered = 1'b0;
     for (int tries = 0; tries < 5 && !arp_answered; tries++) begin
       send(frame);
@@ -737,6 +771,37 @@ module host (
       while (!arp_answered && $realtime < deadline) #(200.0);
     end
     if (!arp_answered) error("host: the card did not answer ARP for its address");
+  endtask
+
+  // ARP requests back to back, from from_us to to_us after the last SOFT_RESET
+  // frame was handed to the PHY and shifted by shift_ns, so that the card's
+  // replies are on the wire when a reset comes. Every reply is checked as it
+  // arrives. A request that falls in the reset may go unanswered.
+  localparam realtime ARP_FRAME_TIME = 84 * 8.0;    // 64 bytes, preamble and gap
+
+  task automatic arp_burst(string label, longint from_us, longint to_us, longint shift_ns);
+    bytes_t frame;
+    realtime begin_at;
+    int count;
+    int answered;
+    if (soft_reset_sent < 0.0) begin
+      error($sformatf("script: ARP burst %s without a SOFT_RESET before it", label));
+      return;
+    end
+    begin_at = soft_reset_sent + from_us * 1000.0 + shift_ns;
+    if ($realtime > begin_at) begin
+      error($sformatf("script: ARP burst %s is due at %0.3f ns, %0.3f ns ago", label, begin_at, $realtime - begin_at));
+      return;
+    end
+    #(begin_at - $realtime);
+    frame = arp_request();
+    count = int'((to_us - from_us) * 1000.0 / ARP_FRAME_TIME);
+    answered = arp_replies;
+    for (int i = 0; i < count; i++) send(frame);
+    event_line($sformatf("host arp_burst %s %0.3f %0d", label, $realtime, count));
+    while (phy.to_card.size() > 0) #(100.0);
+    #(5000.0);
+    event_line($sformatf("host arp_burst_end %s %0.3f %0d", label, $realtime, arp_replies - answered));
   endtask
 
   // While a shared domain is still in reset, START is refused with BUSY and
@@ -921,6 +986,8 @@ module host (
     end
   endtask
 
+  realtime soft_reset_sent = -1.0;
+
   // SOFT_RESET and the reads behind it go in one frame, so the first access
   // after the reset comes within a few register cycles of its release, and
   // follow frames go back to back behind it, so that frames are on the wire
@@ -937,6 +1004,7 @@ module host (
     operations.push_back(operation);
     foreach (probe[i]) operations.push_back(probe[i]);
     first = request_sequence;
+    soft_reset_sent = $realtime;
     for (int i = 0; i <= follow; i++) begin
       bytes_t frame;
       frame = request_frame(request_sequence, i == 0 ? operations : probe);
@@ -1006,6 +1074,64 @@ module host (
     operation.data = mask << 4;
     operations.push_back(operation);
     transact(label, operations, results);
+  endtask
+
+  // A request whose UDP checksum has one bit flipped must get no reply. The
+  // script reads back what it would have written.
+  task automatic request_spoiled(string label, int flip, longint wait_us, operation_t operations [$]);
+    bytes_t frame;
+    int unsigned serial;
+    realtime sent;
+    serial = request_sequence;
+    request_sequence++;
+    frame = request_frame(serial, operations);
+    frame = udp_checksum_changed(frame, 1'b0, flip);
+    replies.delete(serial);
+    sent = $realtime;
+    send(frame);
+    event_line($sformatf("host udp_checksum_spoiled %s %0d %0.3f bit %0d", label, serial, sent, flip));
+    #(wait_us * 1000.0);
+    if (replies.exists(serial)) begin
+      log_reply(label, serial, 1, sent, reply_time[serial], replies[serial]);
+      error($sformatf("host: the request %s, whose UDP checksum has bit %0d flipped, was answered", label, flip));
+    end
+  endtask
+
+  // An acknowledgement of every record the host holds, with one bit of its
+  // UDP checksum flipped or with no checksum, between two reads of LOG_ACKED.
+  // A flipped one must leave LOG_ACKED where it was, and one without a
+  // checksum must move it. The script pauses the host's own acknowledgements
+  // first, so that something is left to acknowledge.
+  task automatic ack_checked(string label, bit none, int flip);
+    logic [31:0] acked_first;
+    logic [31:0] acked_then;
+    int status;
+    int unsigned value;
+    bytes_t payload;
+    bytes_t frame;
+    read_one({label, "_before"}, ADDRESS_LOG_ACKED, acked_first, status);
+    value = next_record;
+    if (status != 0 || acked_first == value) begin
+      error($sformatf("host: %s: LOG_ACKED reads %0d (status %0d) with %0d records held, nothing to acknowledge",
+                      label, acked_first, status, value));
+      return;
+    end
+    payload = ack_payload(value);
+    frame = udp(HOST_MAC, HOST_IP, HOST_PORT, drain_port, payload);
+    frame = udp_checksum_changed(frame, none, flip);
+    send(frame);
+    if (none) $fdisplay(record_log, "ack %0d %0.3f 0", value, $realtime);
+    else      $fdisplay(record_log, "ack_spoiled %0d %0.3f", value, $realtime);
+    #(20000.0);
+    read_one({label, "_after"}, ADDRESS_LOG_ACKED, acked_then, status);
+    if (status != 0)
+      error($sformatf("host: %s: LOG_ACKED read answered with status %0d", label, status));
+    else if (!none && acked_then != acked_first)
+      error($sformatf("host: LOG_ACKED moved from %0d to %0d on an acknowledgement of %0d, UDP checksum bit %0d flipped",
+                      acked_first, acked_then, value, flip));
+    else if (none && acked_then != value)
+      error($sformatf("host: LOG_ACKED reads %0d after an acknowledgement of %0d without a UDP checksum, from %0d",
+                      acked_then, value, acked_first));
   endtask
 
   // An acknowledgement carrying a register's value, such as LOG_WRITE.
