@@ -42,7 +42,7 @@ mutant-check-rtl: lint tb-build
 mutant-check-constraints: pinout
 
 pytest:
-	$(PYTHON) -m pytest -q -p no:cacheprovider sw/tests tests/pinout
+	$(PYTHON) -m pytest -q -p no:cacheprovider sw/tests tests/pinout tests/signoff
 
 pinout:
 	$(PYTHON) scripts/check_pinout.py constraints/chilkoot.lpf

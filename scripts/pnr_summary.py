@@ -58,7 +58,7 @@ def used(utilization, kind):
 
 
 # nextpnr prints the count of hold violations only when it is not zero, so a finished log
-# without that line has none. The crossings are taken from the last timing report.
+# without that line has none.
 def read_text(path):
     try:
         with open(path, encoding="utf-8", errors="replace") as handle:
@@ -74,9 +74,7 @@ def read_log(path):
     if not re.search(r"Max frequency for clock", text):
         raise ReportError("log %s has no timing result" % path)
     match = re.search(r"(\d+) Hold/min time violations", text)
-    last_report = text[max(text.rfind("Critical path report"), 0):]
-    crossings = re.findall(r"Max delay (\S+ \S+)\s+-> (\S+ \S+)\s*: ([0-9.]+) ns", last_report)
-    return (int(match.group(1)) if match else 0), crossings
+    return int(match.group(1)) if match else 0
 
 
 # The packer alone: every cell kind of the chip is counted, nothing exceeds the device, and the
@@ -128,7 +126,7 @@ def main():
             return packed_summary(utilization, read_text(arguments.log))
         fmax = section(report, "fmax")
         paths = section(report, "critical_paths")
-        hold_violations, crossings = read_log(arguments.log)
+        hold_violations = read_log(arguments.log)
 
         # UTILIZATION
         if arguments.unit:
@@ -176,12 +174,8 @@ def main():
         print("Hold: %d violation(s) reported" % hold_violations)
         failed |= hold_violations > 0
 
-        # CROSSINGS
-        # Every pair of clocks is asynchronous, so these are bounded by the crossing rules of the
-        # specification, not by a period.
-        print("Clock crossings, longest routed path")
-        for start, end, delay in crossings:
-            print("  %-48s -> %-48s %6s ns" % (start, end, delay))
+        # Every pair of clocks is asynchronous, so scripts/crossings.py judges the paths between
+        # them against the crossing bounds of the specification.
 
         # WORST PATHS
         print("Worst paths")

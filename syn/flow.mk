@@ -1,7 +1,7 @@
 # Lint, synthesis, place and route, packing and out-of-context timing. Each stage keeps a stamp
 # holding the SHA-256 of its inputs, tools and settings, and runs again only when that changes.
 
-.PHONY: lint synth area device-pack pnr pack pack-check signoff ooc FORCE
+.PHONY: lint synth area device-pack crossing-structure pnr pack pack-check signoff ooc FORCE
 
 SEED        ?= 1
 RTL_LIST    := syn/rtl.f
@@ -82,13 +82,22 @@ $(PACKED)/inputs.sha256: FORCE
 	$(call stamp,build/syn/chilkoot.json $(LPF) syn/eclk_unhook.py scripts/pnr_summary.py,$(shell nextpnr-ecp5 --version 2>&1) $(DEVICE_FLAGS))
 
 $(PACKED)/report.json: build/syn/chilkoot.json $(PACKED)/inputs.sha256
-	rm -f $@ $(PACKED)/report.pending.json
-	nextpnr-ecp5 $(DEVICE_FLAGS) --pack-only --json build/syn/chilkoot.json \
+	rm -f $@ $(PACKED)/report.pending.json $(PACKED)/packed.json
+	nextpnr-ecp5 $(DEVICE_FLAGS) --pack-only --json build/syn/chilkoot.json --write $(PACKED)/packed.json \
 	  --report $(PACKED)/report.pending.json -l $(PACKED)/pnr.log > $(PACKED)/pnr.out 2>&1; \
 	  status=$$?; \
 	  if [ $$status -ne 0 ]; then tail -n 5 $(PACKED)/pnr.log; echo "nextpnr's packer failed (exit $$status)"; exit 1; fi; \
 	  python3 scripts/pnr_summary.py --packed --log $(PACKED)/pnr.log $(PACKED)/report.pending.json
 	mv $(PACKED)/report.pending.json $@
+
+# CROSSINGS OF THE PACKED CHIP
+# Every crossing of the packed netlist is matched with the crossing table, with no delay yet, so a
+# crossing that the table lacks or a row that matches nothing shows before any place and route.
+CROSSING_TABLE ?= syn/crossings.txt
+
+crossing-structure: $(PACKED)/report.json
+	$(PYTHON) scripts/crossings.py $(PACKED)/packed.json --table $(CROSSING_TABLE) \
+	  --netlist build/syn/chilkoot.json --paths $(PACKED)/crossings.tsv
 
 # PLACE AND ROUTE
 # The static placer spreads the chip evenly over the die and legalizes it since the parser and
@@ -99,34 +108,42 @@ $(PACKED)/report.json: build/syn/chilkoot.json $(PACKED)/inputs.sha256
 # seeds of the sign-off share the build machine.
 PNR         := build/pnr/seed$(SEED)
 PNR_FLAGS   := $(DEVICE_FLAGS) --seed $(SEED) --placer static --router router2 --router2-alt-weights \
-               --threads 2 --pre-place syn/pre_place.py
+               --threads 2 --pre-place syn/pre_place.py --detailed-timing-report
 
 pnr: $(PNR)/report.json
 
 $(PNR)/inputs.sha256: FORCE
-	$(call stamp,build/syn/chilkoot.json $(LPF) $(PNR_HOOKS) scripts/pnr_summary.py,$(shell nextpnr-ecp5 --version 2>&1) $(PNR_FLAGS))
+	$(call stamp,build/syn/chilkoot.json $(LPF) $(PNR_HOOKS) scripts/pnr_summary.py scripts/crossings.py $(CROSSING_TABLE),$(shell nextpnr-ecp5 --version 2>&1) $(PNR_FLAGS))
 
 # nextpnr reports a missed clock as an error but still writes the routed design, so the run keeps
-# its exit status and summary status and the targets below judge them.
+# the exit status of nextpnr, of the summary and of the crossing check, and the targets below
+# judge them. Every file of an earlier run of the seed goes first, so nothing that this run did
+# not write can be shown as its result.
 # router2 keeps iterating while any wire is overused, so a run that cannot route is stopped after
 # PNR_TIME_LIMIT. It then fails without marking the run done, and the next make starts it again.
 PNR_TIME_LIMIT ?= 4h
 
 $(PNR)/run.done: build/syn/chilkoot.json $(PNR)/inputs.sha256
-	rm -f $@ $(PNR)/chilkoot.config $(PNR)/report.pending.json
+	find $(PNR) -mindepth 1 ! -name inputs.sha256 -delete
 	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --json build/syn/chilkoot.json \
-	  --report $(PNR)/report.pending.json --write $(PNR)/routed.json --textcfg $(PNR)/chilkoot.config \
-	  -l $(PNR)/pnr.log > $(PNR)/pnr.out 2>&1; \
+	  --report $(PNR)/report.pending.json --write $(PNR)/routed.json --sdf $(PNR)/chilkoot.sdf \
+	  --textcfg $(PNR)/chilkoot.config -l $(PNR)/pnr.log > $(PNR)/pnr.out 2>&1; \
 	  status=$$?; echo $$status > $(PNR)/nextpnr.status; \
 	  if [ $$status = 124 ]; then echo "nextpnr stopped after $(PNR_TIME_LIMIT) without a routed design"; exit 1; fi
 	python3 scripts/pnr_summary.py --log $(PNR)/pnr.log $(PNR)/report.pending.json > $(PNR)/summary.txt; \
 	  echo $$? > $(PNR)/summary.status; cat $(PNR)/summary.txt
+	python3 scripts/crossings.py $(PNR)/routed.json --table $(CROSSING_TABLE) --netlist build/syn/chilkoot.json \
+	  --sdf $(PNR)/chilkoot.sdf --report $(PNR)/report.pending.json --paths $(PNR)/crossings.tsv \
+	  > $(PNR)/crossings.txt 2>&1; \
+	  echo $$? > $(PNR)/crossings.status; cat $(PNR)/crossings.txt
 	cp $(PNR)/inputs.sha256 $@
 
-# Sign-off: every clock met, hold too, with no allow-fail option.
+# Sign-off: every clock met, hold too, with no allow-fail option, and every crossing within its
+# bound.
 $(PNR)/report.json: $(PNR)/run.done
 	@if [ "$$(cat $(PNR)/nextpnr.status)" != 0 ]; then echo "nextpnr failed (exit $$(cat $(PNR)/nextpnr.status)), see $(PNR)/pnr.log"; exit 1; fi
 	@if [ "$$(cat $(PNR)/summary.status)" != 0 ]; then echo "timing or report check failed, see $(PNR)/summary.txt"; exit 1; fi
+	@if [ "$$(cat $(PNR)/crossings.status)" != 0 ]; then echo "crossing check failed, see $(PNR)/crossings.txt"; exit 1; fi
 	cp $(PNR)/report.pending.json $@
 
 # PACKING
@@ -148,39 +165,60 @@ $(PNR)/check.bit: $(PNR)/run.done
 	@echo "packed $@ ($$(stat -c %s $@) bytes); timing: $$(grep -c FAIL $(PNR)/summary.txt) clock(s) below target"
 
 # SIGN-OFF
-# Four seeds side by side, each on its own core, then the picture and the bitstream of seed 1.
+# Four seeds side by side, each started afresh, then the picture and the bitstream of seed 1. The
+# committed seed and at least one other must pass every check of make pnr.
 SEEDS := 1 2 3 4
 
 signoff: synth
-	for seed in $(SEEDS); do $(MAKE) --no-print-directory SEED=$$seed build/pnr/seed$$seed/run.done \
-	  > build/pnr-seed$$seed.out 2>&1 & done; wait
-	for seed in $(SEEDS); do echo "== seed $$seed"; cat build/pnr/seed$$seed/summary.txt; done
+	@for seed in $(SEEDS); do rm -f build/pnr/seed$$seed/run.done build/pnr-seed$$seed.out build/pnr-seed$$seed.status; done
+	@pids=""; for seed in $(SEEDS); do \
+	  { $(MAKE) --no-print-directory SEED=$$seed build/pnr/seed$$seed/report.json > build/pnr-seed$$seed.out 2>&1; \
+	    echo $$? > build/pnr-seed$$seed.status; } & pids="$$pids $$!"; done; \
+	  for pid in $$pids; do wait $$pid; done
+	@passed=""; for seed in $(SEEDS); do \
+	  echo "== seed $$seed"; \
+	  if [ -f build/pnr/seed$$seed/run.done ]; then cat build/pnr/seed$$seed/summary.txt build/pnr/seed$$seed/crossings.txt; \
+	  else echo "no finished run, see build/pnr-seed$$seed.out"; tail -n 3 build/pnr-seed$$seed.out; fi; \
+	  status=$$(cat build/pnr-seed$$seed.status 2>/dev/null || echo missing); \
+	  if [ "$$status" = 0 ]; then echo "seed $$seed: PASS"; passed="$$passed $$seed"; \
+	  else echo "seed $$seed: FAIL (make exit $$status)"; tail -n 2 build/pnr-seed$$seed.out | head -n 1; fi; \
+	  done; \
+	  echo "seeds passing every check:$${passed:- none}"; \
+	  case " $$passed " in *" 1 "*) ;; *) echo "sign-off failed: the committed seed 1 does not pass"; exit 1;; esac; \
+	  if [ "$$(echo $$passed | wc -w)" -lt 2 ]; then echo "sign-off failed: none of seeds 2 to 4 passes"; exit 1; fi
 	python3 scripts/placement_png.py build/pnr/seed1/routed.json build/pnr/seed1/placement.png
 	$(MAKE) --no-print-directory SEED=1 pack
 
 # OUT OF CONTEXT
-# One unit on its own, with every clock port constrained a third above its clock.
+# One unit on its own, with every clock port constrained a third above its clock. The crossing
+# check takes the rows of the unit, whose two ends both lie inside it.
 OOC := build/ooc/$(UNIT)
 
 ooc: $(OOC)/report.json
 
 $(OOC)/inputs.sha256: FORCE
 	$(if $(UNIT),,$(error give the unit, as in make ooc UNIT=lane))
-	$(call stamp,$(RTL_LIST) $(RTL_FILES) syn/ooc_clocks.py scripts/pnr_summary.py $(YOSYS_CELLS) $(YOSYS_MODELS),$(UNIT) $(shell yosys -V) $(shell nextpnr-ecp5 --version 2>&1))
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) syn/ooc_clocks.py scripts/pnr_summary.py scripts/crossings.py $(CROSSING_TABLE) $(YOSYS_CELLS) $(YOSYS_MODELS),$(UNIT) $(shell yosys -V) $(shell nextpnr-ecp5 --version 2>&1))
 
 $(OOC)/report.json: $(OOC)/inputs.sha256
-	rm -f $@
+	find $(OOC) -mindepth 1 ! -name inputs.sha256 -delete
 	yosys -q -l $(OOC)/synth.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
 	  read_slang $(YOSYS_CELLS) -F $(RTL_LIST) --top $(UNIT); \
 	  synth_ecp5 -top $(UNIT) -nowidelut -json $(OOC)/$(UNIT).json; tee -o $(OOC)/utilization.txt stat"
 	UNIT=$(UNIT) nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
 	  --pre-pack syn/ooc_clocks.py --json $(OOC)/$(UNIT).json --report $(OOC)/report.pending.json \
+	  --detailed-timing-report --write $(OOC)/routed.json --sdf $(OOC)/$(UNIT).sdf \
 	  -l $(OOC)/pnr.log > $(OOC)/pnr.out 2>&1; \
 	  status=$$?; \
 	  python3 scripts/pnr_summary.py --log $(OOC)/pnr.log --unit $(UNIT) $(OOC)/report.pending.json \
 	    > $(OOC)/summary.txt; \
 	  summary=$$?; cat $(OOC)/summary.txt; \
+	  python3 scripts/crossings.py $(OOC)/routed.json --unit $(UNIT) --table $(CROSSING_TABLE) \
+	    --netlist $(OOC)/$(UNIT).json --sdf $(OOC)/$(UNIT).sdf --report $(OOC)/report.pending.json \
+	    --paths $(OOC)/crossings.tsv > $(OOC)/crossings.txt 2>&1; \
+	  crossings=$$?; cat $(OOC)/crossings.txt; \
 	  if [ $$status -ne 0 ]; then echo "nextpnr failed (exit $$status), see $(OOC)/pnr.log"; exit 1; fi; \
+	  if [ $$crossings -ne 0 ]; then echo "crossing check failed, see $(OOC)/crossings.txt"; exit 1; fi; \
 	  exit $$summary
 	mv $(OOC)/report.pending.json $@
 
