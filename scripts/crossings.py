@@ -12,7 +12,7 @@ MISS, BROKEN = 1, 2
 
 FLIP_FLOP_INPUTS = {"DI", "M", "CE", "LSR"}
 IO_LOGIC_PAD_SIDE = {"PADDI", "DI", "INDD", "IOLDO", "IOLTO", "IOLDOD", "IOLDOI", "IOLTOD", "IOLTOI"}
-CLOCK_BUFFERS = {"DCCA": ("CLKI", "CLKO"), "TRELLIS_ECLKBUF": ("A", "Z"), "ECLKSYNCB": ("ECLKI", "ECLKO")}
+CLOCK_BUFFERS = {"DCCA": ("CLKI", "CLKO"), "TRELLIS_ECLKBUF": ("ECLKI", "ECLKO"), "ECLKSYNCB": ("ECLKI", "ECLKO")}
 
 # Control pins of the edge clock cells, timed by the clock that they gate or divide.
 CLOCK_CONTROLS = {"ECLKSYNCB": ({"STOP"}, "ECLKI"), "CLKDIVF": ({"RST", "ALIGNWD"}, "CLKI")}
@@ -91,14 +91,15 @@ def read_table(path):
 
 
 # The rows of one run. A whole-chip run takes every row, each unit's rows once for every instance
-# of the unit; a unit run takes the unit's own rows, named as in the unit alone.
-def rows_in_scope(table, unit):
+# of the unit; a unit run takes the unit's own rows, named as in the unit alone or in the harness
+# instance that holds it.
+def rows_in_scope(table, unit, instance=None):
     rows = []
     for row in table["rows"]:
         if unit:
             if row["unit"] != unit:
                 continue
-            copies = [("", None)]
+            copies = [(instance + "." if instance else "", None)]
         elif row["unit"] == "chip":
             copies = [("", None)]
         else:
@@ -177,8 +178,9 @@ class Netlist:
                 positions[label] = bit
                 if not net.get("hide_name"):
                     by_bit[bit].append(label)
+        # nextpnr renames the net of a top-level port when it puts a pad on it.
         for bit, name in self.names.items():
-            found = positions.get(name)
+            found = positions.get(re.sub(r"\$TRELLIS_IO_(IN|OUT)$", "", name))
             if found is not None:
                 self.aliases[bit] = sorted(set(by_bit[found]) | {name}, key=alias_order)
 
@@ -500,8 +502,10 @@ class Structure:
 
 
 # NEXTPNR'S OWN FIGURES
-# The longest arrival that nextpnr's timer found at each endpoint from each other clock, from the
-# detailed net timings of its report.
+# The longest arrivals that nextpnr's timer found at each endpoint from each other clock, from the
+# detailed net timings of its report. The report can list an endpoint twice with different
+# figures, one of them longer than the routed critical path allows, so each endpoint keeps all of
+# them and agrees when one matches.
 def timer_arrivals(path, netlist, clocks):
     try:
         with open(path, encoding="utf-8") as handle:
@@ -529,7 +533,7 @@ def timer_arrivals(path, netlist, clocks):
                 if launch is None or capture is None or launch == capture:
                     continue
                 key = (endpoint["cell"], endpoint["port"], launch)
-                arrivals[key] = max(arrivals.get(key, 0.0), float(endpoint["delay"][1]))
+                arrivals.setdefault(key, set()).add(float(endpoint["delay"][1]))
     except (KeyError, TypeError, IndexError, ValueError) as error:
         raise Broken("report %s: unreadable net timing entry (%s)" % (path, error))
     return arrivals
@@ -604,6 +608,7 @@ def main():
     parser.add_argument("--report", help="nextpnr report with --detailed-timing-report, compared "
                         "with the figures taken from the SDF")
     parser.add_argument("--unit", help="out-of-context unit: only its own rows count")
+    parser.add_argument("--instance", help="instance path of the unit, when a harness holds it")
     parser.add_argument("--rxc", action="store_true", help="measure the RXC insertion delay (on by "
                         "default for the whole chip)")
     parser.add_argument("--paths", help="file for every path found, one a line")
@@ -612,7 +617,7 @@ def main():
     status = 0
     try:
         table = read_table(arguments.table)
-        rows = rows_in_scope(table, arguments.unit)
+        rows = rows_in_scope(table, arguments.unit, arguments.instance)
         netlist = Netlist(arguments.design)
         if arguments.netlist:
             netlist.add_aliases(arguments.netlist)
@@ -658,13 +663,14 @@ def main():
                 continue
             key = (path["destination"], path["port"], path["from"])
             mine[key] = max(mine.get(key, 0.0), path["delay"])
-        for key, figure in timer.items():
+        for key, figures in timer.items():
+            shown = " or ".join("%.3f" % figure for figure in sorted(figures))
             if key not in mine:
-                disagreements.append("nextpnr's timer has %s/%s from %s at %.3f ns, which the walk did not find"
-                                     % (key[0], key[1], key[2], figure))
-            elif abs(mine[key] - figure) > 0.002:
-                disagreements.append("nextpnr's timer has %s/%s from %s at %.3f ns, the SDF %.3f ns"
-                                     % (key[0], key[1], key[2], figure, mine[key]))
+                disagreements.append("nextpnr's timer has %s/%s from %s at %s ns, which the walk did not find"
+                                     % (key[0], key[1], key[2], shown))
+            elif all(abs(mine[key] - figure) > 0.002 for figure in figures):
+                disagreements.append("nextpnr's timer has %s/%s from %s at %s ns, the SDF %.3f ns"
+                                     % (key[0], key[1], key[2], shown, mine[key]))
         untimed = sum(1 for key in mine if key not in timer)
 
     # ROWS
