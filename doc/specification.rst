@@ -917,6 +917,11 @@ run must check:
 Periods: ``link_clk`` 8 ns, ``core_clk`` 13.33 ns, ``sdram_clk`` 8 ns, ``ctrl_clk`` 20 ns,
 ``eth_tx_clk`` 8 ns, ``eth_rx_clk`` 8 ns.
 
+The implementation run checks every routed path from a flip-flop or RAM of one clock to the
+first flip-flop of another against the bound of its crossing, and fails on a path that no
+crossing below names. Each figure includes the source's clock-to-output time, every logic cell
+and every net, and leaves out the insertion delay and skew of both clocks and the setup time.
+
 .. list-table:: Crossings of link i (i = 0 to 3)
    :header-rows: 1
 

@@ -36,8 +36,10 @@ carries the register bus.
 | `tests/ctrl/`, `tests/mdio/`, `tests/flash/` | benches of the statistics unit, the MDIO master and the flash updater |
 | `tests/rate/` | rate tests at full length and the SDRAM efficiency bench |
 | `tests/release/` | release checks: line coverage, netlist smoke test, four-state run |
+| `tests/signoff/` | tests of the sign-off flow and the crossing check, with stand-ins for nextpnr-ecp5 and ecppack |
 | `tests/mutants/draws.csv` | planted-bug table, drawn by `scripts/plant_bugs.py` |
-| `scripts/` | pinout check, planted bugs, boot sector check, report tools |
+| `scripts/` | pinout check, planted bugs, boot sector check, crossing check, report tools |
+| `syn/crossings.txt` | the crossing table: every crossing of the specification by the names of its two ends, with its bound |
 
 ## Use
 
@@ -47,7 +49,8 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It lints the RTL, runs the model and pinout tests, the pinout check, the expression-unit,
+It lints the RTL, runs the model and pinout tests, the tests of the sign-off flow and the
+crossing check (a stand-in nextpnr and a small routed design, about 10 s), the pinout check, the expression-unit,
 parser, statistics, MDIO and flash-updater benches, the testbench smoke set (every top-level case,
 in parallel) and the planted bugs of `tests/mutants/draws.csv` in copies of the tree, and
 synthesizes the whole design beside them.
@@ -56,7 +59,10 @@ under the frozen constraints, and `scripts/pnr_summary.py --packed` fails the te
 exceeds the device or the packer's report or log is incomplete. Placing and routing the whole
 chip is not part of the test, because the chip has not yet routed (runs/pnr-route.md).
 `make pack-check` places and routes seed 1 and packs the bitstream even when a clock misses its
-target; timing sign-off is `make pnr` and `make signoff`, which fail on any miss. Other targets:
+target; timing sign-off is `make pnr` and `make signoff`, which fail on any miss. Each place and
+route also runs `scripts/crossings.py`, which measures every routed path between two clocks and
+judges it against the bound of its crossing in `syn/crossings.txt`, and reports the RXC insertion
+delay against the RGMII budget. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -67,8 +73,9 @@ target; timing sign-off is `make pnr` and `make signoff`, which fail on any miss
 | `make lane-sweep`, `make lane-random` | the lane rate sweep, and 240 random streams against the model |
 | `make synth`, `make device-pack` | full synthesis; the netlist packed into the device's cells and checked against it |
 | `make pnr SEED=<n>`, `make pack` | place and route with sign-off checks, bitstream; a run that has not routed after `PNR_TIME_LIMIT` (4 h) fails |
-| `make signoff` | seeds 1 to 4 side by side, their summaries, the placement picture and the bitstream |
-| `make ooc UNIT=<module>` | one unit out of context, a third above its clock |
+| `make signoff` | seeds 1 to 4 side by side, each run afresh, all four summaries and crossing reports; fails unless seed 1 and one of seeds 2 to 4 pass every check of `make pnr`, then the placement picture and the bitstream |
+| `make crossing-structure` | the crossings of the packed chip matched with the crossing table, without delays |
+| `make ooc UNIT=<module>` | one unit out of context, a third above its clock, with the crossing check of the crossings inside it |
 | `make area` | synthesis with the hierarchy kept, each budget-table unit against its budget |
 | `make stats-bench`, `make mdio-bench`, `make flash-bench` | the statistics unit, MDIO master and flash updater in their own benches |
 | `make rate-tests`, `make sdram-bench` | the rate tests at full length (outside CI, about an hour), and the SDRAM efficiency bench |
@@ -152,6 +159,19 @@ smoke cases with the listed miss, all four planted bugs caught, synthesis and th
   36bcb31 router2 left 54,031 overused wires after iteration 7, against 48,236 to 50,219 at
   8480fad. The route waits for the chip to pack below about 58,500 TRELLIS_COMB, and it is at
   62,478.
+- Clock crossings (runs/crossings-ooc.md): out of context every measured crossing path of the
+  spill engine, drain controller, statistics unit, scan control, reset control and register
+  unit, and in harnesses of the link receiver and the Ethernet port, is within its bound (the
+  longest is 4.4 ns against 20 ns), and every figure agrees with nextpnr's own timer. The check
+  fails on the packed chip (`make crossing-structure`) and in three of those runs for these
+  reasons: the specification lists no crossing for the link's `link_in_reset` and `link_ready`
+  synchronizers into `ctrl_clk`; the RTL has no `x_spill_reset_ack[i]` and no `x_sdram_ready`,
+  which the specification lists; and nextpnr times the eviction FIFOs' `OCEA` pin against the
+  write clock, so 28 fabric paths from `sdram_clk` enter a RAM that the specification gives no
+  fabric path.
+- The RXC insertion delay is not measured. nextpnr-ecp5 gives the global buffer and the primary
+  clock net no delay and the pad buffer no arc, so the crossing check fails it as not measured,
+  and the RGMII budget's 2.6 to 3.4 ns stays an assumption.
 - The placer's estimates at 36bcb31 are 45.0 to 45.3 MHz for `core_clk` against 75 MHz, 78.1 to
   79.4 MHz for `sdram_clk`, 68.6 to 72.1 MHz for `eth_tx_clk` and 45.7 to 58.9 MHz for RXC
   against 125 MHz, and 56.3 to 62.9 MHz for `ctrl_clk` against 50 MHz (runs/pnr-paths.md).
