@@ -79,7 +79,7 @@ PACKED       := build/packed
 device-pack: $(PACKED)/report.json
 
 $(PACKED)/inputs.sha256: FORCE
-	$(call stamp,build/syn/chilkoot.json $(LPF) syn/eclk_unhook.py scripts/pnr_summary.py,$(shell nextpnr-ecp5 --version 2>&1) $(DEVICE_FLAGS))
+	$(call stamp,build/syn/chilkoot.json $(LPF) syn/eclk_unhook.py scripts/pnr_summary.py,$(shell nextpnr-ecp5 --version 2>&1) $(DEVICE_FLAGS) --write)
 
 $(PACKED)/report.json: build/syn/chilkoot.json $(PACKED)/inputs.sha256
 	rm -f $@ $(PACKED)/report.pending.json $(PACKED)/packed.json
