@@ -50,8 +50,8 @@ make test
 ```
 
 It lints the RTL, runs the model and pinout tests, the tests of the sign-off flow and the
-crossing check (a stand-in nextpnr and a small routed design, about 10 s), the pinout check, the expression-unit,
-parser, statistics, MDIO and flash-updater benches, the testbench smoke set (every top-level case,
+crossing check (a stand-in nextpnr and a small routed design, about 10 s), the pinout check,
+the expression-unit, parser, statistics, MDIO and flash-updater benches, the testbench smoke set (every top-level case,
 in parallel) and the planted bugs of `tests/mutants/draws.csv` in copies of the tree, and
 synthesizes the whole design beside them.
 After synthesis, `make device-pack` maps the netlist onto the device's cells with nextpnr's packer
