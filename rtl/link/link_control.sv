@@ -197,7 +197,13 @@ module link_control #(
     end
   end
 
-  assign scan_request = scan == ACTIVE || scan == FLUSHING;
+  // The request crosses into link_clk, so it leaves a flip-flop, not the
+  // state decode, which could glitch as the state changes.
+  always_ff @(posedge ctrl_clk or posedge ctrl_reset) begin
+    if (ctrl_reset) scan_request <= 1'b0;
+    else            scan_request <= scan == ACTIVE || scan == FLUSHING;
+  end
+
   assign scan_running = scan == ACTIVE;
 
   always_comb begin
