@@ -948,13 +948,23 @@ and every net, and leaves out the insertion delay and skew of both clocks and th
    * - ``x_ready_started[i]``
      - ``link_clk[i]``, ``ctrl_clk``
      - Gray pointer, 2 bits
-     - pages started
+     - pages committed, for the drain of the page buffer before a reset
      - 8 ns
    * - ``x_ready_consumed[i]``
      - ``core_clk``, ``ctrl_clk``
      - Gray pointer, 2 bits
-     - pages freed
+     - pages freed, for the same drain
      - 13.33 ns
+   * - ``x_link_ready[i]``
+     - ``link_clk[i]``, ``ctrl_clk``
+     - two-flop synchronizer
+     - the receiver's ready (link up, scan open, target slot free) for the return pair
+     - 20 ns
+   * - ``x_link_in_reset[i]``
+     - ``link_clk[i]``, ``ctrl_clk``
+     - two-flop synchronizer
+     - the ``link_clk[i]`` logic is in reset, for the reset sequencer
+     - 20 ns
    * - ``x_link_up[i]``
      - ``link_clk[i]``, ``ctrl_clk``
      - two-flop synchronizer
@@ -974,8 +984,9 @@ and every net, and leaves out the insertion delay and skew of both clocks and th
      - 20 ns
    * - ``x_link_scan[i]``
      - ``ctrl_clk``, ``link_clk[i]``
-     - toggle handshake, quasi-static bus
-     - scan active, ``scan_id``, ``row_width``
+     - two-flop synchronizer on the request level. The scan id and the row limit are a
+       quasi-static bus, set before the request rises and held while it is high.
+     - scan active, ``scan_id``, the row limit from ``row_width``
      - 8 ns
    * - ``x_link_reset[i]``
      - ``ctrl_clk``, ``link_clk[i]``
@@ -992,16 +1003,17 @@ and every net, and leaves out the insertion delay and skew of both clocks and th
      - two-flop synchronizers
      - link i's reset in ``core_clk`` (synchronous), its acknowledgement
      - 13.33 ns, 20 ns
-   * - ``x_spill_reset[i]``, ``x_spill_reset_ack[i]``
-     - ``ctrl_clk``, ``sdram_clk`` and back
-     - two-flop synchronizers
-     - link i's reset in ``sdram_clk`` (synchronous), its acknowledgement
-     - 8 ns, 20 ns
+   * - ``x_spill_reset[i]``
+     - ``core_clk``, ``sdram_clk``
+     - two-flop synchronizer
+     - link i's lane reset into ``sdram_clk`` (synchronous)
+     - 8 ns
    * - ``x_evict_data[i]``
      - ``core_clk``, ``sdram_clk``
-     - dual-clock RAM (1 DP16KD)
+     - dual-clock RAM (1 DP16KD). Both output enables come from ``sdram_clk``, and nextpnr times
+       port A's against the write clock.
      - victims, 14 words each
-     - none in fabric
+     - output enable 8 ns, else none in fabric
    * - ``x_evict_written[i]``
      - ``core_clk``, ``sdram_clk``
      - Gray pointer, 6 bits
@@ -1111,11 +1123,6 @@ and every net, and leaves out the insertion delay and skew of both clocks and th
      - two-flop synchronizer
      - RXC monitor toggle
      - 20 ns
-   * - ``x_sdram_ready``
-     - ``sdram_clk``, ``ctrl_clk``
-     - two-flop synchronizer
-     - SDRAM initialized
-     - 20 ns
    * - ``x_pll_locked``
      - PLL A and PLL B lock, ``ctrl_clk``
      - two-flop synchronizers
@@ -1184,7 +1191,8 @@ them.
        the event sender and the scan receiver
 
 The resets are asserted in ``ctrl_clk`` first, then in ``core_clk`` and ``sdram_clk``, and in
-``link_clk[i]`` only after both have acknowledged. They are released from the lane back to the
+``link_clk[i]`` only after ``core_clk`` has acknowledged, by when the ``sdram_clk`` copy, two
+``sdram_clk`` cycles behind the lane's reset, has asserted too. They are released from the lane back to the
 pins: in ``core_clk`` the lane, expression unit, parser and page buffer read side one cycle apart,
 then ``ctrl_clk``, and last ``link_clk[i]``. The ``sdram_clk`` copy is the lane's reset through
 two flip-flops, so it releases two ``sdram_clk`` cycles after the lane. That is safe, because the

@@ -25,7 +25,7 @@ SEQUENTIAL = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "IOLOGIC", "SIOLOGIC"}
 LOGIC = {"TRELLIS_COMB", "TRELLIS_RAMW"}
 KNOWN = SEQUENTIAL | LOGIC | UNCLOCKED | CLOCK_ONLY
 
-KINDS = {"gray", "bus", "sync", "reset", "ram"}
+KINDS = {"gray", "bus", "sync", "reset", "ram", "enable"}
 
 # The RGMII receive budget of the specification assumes this insertion delay from the RXC ball to
 # the clock pin of every receive IDDRX1F.
@@ -49,14 +49,14 @@ def read_table(path):
         lines = open(path, encoding="utf-8").read().splitlines()
     except OSError as error:
         raise Broken("cannot read table %s: %s" % (path, error))
-    table = {"clocks": {}, "instances": {}, "rows": []}
-    widths = {"clocks": (2,), "instances": (2, 3), "crossings": (8,)}
+    table = {"clocks": {}, "instances": {}, "unhooked": [], "rows": []}
+    widths = {"clocks": (2,), "instances": (2, 3), "unhooked": (2,), "crossings": (8,)}
     section = None
     for line_number, line in enumerate(lines, 1):
         line = line.split("#", 1)[0].strip()
         if not line:
             continue
-        heading = re.fullmatch(r"\[(clocks|instances|crossings)(?: (\w+))?\]", line)
+        heading = re.fullmatch(r"\[(clocks|instances|unhooked|crossings)(?: (\w+))?\]", line)
         if heading:
             section = heading.groups()
             if section[0] == "clocks" and section[1] is None:
@@ -67,6 +67,8 @@ def read_table(path):
             raise Broken("%s:%d: cannot read this line" % (path, line_number))
         if section[0] == "clocks":
             table["clocks"].setdefault(section[1], []).append((pattern(fields[0]), fields[1]))
+        elif section[0] == "unhooked":
+            table["unhooked"].append((pattern(fields[0]), fields[1]))
         elif section[0] == "instances":
             count = int(fields[2]) if len(fields) == 3 else 1
             table["instances"][fields[0]] = (fields[1], count)
@@ -250,6 +252,7 @@ class Clocks:
     def __init__(self, netlist, table, unit):
         self.netlist = netlist
         self.map = table["clocks"].get(unit or "chip")
+        self.unhooked = [] if unit else table["unhooked"]
         if self.map is None:
             raise Broken("the table has no [clocks %s] section" % unit)
         self.cache = {}
@@ -275,13 +278,16 @@ class Clocks:
         return self.cache[bit]
 
     # The clock of a pin, None for a pin without one, or False for a pin whose clock input is
-    # not connected.
+    # not connected and that the table does not name as unhooked.
     def of(self, cell, port, output):
         clock_pin = pin_clock(self.netlist, cell, port, output)
         if clock_pin is None:
             return None
         bit = self.netlist.net(cell, clock_pin)
-        return False if bit is None else self.name(bit)
+        if bit is not None:
+            return self.name(bit)
+        named = [clock for expression, clock in self.unhooked if expression.match(cell)]
+        return named[0] if len(named) == 1 else False
 
 
 # DELAYS
