@@ -172,7 +172,7 @@ b43a1f2, 53 of 54 passing.
        ``reset_sdram_flushing``, ``reset_eth_tx_flushing``, ``reset_eth_rx_flushing`` and
        ``reset_sdram_full_fifos`` (a link FLUSHING with records in its eviction path, then the next
        scan)
-     - ``reset_core``, ``reset_sdram``, ``reset_ctrl``, ``reset_eth_tx`` and ``reset_eth_rx`` pass at 002508c; ``reset_ctrl`` drops PLL A's lock, which resets core_clk and sdram_clk too, because ctrl_clk alone has no reset source. The four cases with a FLUSHING link failed at 5d66089, where the link was not reset and the aborted scan's partials drained after the abort, some under the next scan's id. They pass at STATUS_COMMIT after the fix in b0e1fa8
+     - ``reset_core``, ``reset_sdram``, ``reset_ctrl``, ``reset_eth_tx`` and ``reset_eth_rx`` pass at 002508c; ``reset_ctrl`` drops PLL A's lock, which resets core_clk and sdram_clk too, because ctrl_clk alone has no reset source. The four cases with a FLUSHING link failed at 5d66089, where the link was not reset and the aborted scan's partials drained after the abort, some under the next scan's id. They pass at ffa6337 after the fix in b0e1fa8
    * - DR-16
      - A link aborts with records still in its eviction FIFO (up to 32, longer if the log is full)
        and the host writes START at once. A scan id loaded into the spill engine at START would
@@ -249,7 +249,7 @@ b43a1f2, 53 of 54 passing.
      - ``foreign_scan_pages`` (page between scans), ``idle_bit_error`` (one bad idle word, then
        ten bad pairs)
      - ``foreign_scan_pages`` passes at 002508c. ``idle_bit_error`` failed at 5d66089, where one
-       bad idle word took the link down, and passes at STATUS_COMMIT after the fix in 9e2c557
+       bad idle word took the link down, and passes at ffa6337 after the fix in 9e2c557
    * - DR-24
      - Both links end cleanly, and the host acknowledges the frame that holds both ``END``
        records. Both links go ``DONE``, no further frame is sent, and a host that waits for the

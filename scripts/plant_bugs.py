@@ -164,10 +164,11 @@ def plant(row, folder):
     lines = path.read_text().splitlines(keepends=True)
     index = int(row["line"]) - 1
     if index >= len(lines) or lines[index].strip() != row["original"]:
-        matches = [i for i, line in enumerate(lines) if line.strip() == row["original"]]
-        if len(matches) != 1:
+        # The line moved: take the one copy of it, or of several the one nearest the recorded line.
+        matches = sorted((abs(i - index), i) for i, line in enumerate(lines) if line.strip() == row["original"])
+        if not matches or (len(matches) > 1 and matches[0][0] == matches[1][0]):
             return "line gone"
-        index = matches[0]
+        index = matches[0][1]
     ending = "\n" if lines[index].endswith("\n") else ""
     indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
     lines[index] = indent + row["mutated"] + ending

@@ -90,14 +90,12 @@ ecppack, Verilator 5.046, Icarus Verilog 13, rumur from Debian and Python 3 with
 
 ## Status
 
-The synthesis and packing figures below are those of 51383bc, which has the RTL and flow of this
-landing; later commits change documents and run records only. The unit areas come from `make
-area` at 51383bc (runs/area-by-unit.md), the placement figures from 36bcb31, whose RTL differs from
-51383bc's in the spill and drain engine only (runs/pnr-paths.md), and the routing figures from
-8480fad (runs/pnr-route.md). Other figures come from the runs in `runs/` that name their trees.
-`.ci/run` passed on a clean clone of 51383bc in 16 min 24 s with an empty HOME, and on one of
-3ff085a (the same RTL and tests) in 18 min 36 s: 1,003 model and pinout tests, lint, the expression, parser, statistics, MDIO and flash-updater benches, 64 of 65
-smoke cases with the listed miss, all four planted bugs caught, synthesis and the device packing.
+The synthesis and packing figures below are those of ffa6337, which has the RTL of this landing;
+later commits change documents, run records, the crossing check and the planted-bug table only.
+The unit areas come from `make area` at ffa6337 (runs/area-by-unit.md), the placement figures from
+36bcb31 (runs/pnr-paths.md), and the routing figures from 8480fad (runs/pnr-route.md); no place
+and route of the whole chip was run on the RTL of this landing. Other figures come from the runs
+in `runs/` that name their trees.
 
 ### Met
 
@@ -118,19 +116,31 @@ smoke cases with the listed miss, all four planted bugs caught, synthesis and th
   reads, the log's high-water mark), the clock monitors' status, an MDIO master with link polling,
   the flash updater with golden fallback and a REBOOT command, and `SOFT_RESET.ctrl`, a reset
   source of `ctrl_clk`'s own. `make lint` is clean.
-- Top-level testbench: 64 of 65 smoke cases pass. Every case now ends by reading every counter
+- Top-level testbench: 72 of 73 smoke cases pass. Every case now ends by reading every counter
   and comparing it with the model's and the bench's counts. Besides Query 1 on all four links, the
   hot group, DR-1's overflow cases, colliding keys, corrupted pages, lost clocks, board pauses,
   foreign pages, a reset of each domain in mid-traffic and the Murphi traces, the set covers a
   field image installed, checked and committed against an SPI flash model that fails on any
   write to the golden region, the updater's refusals, a reset in the middle of programming, MDIO
   frames against a Clause 22 PHY model, the clock status, a clear in mid-scan, `SOFT_RESET.ctrl`
-  in mid-traffic, and accesses as soon after a reset as the register server allows. The one miss
-  is listed below.
+  in mid-traffic, and accesses as soon after a reset as the register server allows. Eight cases
+  were added with the mends of this landing, and each failed on the RTL before its mend (5d66089):
+  a reset of `sdram_clk`, `eth_tx_clk` or `eth_rx_clk` while a link is FLUSHING with records in
+  its eviction path, followed by a scan whose records must be its own alone; one bad idle word
+  outside a scan; ARP replies on the wire when `SOFT_RESET.ctrl` takes effect; and register
+  requests and acknowledgements with a wrong UDP checksum. The one miss is listed below.
 - Unit benches: the expression unit matches the model's vectors (3,297 rows with stalls, gaps and
   resets), the parser and filter match them on 7,738 rows and 1,271 end markers, checking every
   row in flight at each of 50 resets, the lane matches the model on 240 random streams and the
-  rate sweep (runs/lane-sweep.md), and the statistics, MDIO and flash-updater benches pass.
+  rate sweep (runs/lane-sweep.md), and the statistics, MDIO and flash-updater benches pass. The
+  link cause bench passes all 1,120 runs (4 causes, 7 patterns of routing delay within the
+  crossing's bound, 40 phases of `ctrl_clk`), where the RTL before the mend failed 40.
+- Sign-off checks: `make pnr` and `make signoff` fail on any missed clock, hold or crossing, and
+  `make signoff` fails unless seed 1 and one of seeds 2 to 4 pass; `tests/signoff` shows each check
+  failing on a bad input. The crossing tables of the specification and `syn/crossings.txt` list
+  every crossing of the RTL: the packed chip matches them with no unlisted crossing and no empty
+  row (`make crossing-structure` at ffa6337), and out of context every measured crossing is within
+  its bound (runs/crossings-ooc.md).
 - Rate tests at full length (`make rate-tests`, runs/rate-tests.md, on 89b5913 with the tests
   added): 8-byte rows reach 247.7 M rows/s on four links against 240 M, Query 1-width rows 493
   MB/s a link against 480 MB/s, evictions enter the log at 4.16 M/s against about 2.2 M/s through
@@ -143,13 +153,13 @@ smoke cases with the listed miss, all four planted bugs caught, synthesis and th
 - Line coverage of the RTL by the smoke set: 95.8 % of 3,776 lines at 3ff085a, against 90 %
   (runs/coverage.md). The smoke test on the synthesized netlist passed the 10 cases that were run
   at ac66c71 (runs/release-checks.md).
-- The whole chip fits: 43,598 LUT4, 5,806 CCU2C, 890 TRELLIS_DPR16X4, 60,191 flip-flops, 196
-  block RAMs and 96 MULT18X18D at 51383bc, which nextpnr's packer counts as 62,478 TRELLIS_COMB
-  (75 %) and 60,127 TRELLIS_FF (72 %). CI packs it on every run. The static placer placed it in
+- The whole chip fits: 43,764 LUT4, 5,843 CCU2C, 890 TRELLIS_DPR16X4, 60,305 flip-flops, 196
+  block RAMs and 96 MULT18X18D at ffa6337, which nextpnr's packer counts as 62,734 TRELLIS_COMB
+  (75 %) and 60,241 TRELLIS_FF (72 %). CI packs it on every run. The static placer placed it in
   27 and 36 minutes on two seeds of a loaded machine (runs/pnr-paths.md, with a picture of the
   placement).
-- The link receivers are within their budget: 5,458 LUT positions for four against 6,000
-  (runs/area-link.md).
+- The link receivers are within their budget: 5,494 LUT positions for four against 6,000 at ffa6337
+  (runs/area-by-unit.md, runs/area-link.md).
 - Floorplan: each link's block RAMs and multipliers are fixed in the quarter next to its pins by
   the pre-place hook (specification, Floorplan).
 
@@ -160,17 +170,11 @@ smoke cases with the listed miss, all four planted bugs caught, synthesis and th
   router1 slowed to under one arc a second with about 31,000 arcs left (runs/pnr-route.md). At
   36bcb31 router2 left 54,031 overused wires after iteration 7, against 48,236 to 50,219 at
   8480fad. The route waits for the chip to pack below about 58,500 TRELLIS_COMB, and it is at
-  62,478.
-- Clock crossings (runs/crossings-ooc.md): out of context every measured crossing path of the
-  spill engine, drain controller, statistics unit, scan control, reset control and register
-  unit, and in harnesses of the link receiver and the Ethernet port, is within its bound (the
-  longest is 4.4 ns against 20 ns), and every figure agrees with nextpnr's own timer. The check
-  fails on the packed chip (`make crossing-structure`) and in three of those runs for these
-  reasons: the specification lists no crossing for the link's `link_in_reset` and `link_ready`
-  synchronizers into `ctrl_clk`; the RTL has no `x_spill_reset_ack[i]` and no `x_sdram_ready`,
-  which the specification lists; and nextpnr times the eviction FIFOs' `OCEA` pin against the
-  write clock, so 28 fabric paths from `sdram_clk` enter a RAM that the specification gives no
-  fabric path.
+  62,734.
+- Routed crossing delays of the whole chip: every crossing whose two ends lie in different units
+  is matched by name in the packed chip but not measured, because the chip does not route. Out of
+  context the units and two harnesses measured every crossing inside them within its bound
+  (runs/crossings-ooc.md), the longest 4.4 ns against 20 ns.
 - The RXC insertion delay is not measured. nextpnr-ecp5 gives the global buffer and the primary
   clock net no delay and the pad buffer no arc, so the crossing check fails it as not measured,
   and the RGMII budget's 2.6 to 3.4 ns stays an assumption.
@@ -182,9 +186,9 @@ smoke cases with the listed miss, all four planted bugs caught, synthesis and th
   unit and the expression unit's enable has a copy per stage, which removed the longest of those
   nets but did not raise the estimates; the domain resets are now the longest nets, and a reset
   tree per region is the next fix.
-- Units over their budget-table LUTs at 51383bc (runs/area-by-unit.md): parsers 12,148 against
-  8,800, expression units 14,328 against 7,200, lanes 22,554 against 18,000, spill and drain
-  2,383 against 2,000, Ethernet 3,043 against 3,000, and control 3,884 against 2,500 with 4 block
+- Units over their budget-table LUTs at ffa6337 (runs/area-by-unit.md): parsers 12,148 against
+  8,800, expression units 14,328 against 7,200, lanes 22,555 against 18,000, spill and drain
+  2,383 against 2,000, Ethernet 3,162 against 3,000, and control 3,891 against 2,500 with 4 block
   RAMs against 2. The expression unit's two cuts that worked out of context made the chip worse
   (runs/area-expr.md), so its budget needs a narrower descriptor and the review that goes with
   it. The spill engine lost 545 positions (runs/area-spill.md).
@@ -268,6 +272,21 @@ smoke cases with the listed miss, all four planted bugs caught, synthesis and th
 - Line coverage is a weak bar: one `power_up_ready` run alone covers 92.9 %. Branch and toggle
   coverage were not measured, and the header-format and page-sequence aborts have no test.
 - `make model` needs four or more threads to stay under five minutes per model.
+- `idle_bit_error` corrupts only `IDLE_HIGH` words, and exactly four bad pairs, the threshold, is
+  not tested. No case aims a `ctrl_clk` reset at a drain frame's header; the host would reject a
+  bad one, but no case forces it. The link cause bench models the framer and cannot show
+  metastability.
+- The crossing check takes its figures from nextpnr's timing model, which gives the global clock
+  network no delay, so no figure says anything about clock insertion or skew between two
+  domains. The registers that take a quasi-static bus have no name of their own in the netlist,
+  so those rows match on source and clocks alone, and where nextpnr's report lists an endpoint
+  twice the check accepts agreement with either figure. The reset bridges of the Ethernet port
+  were not measured out of context, because the harness brings their resets in as ports.
+- The eviction FIFOs, the drain frame FIFO and the Ethernet port's request and reply FIFOs
+  instantiate DP16KD in 36-bit mode and take the lower half of the read word from DOA, as Yosys's
+  own mapping does. nextpnr's lowering of the
+  PDPW16KD primitive sends the lower half of the read word to DOB instead. Which is right is not
+  settled here, and no hardware is at hand to tell.
 - `make test` packs the chip into the device's cells but does not place, route or make the
   bitstream (`make pack-check`), because the chip does not route.
 - The flow's `--threads 2` and router2's alternate weights were chosen on overuse alone; no run

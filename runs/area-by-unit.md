@@ -53,6 +53,27 @@ registers that several links compute alike. Tools: Yosys 0.69 with `read_slang`.
 - The lane, parser and Ethernet rows are unchanged. The lane's hash (about 510 positions) sits in
   the expression unit, although the budget table books it to the lane.
 
+## After the reset, checksum and crossing mends (ffa6337)
+
+`make area` on the RTL of ffa6337:
+
+| Unit | LUT positions | Budget LUTs | FF | Block RAMs | Budget | Multipliers | Budget |
+|---|---|---|---|---|---|---|---|
+| Link receiver | 5,494 | 6,000 | 4,396 | 16 | 16 | 0 | 0 |
+| Row parser and predicate filter | 12,148 | 8,800 | 9,252 | 0 | 0 | 0 | 0 |
+| Rescale and expression unit | 14,328 | 7,200 | 8,080 | 56 | 0 | 96 | 96 |
+| Aggregation lane | 22,555 | 18,000 | 27,436 | 112 | 112 | 0 | 8 |
+| Spill and drain engine | 2,383 | 2,000 | 1,649 | 5 | 4 | 0 | 0 |
+| SDR SDRAM controller | 551 | 1,500 | 424 | 0 | 2 | 0 | 0 |
+| Gigabit Ethernet host port and register bus | 3,162 | 3,000 | 3,625 | 3 | 6 | 0 | 0 |
+| Control, statistics, clock monitors, flash updater | 3,891 | 2,500 | 6,209 | 4 | 2 | 0 | 0 |
+| Top level and glue | 10 |  | 0 | 0 |  | 0 |  |
+| Total | 64,522 | 49,000 | 61,071 | 196 | 142 | 96 | 104 |
+
+The UDP checksum of received frames added 119 positions and 90 flip-flops to the Ethernet row,
+the link's pair counter, kept abort cause and registered scan request 36 positions and 20
+flip-flops to the link row, and the control row grew by 7 positions.
+
 ## Room for the field upgrade
 
 The membership filter needs one DP16KD a parser and at most a tenth of the parsers' LUTs

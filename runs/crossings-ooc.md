@@ -104,6 +104,23 @@ domain's reset on its asynchronous input) and the reset handshakes of the dual-c
 no rows of their own. The table counts them under `x_domain_reset_<domain>`, the reset
 synchronizers and acknowledgements of a domain's reset.
 
+## After the fixes (RTL of ffa6337, table of the commit after it)
+
+`scan_request` now leaves a flip-flop in `ctrl_clk` before its synchronizer, and the table and the
+specification's crossing tables follow the RTL: `x_link_ready[i]` and `x_link_in_reset[i]` are
+listed, `x_ready_started[i]` carries the committed pointer, `x_spill_reset[i]` starts in
+`core_clk` with no acknowledgement, `x_sdram_ready` is gone, `x_evict_data[i]` has a row of kind
+`enable` for the read enable into `OCEA` (8 ns), and the CLKDIVF inputs that the pre-pack hook
+disconnects are listed as unhooked. On that tree:
+
+| Run | Result |
+|---|---|
+| `make crossing-structure` on the packed chip | PASS: every crossing of the chip matches a row, no row is empty |
+| `make ooc UNIT=spill_engine` | PASS: `x_evict_data[i]` enable 3.939 ns against 8 ns, the other rows as above |
+
+No other run was repeated. The link harness was not run again after the change to `scan_request`,
+so its `x_link_scan[i]` figure above is that of 5d66089.
+
 ## RXC insertion delay
 
 We placed a throwaway harness of `rgmii_rx` with RXC, RX_CTL and RXD on their frozen balls, so
