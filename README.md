@@ -95,7 +95,10 @@ later commits change documents, run records, the crossing check and the planted-
 The unit areas come from `make area` at ffa6337 (runs/area-by-unit.md), the placement figures from
 36bcb31 (runs/pnr-paths.md), and the routing figures from 8480fad (runs/pnr-route.md); no place
 and route of the whole chip was run on the RTL of this landing. Other figures come from the runs
-in `runs/` that name their trees.
+in `runs/` that name their trees. `.ci/run` passed on a clean clone of 7e644f8 in 9 min 23 s
+with an empty HOME: 1,043 model, pinout and sign-off-flow tests, lint, the expression, parser,
+statistics, MDIO and flash-updater benches, 72 of 73 smoke cases with the listed miss, all four
+planted bugs caught, the link cause bench, synthesis and the device packing.
 
 ### Met
 
@@ -106,7 +109,7 @@ in `runs/` that name their trees.
   alone), and each is fixed.
 - Frozen pinout: `constraints/chilkoot.lpf` passes `scripts/check_pinout.py` against the Trellis
   database, and each of the 27 bad cases in `tests/cases/pinout/` fails it with its own message.
-- Bit-exact model and host library: 1,003 model and pinout tests pass, among them unsigned 8-byte
+- Bit-exact model and host library: 1,027 model and pinout tests pass (7e644f8), among them unsigned 8-byte
   columns up to 2^64 - 1, which the interface now defines as the hardware computes them.
 - `make model`: the drain and lane Murphi models pass (runs/model-drain.md, runs/model-lane.md).
   Their counterexamples and mutation traces are top-level cases.
