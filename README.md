@@ -109,8 +109,9 @@ planted bugs caught, the link cause bench, synthesis and the device packing.
   alone), and each is fixed.
 - Frozen pinout: `constraints/chilkoot.lpf` passes `scripts/check_pinout.py` against the Trellis
   database, and each of the 27 bad cases in `tests/cases/pinout/` fails it with its own message.
-- Bit-exact model and host library: 1,027 model and pinout tests pass (7e644f8), among them unsigned 8-byte
-  columns up to 2^64 - 1, which the interface now defines as the hardware computes them.
+- Bit-exact model and host library: 1,027 model and pinout tests pass (7e644f8), among them
+  unsigned 8-byte columns up to 2^64 - 1, which the interface now defines as the hardware
+  computes them.
 - `make model`: the drain and lane Murphi models pass (runs/model-drain.md, runs/model-lane.md).
   Their counterexamples and mutation traces are top-level cases.
 - RTL of every unit that the requirements name except the field upgrade: the row path at full
